@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part in it, working concrete
+cases through it by hand. A second review of the plan and requirements followed while the RTL was
+being written. Every finding below is fixed in the specification, and each one of high or medium
+severity has a named bench run, assertion or flow run. Bench runs are named by their ``+test``
+argument (see Verification).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A precinct whose magnitudes are all below 256 (largest count 8) still counted seven empty top
+       planes toward the plane cap and read them, so a 32-beat base carried only the sign plane.
+     - high
+     - Coding planes start at magnitude bit M - 1. Empty planes are neither read nor counted. The
+       five-plane cap stays as a stated deviation.
+     - bench ``sparse``
+   * - DR2
+     - Budgets were compared in bits but sent in beats: a 20-byte budget with a 96-bit plane sent
+       24 bytes. Budgets under 8 bytes had no outcome.
+     - medium
+     - A run fits when its payload fits floor(B/8) - 1 whole beats. Under 8 bytes no packet is sent.
+     - bench ``budgets``
+   * - DR3
+     - BASE_SIZE 16 with a dense precinct left 448 bits for the 512-bit sign plane, and coding plane
+       15 was never sent.
+     - medium
+     - BASE_SIZE is 17 to 48, clamped on write and read back clamped.
+     - bench ``base_size``
+   * - DR4
+     - Reads that start on a write slot meet six slots in 40 reads, not five, and a cut serial to
+       the drain left 2 of 64 cycles.
+     - low
+     - Six stalls in the cycle account. ``rate_ready`` rises as early as the 7-cycle bound allows,
+       so the cut overlaps the drain.
+     - bench ``workload`` (slice_cycles)
+   * - DR5
+     - The next precinct's first beat arrived while the single histogram was still being summed.
+     - low
+     - Two histogram banks. No carry chain wider than 8 bits in the beat path.
+     - bench ``workload`` (back-to-back precincts)
+   * - DR6
+     - A core reset alone put BASE_SIZE back to its reset value in the core while AHB still read
+       24, and a fabric reset alone did the reverse.
+     - high
+     - The fabric resends the configuration after its own reset and whenever the core asks after
+       a core reset. The core holds ``s_coef_tready`` low until it has arrived.
+     - bench ``core_reset``, ``fabric_reset``
+   * - DR7
+     - A master released one edge before the slave had its first write answered OKAY and dropped,
+       and reads in a fabric reset returned zero with OKAY.
+     - high
+     - A selected transfer in reset gets the two-cycle ERROR from flops the reset does not hold.
+       The first transfer served after release is specified.
+     - bench ``fabric_reset``
+   * - DR8
+     - A core reset with three beats queued left the FIFO pointers unchanged behind closed clock
+       gates, and stale beats came out after the reset.
+     - medium
+     - Every clock gate's enable includes the domain's synchronized reset.
+     - bench ``core_reset``; the four-state reset simulation
+   * - DR9
+     - Under a long MAC stall a configuration change reached the cutter in the middle of a slice.
+     - medium
+     - One configuration copy per bank, taken at the slice's first beat, and a working copy in the
+       cutter for all 16 precincts (see R2).
+     - bench ``backpressure``
+   * - DR10
+     - Base padding after the payload occupied the base port into the next precinct, about 1,180
+       cycles per slice with alternating sparse and dense precincts at BASE_SIZE 48.
+     - high
+     - Padding comes right after the count words and the packet ends on its last payload beat.
+     - bench ``alternate`` (slice_cycles at most 1,024)
+   * - DR11
+     - A 210 um LVT trunk from the south-west corner plus an LVT tree of this size exceeds the
+       350 ps insertion limit.
+     - medium
+     - SLVT clock buffers on the trunk and tree, the stock builder below the trunk, and a 90 ps
+       trunk budget.
+     - trial clock tree at the floorplan, measured by ``scripts/clock_report.tcl``
+   * - DR12
+     - The south macro row with the size table and the AHB strip needed 251 um of a 249 um core.
+     - medium
+     - The size table moves to the north row and the count macro to the south row.
+     - floorplan stage and ``make check-floorplan``
+   * - DR13
+     - One feed point per bump gave about 3.25% static drop near the plane pairs.
+     - medium
+     - Each bump is given as feed points on the M9 straps under a 16 um pad, recorded as an
+       integration assumption.
+     - ``signoff run`` ir check on the first routed database
+   * - N1
+     - A scan chain crossing from fabric to core flops is a hold check across two trees.
+     - low
+     - The core segment comes first in every chain (see R5).
+     - ``make check-floorplan`` (chain order)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - BASE_SIZE 48 and FIFO depth 8, word 0's groups at count 15, word 7's at 12 and the rest at
+       1: 26 padding beats come before a 13-beat payload, the FIFO fills with padding and the reads
+       stop, so 16 precincts take over 1,100 cycles.
+     - high
+     - The base packer writes its payload into a 32-beat buffer of its own and sends header, count
+       words and padding first, so reads never wait for padding.
+     - bench ``alternate``
+   * - R2
+     - Slice 0 is cut with BASE_SIZE 20, the MAC stalls in precinct 1, software writes 40 and the
+       writer starts slice 2 in bank 0, overwriting the bank's configuration copy while slice 0 is
+       still being cut.
+     - high
+     - The cutter loads the bank's copy into a working copy at precinct 0 and uses it for the whole
+       slice.
+     - bench ``backpressure``
+   * - R3
+     - Dense planes and BASE_SIZE 48, and a MAC that takes the whole base packet before raising
+       ``m_layer1_tready``: strict lockstep stops the base reads once layer 1's FIFO is full, and
+       both sides wait for ever.
+     - high
+     - A packer that cannot take more sits out reads and rejoins when the shared word index comes
+       round to its next word. The other packers carry on.
+     - bench ``backpressure``
+   * - R4
+     - An asynchronously asserted reset drives ``m_layerN_tvalid``, ``rate_ready`` and
+       ``s_coef_tready`` low at any point of the neighbour's cycle, so its flops can split.
+     - medium
+     - Reset synchronizers without asynchronous reset, so both edges follow the domain clock. Their
+       latency is in the minimum reset lengths.
+     - bench ``core_reset``, ``fabric_reset``, ``resets``
+   * - R5
+     - In shift both clock pins carry one tester clock, but nothing makes the chip balance them.
+       With ``fabric_clk`` 400 ps after ``core_clk`` the first fabric flop of a chain takes the new
+       bit.
+     - medium
+     - A falling-edge flop on ``core_clk`` (DFFLQN) between the core and fabric segments of a chain.
+       The allowed pin skew is stated in the integration notes.
+     - scan shift simulation through every chain
