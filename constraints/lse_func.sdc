@@ -10,9 +10,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Functional mode holds scan_en low, so clock gates follow their enables and
-# the SRAM chip enables are free.
-set_case_analysis 0 [get_ports scan_en]
+# A flow session may set free_scan_enable to leave scan_en free, so that
+# repair also sees the scan paths.
+if {![info exists ::free_scan_enable] || !$::free_scan_enable} {
+    # Functional mode holds scan_en low, so clock gates follow their enables
+    # and the SRAM chip enables are free.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS, LOADS AND DERATES
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk}]
@@ -67,17 +71,26 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # CLOCK CROSSINGS
 # core_clk and fabric_clk are asynchronous. Every crossing ends in a
-# synchronizer or in a register that a synchronized handshake qualifies, so
-# the data path is bounded to one core period and never hold checked.
+# synchronizer or in a register that a synchronized handshake qualifies.
+# Core to fabric, data bounded to one core period
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Core to fabric, no hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Fabric to core, data bounded to one core period
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Fabric to core, no hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # ASYNCHRONOUS RESETS
-# The raw resets enter two-flop synchronizers at any time, so they get a
-# bound of one period of their domain and no hold check.
+# The raw resets enter two-flop synchronizers at any time. The zero input
+# delay only gives the timer a start point for the bound.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
+# Core reset, bounded to one core period
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+# Core reset, asynchronous to the clock, so no hold check
 set_false_path -hold -from [get_ports core_rst_n]
+# Fabric reset, bounded to one fabric period
 set_max_delay 4000 -ignore_clock_latency -from [get_ports fabric_rst_n]
+# Fabric reset, asynchronous to the clock, so no hold check
 set_false_path -hold -from [get_ports fabric_rst_n]

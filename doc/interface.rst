@@ -253,8 +253,9 @@ precinct 0 of slice 0, the next one precinct 1, and so on.
 
 ``rate_ready`` is high only when a precinct has been fully written and the encoder can meet the
 following bound. When every enabled layer's previous packet has left the port and its
-``m_layerN_tready`` is high, the header beat of each packet that the rate word governs is on its
-port (valid) at the latest at the seventh rising edge after the rate word's transfer. If the rate
+``m_layerN_tready`` is high, the header beat of each packet of the precinct, the base packet
+included, is on its port (valid) at the latest at the seventh rising edge after the rate word's
+transfer. No beat of a precinct is sent before its rate word has transferred. If the rate
 word transfers at edge t, the header transfers at an edge no later than t + 7.
 
 Throughput
@@ -263,12 +264,16 @@ Throughput
 With ``s_coef_tvalid`` high in every cycle, every ``m_layerN_tready`` high and a rate word offered
 whenever ``rate_ready`` is high, the encoder takes one slice per 1,024 cycles in steady state, for
 any data, BASE_SIZE and budgets. The output FIFO of each layer holds OUT_FIFO_DEPTH beats (a
-parameter, 4 to 16). Its depth sets how long a stalled ``m_layerN_tready`` is absorbed, never the
-throughput.
+parameter, 4 to 16) beyond the beats still in flight in its packer's pipeline. Its depth sets how
+long a stalled ``m_layerN_tready`` is absorbed, never the throughput.
 
-A layer whose port is stalled does not stop the other layers. Its packer skips the reads it cannot
-take and rejoins later, so the base packet always completes while a refinement port is held, and
-the reverse. The input stalls (``s_coef_tready`` low) only once the two slices held in the memories
+A layer whose port is stalled does not stop the other layers within a precinct. Its packer skips the
+reads it cannot take and rejoins later, so while one port is held every other layer completes every
+packet of each precinct whose rate word has been taken. In particular the base packet always
+completes while a refinement port is held, and the reverse. The next rate word is taken only once
+every layer has read the current precinct, so a port held for longer stops the other layers after
+that precinct. The MAC must therefore never wait for a later packet on one layer before it takes an
+earlier precinct's packet on another. The input stalls (``s_coef_tready`` low) only once the two slices held in the memories
 are both waiting for the output side, which happens after about one slice of output stall.
 
 Input framing
@@ -313,7 +318,7 @@ and answer OKAY. A read in the cycle after a write to the same register returns 
    * - 0x008
      - LAYER_EN
      - RW
-     - 0xE
+     - 0xF
      - Bits 3:1 enable refinement layers 1 to 3. Bit 0 reads 1 (the base layer is always on)
    * - 0x00C
      - STATUS
@@ -349,7 +354,8 @@ that does not address byte lane 0 changes nothing.
 The counters are 32 bits and wrap. They live in the core domain, so a core reset clears them, and
 AHB reads return a snapshot that the core refreshes continuously. A read returns a value that every
 counter had in one and the same core cycle, no older than 64 fabric cycles before the read's
-address phase. Once the core has been idle for 64 fabric cycles, reads return the exact counts.
+address phase. An event is counted within 8 core cycles of the port transfer that causes it
+(SLICES_IN when beat 1,023 is written, which after an early TLAST is the end of the zero fill). Once the core has been idle for 64 fabric cycles, reads return the exact counts.
 An increment in the cycle that a snapshot is taken is in that snapshot or the next one.
 
 Transfers and responses
@@ -373,7 +379,9 @@ Configuration
 
 BASE_SIZE and LAYER_EN make up the configuration. The fabric sends it to the core after each fabric
 reset, after each write to either register, and whenever the core asks for it after a core reset.
-STATUS.CONFIG_PENDING is high from a write until the core holds the written values.
+STATUS.CONFIG_PENDING is high from a write until the core holds the written values. It reads high in
+the data phase of a read that follows the write directly, and low again within 32 fabric cycles of
+the write's data phase.
 
 The core uses one configuration for a whole slice: the one it held when it accepted beat 0 of the
 slice. A write whose data phase ends at least 32 fabric cycles before beat 0 of a slice is accepted
@@ -403,24 +411,26 @@ Core reset
   when ``m_layerN_tvalid`` stops for a core reset.
 * The counters return to zero. Slice numbering restarts at 0.
 * After the release the core asks the fabric for the configuration. ``s_coef_tready`` stays low
-  until it has arrived, at most 64 ``core_clk`` cycles plus 16 ``fabric_clk`` cycles after edge 2 of
-  the release. The first beat accepted is beat 0 of slice 0, and the first rate word accepted
+  until it has arrived, and rises at most 64 ``core_clk`` cycles plus 16 ``fabric_clk`` cycles after
+  edge 2 of the release. The first beat accepted is beat 0 of slice 0, and the first rate word accepted
   governs its precinct 0.
-* The fabric side and AHB are unaffected. Counter reads return zero once a snapshot taken after the
-  reset has arrived.
+* The fabric side and AHB are unaffected. Counter reads may return the values from before the reset
+  until a snapshot taken after it has arrived, within 64 fabric cycles of the release, and return
+  zero from then until new events.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 * An AHB transfer taken at edge 3 of the assertion or later, until the reset ends, gets the ERROR
-  response. The response comes from flops that the reset does not hold.
+  response. The response comes from flops that the reset does not hold. A write taken at edge 2 is
+  answered OKAY but lost, because the registers take their reset values at edge 3.
 * BASE_SIZE and LAYER_EN return to their reset values, and the fabric sends them to the core after
-  the release. The core applies them under the rule for writes, so the next slices use 32 and 0xE,
+  the release. The core applies them under the rule for writes, so the next slices use 32 and 0xF,
   and the core and AHB agree again.
 * The first transfer served is the one taken at edge 3 of the release. A transfer taken at edge 2
   or earlier gets the ERROR response.
 * Core traffic goes on without a pause. Counter reads return zero until the first snapshot after
-  the release has arrived.
+  the release has arrived, within 64 fabric cycles.
 
 Both resets
 ~~~~~~~~~~~

@@ -96,7 +96,9 @@ module lse_bank_ctrl (
 
   // CONFIGURATION COPIES
   for (genvar b = 0; b < 2; b++) begin : g_copy
-    logic copy_clk;
+    logic       copy_clk;
+    logic [5:0] base_size;
+    logic [2:0] layer_enable;
 
     lse_clock_gate u_copy_gate (
       .clk         (clk),
@@ -107,14 +109,17 @@ module lse_bank_ctrl (
 
     always_ff @(posedge copy_clk) begin
       if (rst) begin
-        bank_base_size[b]    <= 6'd32;
-        bank_layer_enable[b] <= 3'b111;
+        base_size    <= 6'd32;
+        layer_enable <= 3'b111;
       end else begin
-        bank_base_size[b]    <= config_base_size;
-        bank_layer_enable[b] <= config_layer_enable;
+        base_size    <= config_base_size;
+        layer_enable <= config_layer_enable;
       end
     end
   end
+
+  assign bank_base_size    = {g_copy[1].base_size, g_copy[0].base_size};
+  assign bank_layer_enable = {g_copy[1].layer_enable, g_copy[0].layer_enable};
 
   // The size row is the last write of a precinct, after its eight word slots.
   assign precinct_written = size_write;

@@ -25,11 +25,11 @@ module lse_coef_in (
 );
 
   // STATE
-  logic       ready_q;
-  logic       fill_q;
-  logic [5:0] beat_in_precinct_q;
-  logic [3:0] precinct_q;
-  logic       bank_q;
+  logic       ready;
+  logic       filling;
+  logic [5:0] beat_in_precinct;
+  logic [3:0] precinct;
+  logic       bank;
 
   // ENTRY
   logic accept;
@@ -40,20 +40,20 @@ module lse_coef_in (
   logic precinct_first;
   logic precinct_last;
 
-  assign precinct_first = (beat_in_precinct_q == 6'd0);
-  assign precinct_last  = (beat_in_precinct_q == 6'd63);
-  assign first_beat     = precinct_first & (precinct_q == 4'd0);
-  assign last_beat      = precinct_last & (precinct_q == 4'd15);
+  assign precinct_first = (beat_in_precinct == 6'd0);
+  assign precinct_last  = (beat_in_precinct == 6'd63);
+  assign first_beat     = precinct_first & (precinct == 4'd0);
+  assign last_beat      = precinct_last & (precinct == 4'd15);
 
-  assign s_coef_tready = ready_q & ~rst;
+  assign s_coef_tready = ready & ~rst;
   assign accept        = s_coef_tvalid & s_coef_tready;
 
   // Zero fill stops in front of a precinct whose rows are not yet released.
-  assign fill_go = fill_q & ~(precinct_first & writer_blocked);
+  assign fill_go = filling & ~(precinct_first & writer_blocked);
   assign entry   = accept | fill_go;
 
   assign slice_entry      = accept & first_beat;
-  assign slice_entry_bank = bank_q;
+  assign slice_entry_bank = bank;
 
   // READY PREDICTION
   // Ready is registered, so it is decided one cycle ahead from the state that the
@@ -63,7 +63,7 @@ module lse_coef_in (
   logic ready_next;
 
   always_comb begin
-    if (fill_q) begin
+    if (filling) begin
       fill_next = ~(fill_go & last_beat);
     end else begin
       fill_next = accept & s_coef_tlast & ~last_beat;
@@ -75,11 +75,11 @@ module lse_coef_in (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
-      fill_q  <= 1'b0;
+      ready <= 1'b0;
+      filling  <= 1'b0;
     end else begin
-      ready_q <= ready_next;
-      fill_q  <= fill_next;
+      ready <= ready_next;
+      filling  <= fill_next;
     end
   end
 
@@ -96,16 +96,16 @@ module lse_coef_in (
 
   always_ff @(posedge count_clk) begin
     if (rst) begin
-      beat_in_precinct_q <= 6'd0;
-      precinct_q         <= 4'd0;
-      bank_q             <= 1'b0;
+      beat_in_precinct <= 6'd0;
+      precinct         <= 4'd0;
+      bank             <= 1'b0;
     end else begin
-      beat_in_precinct_q <= beat_in_precinct_q + 6'd1;
+      beat_in_precinct <= beat_in_precinct + 6'd1;
       if (precinct_last) begin
-        precinct_q <= precinct_q + 4'd1;
+        precinct <= precinct + 4'd1;
       end
       if (last_beat) begin
-        bank_q <= ~bank_q;
+        bank <= ~bank;
       end
     end
   end
@@ -121,9 +121,9 @@ module lse_coef_in (
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data  <= fill_q ? 128'd0 : s_coef_tdata;
-    beat_index <= {precinct_q, beat_in_precinct_q};
-    beat_bank  <= bank_q;
+    beat_data  <= filling ? 128'd0 : s_coef_tdata;
+    beat_index <= {precinct, beat_in_precinct};
+    beat_bank  <= bank;
   end
 
   always_ff @(posedge clk) begin

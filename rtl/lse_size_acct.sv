@@ -43,12 +43,16 @@ module lse_size_acct (
       .gated_clk   (histogram_clk)
     );
 
+    logic [15:0][7:0] tally;
+
     always_ff @(posedge histogram_clk) begin
       for (int c = 0; c < 16; c++) begin
-        histogram[b][c] <= (first_beat ? 8'd0 : histogram[b][c]) + {6'd0, increment[c]};
+        tally[c] <= (first_beat ? 8'd0 : tally[c]) + {6'd0, increment[c]};
       end
     end
   end
+
+  assign histogram = {g_bank[1].tally, g_bank[0].tally};
 
   // SUMMING SEQUENCE
   typedef enum logic [2:0] {
@@ -60,8 +64,11 @@ module lse_size_acct (
     WRITE
   } state_t;
 
-  state_t state;
-  logic   sum_bank;
+  state_t     state;
+  logic       sum_bank;
+  logic [3:0] peak;                     // M, the largest group count
+  logic [3:0] bin;                      // next histogram bin to add
+  logic [3:0] plane;                    // coding plane of the next size step
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -77,13 +84,21 @@ module lse_size_acct (
           state <= BASE;
         end
         BASE: begin
-          state <= (peak == 4'd0) ? WRITE : GROUP_STEP;
+          if (peak == 4'd0) begin
+            state <= WRITE;
+          end else begin
+            state <= GROUP_STEP;
+          end
         end
         GROUP_STEP: begin
           state <= SIZE_STEP;
         end
         SIZE_STEP: begin
-          state <= (plane == peak) ? WRITE : GROUP_STEP;
+          if (plane == peak) begin
+            state <= WRITE;
+          end else begin
+            state <= GROUP_STEP;
+          end
         end
         default: begin
           state <= IDLE;
@@ -110,16 +125,10 @@ module lse_size_acct (
   // OPERANDS
   // All sums are in units of four bits: a significant group adds one to a plane.
   logic [15:0][7:0] summed;
-  logic [15:0]      occupied;
   logic [3:0]       highest;
-  logic [3:0]       peak;               // M, the largest group count
-  logic [3:0]       bin;                // next histogram bin to add
-  logic [3:0]       plane;              // coding plane of the next size step
-  logic [7:0]       bin_count;
-  logic [7:0]       groups;             // groups significant in the current plane
-  logic [11:0]      cumulative;
+  logic [11:0]      cumulative;         // C(j) of the last size step
   logic [11:0]      addend_a;
-  logic [11:0]      addend_b;
+  logic [7:0]       addend_b;
   logic [11:0]      sum;
 
   assign summed = histogram[sum_bank];
@@ -127,34 +136,15 @@ module lse_size_acct (
   always_comb begin
     highest = 4'd0;
     for (int c = 1; c < 16; c++) begin
-      occupied[c] = |summed[c];
-      if (occupied[c]) begin
+      if (|summed[c]) begin
         highest = 4'(c);
       end
     end
-    occupied[0] = |summed[0];
   end
 
-  // Groups in the sign plane are 128 minus the empty ones. 129 plus the inverted
-  // count gives that value in the low eight bits of the sum.
-  always_comb begin
-    case (state)
-      BASE: begin
-        addend_a = 12'd129;
-        addend_b = {4'd0, ~bin_count};
-      end
-      GROUP_STEP: begin
-        addend_a = {4'd0, groups};
-        addend_b = {4'd0, bin_count};
-      end
-      default: begin
-        addend_a = cumulative;
-        addend_b = {4'd0, groups};
-      end
-    endcase
-  end
-
-  assign sum = addend_a + addend_b;
+  // The adder takes registered operands only. Each step loads the operands of
+  // the next one, and a group step leaves the group number in addend_b.
+  assign sum = addend_a + {4'd0, addend_b};
 
   // SEQUENCE REGISTERS
   logic step_clk;
@@ -166,27 +156,32 @@ module lse_size_acct (
     .gated_clk   (step_clk)
   );
 
+  // Groups in the sign plane are 128 minus the empty ones. 129 plus the inverted
+  // count gives that value in the low eight bits of the sum.
   always_ff @(posedge step_clk) begin
     case (state)
       PEAK: begin
-        peak      <= highest;
-        bin_count <= summed[0];
+        peak     <= highest;
+        addend_a <= 12'd129;
+        addend_b <= ~summed[0];
       end
       BASE: begin
         cumulative <= {4'd0, sum[7:0]};
-        groups     <= 8'd0;
         plane      <= 4'd1;
         bin        <= peak - 4'd1;
-        bin_count  <= summed[peak];
+        addend_a   <= 12'd0;
+        addend_b   <= summed[peak];
       end
       GROUP_STEP: begin
-        groups <= sum[7:0];
+        addend_a <= cumulative;
+        addend_b <= sum[7:0];
       end
       SIZE_STEP: begin
         cumulative <= sum;
         plane      <= plane + 4'd1;
         bin        <= bin - 4'd1;
-        bin_count  <= summed[bin];
+        addend_a   <= {4'd0, addend_b};
+        addend_b   <= summed[bin];
       end
       default: begin
       end
@@ -196,13 +191,20 @@ module lse_size_acct (
   // SIZE ROW
   // A size step writes C(j) into entries j to 15, so entries past M end up
   // holding C(M).
-  logic [15:0][11:0] row;
+  logic [15:0] reached;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      reached[j] = (4'(j) >= plane);
+    end
+  end
 
   for (genvar j = 0; j < 16; j++) begin : g_entry
-    logic entry_clk;
-    logic entry_load;
+    logic        entry_clk;
+    logic        entry_load;
+    logic [11:0] entry;
 
-    assign entry_load = (state == BASE) | ((state == SIZE_STEP) & (plane <= 4'(j)));
+    assign entry_load = (state == BASE) | ((state == SIZE_STEP) & reached[j]);
 
     lse_clock_gate u_entry_gate (
       .clk         (clk),
@@ -213,13 +215,13 @@ module lse_size_acct (
 
     always_ff @(posedge entry_clk) begin
       if (state == BASE) begin
-        row[j] <= {4'd0, sum[7:0]};
+        entry <= {4'd0, sum[7:0]};
       end else begin
-        row[j] <= sum;
+        entry <= sum;
       end
     end
 
-    assign size_row_data[16 * j +: 16] = {2'b00, row[j], 2'b00};
+    assign size_row_data[16 * j +: 16] = {2'b00, entry, 2'b00};
   end
 
   always_ff @(posedge clk) begin

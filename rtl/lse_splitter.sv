@@ -19,37 +19,27 @@ module lse_splitter (
 );
 
   // GROUP COUNTS
-  logic [1:0][14:0] group_magnitude;
-  logic [1:0][3:0]  group_count;
-
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      group_magnitude[g] = '0;
-      for (int k = 4 * g; k < 4 * g + 4; k++) begin
-        group_magnitude[g] = group_magnitude[g] | beat_data[16 * k +: 15];
+  function automatic logic [3:0] group_count(input logic [14:0] magnitude);
+    group_count = 4'd0;
+    for (int b = 0; b < 15; b++) begin
+      if (magnitude[b]) begin
+        group_count = 4'(b + 1);
       end
     end
-  end
+  endfunction
 
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      group_count[g] = 4'd0;
-      for (int b = 0; b < 15; b++) begin
-        if (group_magnitude[g][b]) begin
-          group_count[g] = 4'(b + 1);
-        end
-      end
-    end
-  end
+  logic [14:0] low_magnitude;           // coefficients 3 to 0
+  logic [14:0] high_magnitude;          // coefficients 7 to 4
+
+  assign low_magnitude  = beat_data[14:0] | beat_data[30:16] | beat_data[46:32] | beat_data[62:48];
+  assign high_magnitude = beat_data[78:64] | beat_data[94:80] | beat_data[110:96] | beat_data[126:112];
 
   // BIT TRANSPOSE
   logic [15:0][7:0] plane_bits;
 
-  always_comb begin
-    for (int p = 0; p < 16; p++) begin
-      for (int k = 0; k < 8; k++) begin
-        plane_bits[p][k] = beat_data[16 * k + p];
-      end
+  for (genvar p = 0; p < 16; p++) begin : g_plane
+    for (genvar k = 0; k < 8; k++) begin : g_coefficient
+      assign plane_bits[p][k] = beat_data[16 * k + p];
     end
   end
 
@@ -65,7 +55,7 @@ module lse_splitter (
 
   always_ff @(posedge split_clk) begin
     lane_bits    <= plane_bits;
-    group_counts <= {group_count[1], group_count[0]};
+    group_counts <= {group_count(high_magnitude), group_count(low_magnitude)};
     lane_index   <= beat_index;
     lane_bank    <= beat_bank;
   end

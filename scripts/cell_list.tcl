@@ -1,5 +1,3 @@
-# Usage: tclsh scripts/cell_list.tcl LIBERTY_DIR OUTPUT_DIR
-
 proc read_liberty_file {path} {
     set channel [open $path rb]
     if {[string match *.gz $path]} {
@@ -97,7 +95,7 @@ foreach cell [lsort [array names kind]] {
     }
     lassign $parts function drive vt
     set flags $kind($cell)
-    set sequential [expr {[dict size $flags] > 0 && ([dict exists $flags flop] || [dict exists $flags latch] || [dict exists $flags clock_gate])}]
+    set sequential [expr {[dict exists $flags flop] || [dict exists $flags latch] || [dict exists $flags clock_gate]}]
     set clock_gate [dict exists $flags clock_gate]
     set latch [expr {[dict exists $flags latch] && !$clock_gate}]
 

@@ -93,11 +93,13 @@ package lse_tb_pkg;
     int slice;                              // since the core reset
     int index;                              // within the slice
     bit complete;
+    int planes_seen;                        // bit j set once coding plane j was sent
 
     function new(int slice_number, int precinct_index);
       slice = slice_number;
       index = precinct_index;
       complete = 0;
+      planes_seen = 0;
       foreach (coefs[i]) coefs[i] = '0;
     endfunction
 
@@ -109,7 +111,9 @@ package lse_tb_pkg;
 
   class slice_record;
     config_t candidates[$];                 // settings the slice may use
-    longint start_cycle;
+    int start_cycle;
+    real start_time;
+    int base_cursor_at_start;               // base packets checked when the slice began
   endclass
 
   function automatic bit same_config(config_t a, config_t b);

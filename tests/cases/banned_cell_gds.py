@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Writes a GDS whose banned references sit in an array and in a repeated subcell.
 
 import sys
 

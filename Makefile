@@ -1,0 +1,84 @@
+include flow/settings.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+.PHONY: cells synth audit test-audit FORCE
+
+# STAGE FINGERPRINTS
+# A stage's inputs.sha holds the hash of its input files and settings, and is
+# rewritten only when that hash changes. Outputs depend on it rather than on
+# the inputs, so a stage reruns on new content and never on a new date.
+# Usage in a recipe: $(call fingerprint,STAGE_DIR,FILES,SETTINGS)
+define fingerprint
+@mkdir -p $(1)
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1)/inputs.sha.new
+@if cmp -s $(1)/inputs.sha.new $(1)/inputs.sha; then rm $(1)/inputs.sha.new; else mv $(1)/inputs.sha.new $(1)/inputs.sha; fi
+endef
+
+FORCE:
+
+# CELL LIST
+KIT_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*.lib*))
+CELLS_INPUTS := scripts/cell_list.tcl $(foreach lib,$(KIT_LIBS),$(if $(findstring _SRAM_,$(lib)),,$(lib)))
+
+$(CELLS_DIR)/inputs.sha: FORCE
+	$(call fingerprint,$(CELLS_DIR),$(CELLS_INPUTS))
+
+$(BANNED_FILE) $(DONT_USE_FILE) &: $(CELLS_DIR)/inputs.sha
+	tclsh scripts/cell_list.tcl $(LIB_DIR) $(CELLS_DIR) | tee $(CELLS_DIR)/cell_list.log
+
+cells: $(BANNED_FILE) $(DONT_USE_FILE)
+
+# SYNTHESIS
+SYNTH_PARAMETERS := $(if $(OUT_FIFO_DEPTH),OUT_FIFO_DEPTH=$(OUT_FIFO_DEPTH))
+SYNTH_INPUTS := flow/synth.tcl $(SYNTH_CELL_FILES) $(RTL_FILES) $(DONT_USE_FILE) $(BANNED_FILE) \
+	scripts/audit_cells.py $(SYNTH_FLOP_LIB) $(SYNTH_LOGIC_LIBS) $(MACRO_LIBS)
+SYNTH_SETTINGS := $(TOP) $(SYNTH_PARAMETERS) $(SYNTH_DELAY_PS)
+
+$(SYNTH_DIR)/inputs.sha: $(BANNED_FILE) $(DONT_USE_FILE) FORCE
+	$(call fingerprint,$(SYNTH_DIR),$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+# The netlist is moved into place only once the audit has passed on it.
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -f $@ $(SYNTH_DIR)/lse.unchecked.v
+	SYNTH_TOP='$(TOP)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_RTL='$(RTL_FILES)' \
+	SYNTH_CELL_FILES='$(SYNTH_CELL_FILES)' SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
+	SYNTH_FLOP_LIB='$(SYNTH_FLOP_LIB)' SYNTH_LOGIC_LIBS='$(SYNTH_LOGIC_LIBS)' \
+	MACRO_LIBS='$(MACRO_LIBS)' DONT_USE_FILE='$(DONT_USE_FILE)' SYNTH_DELAY_PS='$(SYNTH_DELAY_PS)' \
+	$(YOSYS) -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	$(AUDIT) $(SYNTH_DIR)/lse.unchecked.v | tee $(SYNTH_DIR)/audit.txt
+	mv $(SYNTH_DIR)/lse.unchecked.v $@
+	cat $(SYNTH_DIR)/cells.txt
+
+synth: $(NETLIST)
+
+# PHYSICAL STAGES
+-include flow/pnr.mk
+
+# CELL AUDIT
+# The physical stages add their checkpoints to AUDIT_FILES in flow/pnr.mk, as
+# netlist, DEF, ODB or GDS, which is why this part follows the include.
+AUDIT_FILES += $(NETLIST)
+
+audit: $(BANNED_FILE) $(AUDIT_FILES)
+	$(AUDIT) $(AUDIT_FILES)
+
+# Each case must give exactly the expected exit status and summary line.
+# Usage in a recipe: $(call expect_audit,INPUT,STATUS,SUMMARY)
+TEST_DIR := $(BUILD)/tests
+define expect_audit
+@status=0; $(AUDIT) $(1) > $(TEST_DIR)/$(notdir $(1)).txt || status=$$?; \
+if [ $$status -ne $(2) ] || ! grep -qxF '$(3)' $(TEST_DIR)/$(notdir $(1)).txt; then \
+	cat $(TEST_DIR)/$(notdir $(1)).txt; echo "test-audit: $(1) gave exit $$status, expected $(2) and '$(3)'"; exit 1; \
+else echo "test-audit: $(1) exit $$status as expected"; fi
+endef
+
+test-audit: $(BANNED_FILE)
+	@mkdir -p $(TEST_DIR)
+	$(PYTHON_EXE) tests/cases/banned_cell_gds.py $(TEST_DIR)/banned_cell.gds
+	$(call expect_audit,tests/cases/banned_cell_netlist.v,1,audit_cells: FAIL 5 banned instances in 1 of 1 inputs)
+	$(call expect_audit,tests/cases/banned_cell.def,1,audit_cells: FAIL 2 banned instances in 1 of 1 inputs)
+	$(call expect_audit,$(TEST_DIR)/banned_cell.gds,1,audit_cells: FAIL 8 banned instances in 1 of 1 inputs)
+	$(call expect_audit,tests/cases/clean_cell_netlist.v,0,audit_cells: PASS no banned instances in 1 inputs)

@@ -1,0 +1,81 @@
+# CLOCKS
+# In shift mode both clock pins carry the one tester clock, so the two clocks
+# share a waveform and every path between them is timed as synchronous.
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name fabric_clk -period 10000 -waveform {0 5000} [get_ports fabric_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 100 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1 and leaves
+# the gated registers untimed, so a flow session may set free_scan_enable to
+# leave scan_en free.
+if {![info exists ::free_scan_enable] || !$::free_scan_enable} {
+    # Shift mode holds scan_en high, so every clock gate is open and no SRAM
+    # is written while the chains shift.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS, LOADS AND DERATES
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they carry a wider derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# Coefficient stream
+set_input_delay {*}$core_outside -max 350 [get_ports {s_coef_tdata* s_coef_tvalid s_coef_tlast}]
+set_input_delay {*}$core_outside -min 0 [get_ports {s_coef_tdata* s_coef_tvalid s_coef_tlast}]
+set_output_delay {*}$core_outside -max 350 [get_ports s_coef_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_coef_tready]
+
+# Layer streams
+set_input_delay {*}$core_outside -max 500 [get_ports m_layer*_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_layer*_tready]
+set_output_delay {*}$core_outside -max 500 [get_ports {m_layer*_tdata* m_layer*_tvalid m_layer*_tlast}]
+set_output_delay {*}$core_outside -min 0 [get_ports {m_layer*_tdata* m_layer*_tvalid m_layer*_tlast}]
+
+# Rate feedback
+set_input_delay {*}$core_outside -max 500 [get_ports {rate_data* rate_valid}]
+set_input_delay {*}$core_outside -min 0 [get_ports {rate_data* rate_valid}]
+set_output_delay {*}$core_outside -max 500 [get_ports rate_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports rate_ready]
+
+# AHB-Lite
+set_input_delay {*}$fabric_outside -max 1800 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_output_delay {*}$fabric_outside -max 1800 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+
+# Scan
+set_input_delay {*}$core_outside -max 2000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# ASYNCHRONOUS RESETS
+# The raw resets stay asynchronous to the tester clock. The zero input delay
+# only gives the timer a start point for the bound.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
+# Both resets, bounded to one shift period
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+# Both resets, asynchronous to the clock, so no hold check
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

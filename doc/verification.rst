@@ -1,0 +1,192 @@
+Ruddy-LSE verification
+======================
+
+The block is verified at its ports by one self-checking testbench, ``lse_tb``, against a
+reference model written from the interface specification (Ruddy-LSE interface). Neither reads the
+RTL's internals. The bench drives the coefficient stream, the rate link, the four layer streams
+and the AHB-Lite slave, predicts every packet of every layer from the model, and judges each run by
+its own checks alone. A run ends with ``BENCH PASS`` only when every check held. Otherwise it
+prints ``BENCH FAIL`` and stops at the first ``$error``.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/lse_model_pkg.sv``
+     - Reference model: group counts, coding planes, C(j), base and refinement cuts, header,
+       payload packing, base and refinement packets, BASE_SIZE clamping
+   * - ``tb/lse_tb_pkg.sv``
+     - Precinct generators, scoreboard records and the model self-test
+   * - ``tb/lse_tb.sv``
+     - Top module ``lse_tb``: clocks, drivers, monitors, scoreboard, AHB master and the runs
+   * - ``tb/pending``
+     - Open items of the bench, one row each
+
+The bench compiles with Verilator from the repository root, for example::
+
+    verilator --binary --timing -j 2 -Wno-fatal --top-module lse_tb \
+        rtl/*.sv rtl/models/*.sv model/lse_model_pkg.sv tb/lse_tb_pkg.sv tb/lse_tb.sv
+    obj_dir/Vlse_tb +test=workload +period_ns=1.0
+
+Clocks and stimulus
+-------------------
+
+``core_clk`` takes its period from ``+period_ns`` (1.0 ns by default). ``fabric_clk`` runs at
+4.014 ns, which is within 1% of its 4 ns target and lets the phase between the clocks drift through
+a whole core period every 77 fabric cycles. Reset pins change between clock edges, so the edge at
+which the synchronizer first samples a new level is never in doubt. Both resets are asserted from
+time zero, and nothing is judged in a domain before its reset has acted.
+
+Every input changes on the rising edge of its clock by a non-blocking assignment. The sources hold
+valid and data until the beat transfers, and they change only when a core reset drops what was in
+flight.
+
+How the model scores
+--------------------
+
+The bench keeps its own copy of what the block must have received. It counts input beats by the
+framing rule, fills zeros after an early TLAST, numbers slices from the last core reset, and
+assigns the rate words to precincts in the order they transferred. Each layer then has a cursor on
+the next precinct that may send on it. At every TLAST the collected packet is compared beat for
+beat with the model's packet for that precinct.
+
+The setting of a slice is not always known in advance, because a write that ends less than 32
+fabric cycles before beat 0 of a slice may apply to that slice or to the next. The bench therefore
+gives each slice a list of candidate settings:
+
+* the setting sent last before the window, and every setting sent inside it (a write, or the
+  reset values after a fabric reset ends);
+* for the first slice after a core reset, every value the registers held between the end of that
+  reset and beat 0.
+
+A packet drops every candidate that predicts something else, for the whole slice and for all four
+layers at once, so a slice split between two settings fails. A precinct that sends nothing on a
+layer under some remaining candidate is passed over when the next packet belongs to a later
+precinct. At the end of a run every precinct whose rate word was taken must be accounted for on
+every layer.
+
+Besides the model comparison, these rules are checked in every cycle or on every packet:
+
+* no control output is unknown once the domain's reset has acted;
+* a layer stream never drops valid or changes its beat before the beat transfers, except when a
+  core reset takes effect;
+* from edge 3 of a core reset assertion to edge 2 of its release, ``s_coef_tready``,
+  ``rate_ready`` and every ``m_layerN_tvalid`` are low;
+* a rate word transfers only after its precinct was written;
+* a refinement packet fits its budget (8 bytes per beat), a header has the right layer and at
+  most five planes, and no packet exceeds 48 beats;
+* when every previous packet has left and the ready inputs stay high, each header of the precinct
+  transfers by 7 edges after its rate word;
+* after a core reset alone, ``s_coef_tready`` rises within 64 core plus 16 fabric cycles of edge
+  2 of the release (plus two core cycles for the ready register) while a beat is offered;
+* every AHB transfer gets the response the rules give (zero-wait OKAY, or the two-cycle ERROR with
+  zero data), ``ahb_hrdata`` is zero outside an OKAY read, and ID, BASE_SIZE and LAYER_EN read
+  exactly what the register model holds;
+* a counter read during traffic returns a value the counter held within the 64 fabric cycles
+  before the read, and after 64 idle fabric cycles every counter reads exactly.
+
+The model checks itself at the start of every run against precincts worked out by hand: an
+all-zero precinct, one group with counts 3 and 2, a precinct with largest count 8, a dense precinct
+at BASE_SIZE 17, planes of exactly one beat and of one beat plus four bits, a disabled layer, and
+the clamping examples.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Review finding or section
+   * - ``+test=workload``
+     - Input in every cycle, every ready high, rate words always offered, eight dense slices with
+       budgets above the five-plane cap. Prints ``FIGURE slice_cycles`` (worst slice from slice 2
+       to 7) and fails above 1,024. ``FIGURE steady_start_ns`` and ``steady_end_ns`` bound the
+       window for power.
+     - DR4, DR5, Throughput
+   * - ``+test=sparse``
+     - Sparse slices with largest count 8 or less, all-zero slices and nearly empty precincts. At
+       least 16 base packets must carry the top magnitude planes of such a precinct.
+     - DR1, Cut rule
+   * - ``+test=budgets``
+     - Budgets 0 to 9 bytes, exact fits at a beat boundary and four bits over, 23 and 24 bytes,
+       the five-plane cap (327, 328 and 329 bytes) and budgets of 0xFFFF on each layer. Rate words
+       are offered only once the outputs have drained, so every one is held to the 7-cycle bound.
+     - DR2, Rate words
+   * - ``+test=base_size``
+     - BASE_SIZE 17 with dense data and unlimited budgets (every coding plane delivered), BASE_SIZE
+       48, writes of 0, 5, 200, a byte write of 1 at 0x005 and a halfword write at 0x006, each read
+       back clamped and then used by a slice.
+     - DR3, Registers
+   * - ``+test=alternate``
+     - BASE_SIZE 48 in a throughput run: six slices alternating nearly empty and dense precincts,
+       then six slices where word 0 has count 15, word 7 count 12 and the rest count 1. At most
+       1,024 cycles per slice.
+     - DR10, Throughput
+   * - ``+test=backpressure``
+     - All layers stalled until the input stalls, with both registers written during the stall.
+       Slow draining so that slice s+2 starts while slice s is still cut, with a write in between.
+       A MAC that takes each base packet whole before the refinements. Layer 3 held for 1,500
+       cycles while the other layers must go on and a started base packet must end.
+     - DR9, Configuration, Throughput
+   * - ``+test=framing``
+     - TLAST early on beats 100, 0 and 1,022, late by six beats, and missing. FRAME_ERRORS must
+       reach 6 and SLICES_IN 8.
+     - Input framing
+   * - ``+test=ahb``
+     - Every register at every size and byte offset, misaligned, too wide and unmapped accesses,
+       writes to read-only registers, lane masking on BASE_SIZE and LAYER_EN, read after write,
+       ERROR between OKAY transfers, SEQ transfers, IDLE and BUSY cycles, other slaves' transfers
+       and wait states, CONFIG_PENDING in the cycle after a write, counters after idle.
+     - Registers, Transfers and responses
+   * - ``+test=core_reset``
+     - A core reset at minimum length with every FIFO full and BASE_SIZE 24, traffic offered in
+       the first cycle after it, then a reset at idle (counters read zero, nothing comes out) and
+       a reset in the middle of packets under random stalls just after a write.
+     - DR6, DR8, Core reset
+   * - ``+test=fabric_reset``
+     - A fabric reset at minimum length in sustained traffic, which must not slow the core. An AHB
+       write and read taken at each edge from edge 1 of the assertion to edge 4 of the release,
+       and a stream of reads across a release. Registers and packets return to 32 and 0xE.
+     - DR6, DR7, Fabric reset
+   * - ``+test=resets``
+     - Both resets together in random order and overlap, each reset at its minimum length alone
+       and together from random states, a core reset started every 3 core cycles and a fabric
+       reset every fabric cycle across the configuration transfer that follows a write.
+     - Both resets
+   * - ``+test=random +seed=1``
+     - Random data, budgets, enables, stalls, long holds on single layers, framing errors,
+       register writes and reads, bus noise, and a core and a fabric reset at random times.
+     - All sections
+
+All twelve runs take about 2 s on the RTL with Verilator, and each has a 200 us watchdog.
+
+Coverage and mutants
+--------------------
+
+We expect the runs together to reach the line and branch targets without exclusions. The scan
+ports and the ``scan_en`` terms in the wrappers are not exercised by this bench. The scan shift
+simulation covers them.
+
+For mutants, the scoreboard compares every beat and the cursor rule catches a missing or extra
+packet on any layer. Control mutants on the handshakes show up through the reset-idle, stability
+and rate-bound checks, on the counters through the exact reads after idle, and in the AHB slave
+through the response check on every fabric edge. A mutant that changes only ``m_layerN_tdata`` or
+``m_layerN_tlast`` while valid is low cannot be caught, because the interface leaves those values
+free.
+
+Not covered
+-----------
+
+* Counter wrap at 2^32 and the slice number wrap at 256 are too far for these runs.
+* The speed of the zero fill after an early TLAST is not specified, so it is not checked.
+* Resets shorter than the minimum lengths are outside the specification.
+* The scan mode (``scan_en`` high) is left to the scan shift simulation.
+* How far the other layers run ahead of a held layer is not specified as a number. The
+  backpressure run asks for at least 8 packets on each of layers 0 to 2 in 1,500 cycles.
+* STATUS.CONFIG_PENDING has no stated time to fall. The bench allows 64 fabric cycles.
