@@ -82,3 +82,18 @@ test-audit: $(BANNED_FILE)
 	$(call expect_audit,tests/cases/banned_cell.def,1,audit_cells: FAIL 2 banned instances in 1 of 1 inputs)
 	$(call expect_audit,$(TEST_DIR)/banned_cell.gds,1,audit_cells: FAIL 8 banned instances in 1 of 1 inputs)
 	$(call expect_audit,tests/cases/clean_cell_netlist.v,0,audit_cells: PASS no banned instances in 1 inputs)
+
+# PROJECT TESTS
+# The test command of the README and of CI. signoff exits 0 when every check
+# that it ran passed or is listed in signoff/pending or tb/pending.
+SIGNOFF_OUT := build/signoff
+.PHONY: test test-function test-early
+
+test-function:
+	signoff run signoff/lse.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j $(THREADS)
+
+test-early: $(PLACE_DIR)/lse.odb
+	signoff run signoff/lse.toml --early $(PLACE_DIR)/lse.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
+
+test: test-audit test-function ci-flow test-early
+	@echo "test: 4 passed, 0 failed"

@@ -370,7 +370,7 @@ lse_cutter
    * - ``descriptor_free``
      - in
      - 4
-     - packer N can take a descriptor
+     - packer N has read its current packet and can take the next descriptor
    * - ``descriptor_valid``
      - out
      - 4
@@ -565,7 +565,7 @@ Parameters ``LAYER`` (0 to 3) and ``OUT_FIFO_DEPTH``.
    * - ``descriptor_free``
      - out
      - 1
-     - the packer can take a descriptor
+     - the packer has read its current packet and can take the next descriptor
    * - ``read_grant``, ``read_start``
      - in
      - 1, 1
@@ -773,10 +773,12 @@ of 16 units each. It recovers M from the size row, as the first j from which C(j
 
 ``rate_ready`` is high when the cutter holds the next precinct's size row and base cut, the count
 buffer has loaded its count words, and every packer can take a descriptor, which a packer can once
-it has read the last word of its current packet. The packer pipeline is at most five stages, so the
-last beats of the current packets reach the FIFOs by edge t + 6, ahead of the new headers, and the
-7-cycle bound holds whenever those packets have left the ports. A disabled layer and a budget under
-8 bytes give a descriptor that sends nothing.
+it has read the last word of its current packet and, on a refinement layer, written that packet's
+header. A held port therefore never stops the reads of a precinct whose base packet has started.
+The packer pipeline is at most five stages, so the last beats of the current packets reach the
+FIFOs by edge t + 6, ahead of the new headers, and the 7-cycle bound holds whenever those packets
+have left the ports. A disabled layer and a budget under 8 bytes give a descriptor that sends
+nothing.
 
 Packing
 -------
@@ -817,11 +819,12 @@ eight cycles and take the address bus. Reads that start on a slot meet slots at 
 16, 24, 32 and 40, so the window has at most six stalls and lasts at most 46 cycles.
 
 The cut of the next precinct overlaps the drain of the current one, because ``rate_ready`` rises as
-soon as the packers have read their last words. From a handshake at edge t the cuts end at t + 5,
-the first read is served at t + 6, and the last of at most 46 read cycles ends near t + 51, when the
-next rate word can be taken. Registering ``rate_ready`` and the size row and count loads add up to
-four cycles, so one precinct takes about 52 to 56 cycles from one rate handshake to the next, which
-leaves 8 to 12 of its 64 cycles spare.
+soon as the packers have read their last words. From a handshake at edge t the last header is
+pushed at t + 6, ``read_start`` follows, and the first read cycle starts at t + 8. The last of at
+most 46 read cycles ends at t + 54. ``reads_done`` and the registered ``rate_ready`` take one cycle
+each, so the next handshake is at t + 56. One precinct takes 56 cycles from one rate handshake to
+the next, which leaves 8 of its 64 cycles spare. The size row and count loads of the next precinct
+run during the reads.
 
 .. list-table::
    :header-rows: 1
@@ -845,8 +848,8 @@ leaves 8 to 12 of its 64 cycles spare.
      - at most 46 cycles
      - 40 + 6
    * - Handshake to handshake
-     - about 52 to 56 cycles
-     - 6 to the first read, 46, and up to 4 of loads and registers
+     - 56 cycles
+     - 8 to the first read, 46 of reads, 2 to the next handshake
    * - Refinement packet
      - at most 41 beats
      - 1 header + 5 x 512 / 64

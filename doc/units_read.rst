@@ -195,7 +195,7 @@ lse_cutter
    * - ``descriptor_free``
      - in
      - 4
-     - packer N can take a descriptor
+     - packer N has read its current packet and can take the next descriptor
    * - ``descriptor_valid``
      - out
      - 4
@@ -390,7 +390,7 @@ Parameters ``LAYER`` (0 to 3) and ``OUT_FIFO_DEPTH``.
    * - ``descriptor_free``
      - out
      - 1
-     - the packer can take a descriptor
+     - the packer has read its current packet and can take the next descriptor
    * - ``read_grant``, ``read_start``
      - in
      - 1, 1
@@ -468,7 +468,7 @@ advances it once per precinct, so no precinct number crosses between the units.
    buffer reads the precinct's eight count words (address {bank, precinct, word}) and pulses
    ``counts_loaded``.
 #. The cutter reads the size row, finds M and the base cut, and forms the differences for
-   layer 1. It then raises ``rate_ready``.
+   layer 1. It raises ``rate_ready`` once every packer has read the current precinct.
 #. After the rate word the cutter cuts layers 1 to 3 and hands each packer its descriptor. A
    refinement packer writes its header into its FIFO as soon as its previous packet is complete.
    The base packer queues the descriptor for its packet sequencer.
@@ -546,14 +546,22 @@ which can be long before the slice is cut to the end.
 Rate handshake
 ~~~~~~~~~~~~~~
 
-``rate_ready`` is registered and forced low by ``core_rst``. It is high while the cutter is in
-``WAIT_RATE`` and every packer can take a descriptor: the pending slot of each refinement packer
-is empty, and both the pending slot and the sequencer's next slot of the base packer are empty.
-It falls in the cycle after the handshake.
+``rate_ready`` is registered, forced low by ``core_rst``, and falls in the cycle after the
+handshake. It is high while the cutter is in ``WAIT_RATE`` and every packer asserts
+``descriptor_free``. A packer does so when all of these hold:
 
-The pending slots empty at ``read_start`` of the previous precinct, so the rate word of the next
-precinct is normally taken while the current one is still being read. The cut then overlaps the
-reads and the drain, and is off the critical path of the cycle account.
+* its pending slot is empty, and for the base packer the sequencer's next slot as well;
+* it has had the last read of its current packet (``reads_done``);
+* for a refinement packer, the header of the current packet is in the FIFO.
+
+The rate word of the next precinct is therefore taken only after the current precinct has been
+read. Taking it at ``read_start``, while the reads still run, would let a held port stop the reads
+of the current precinct after the base sequencer had already sent the header, count words and
+padding of the next one, and that base packet would then wait for reads that cannot start. The
+header condition is needed for a header-only packet whose FIFO was full at ``read_start``,
+because the next ``read_start`` waits for that header as well. The pipeline drain and the header
+of the next packet overlap the cut, but the cut itself is on the critical path of the cycle
+account.
 
 The 7-cycle bound follows from the table above. Each descriptor is combinational in its finish
 cycle, and a refinement packer writes the header into its FIFO at the end of that same cycle,
@@ -682,21 +690,22 @@ The dense worst case has every layer reading five planes and a write slot every 
      - 40
    * - Write slots met by 46 cycles of reads
      - 6
-   * - Pipeline drain after the last read (three stages and a flush)
-     - 4
-   * - Header of the next packet written into the FIFO
+   * - ``reads_done`` and the registered ``rate_ready`` after the last read
      - 1
+   * - Rate handshake
+     - 1
+   * - Cut of the three refinement layers (``CUT_1`` to ``FINISH_3``)
+     - 6
    * - ``read_start`` and first request of the next precinct
      - 2
    * - Total per precinct
-     - 53
+     - 56
    * - Per slice of 16 precincts
-     - 848
+     - 896
 
-This leaves 176 cycles of the 1,024 in a slice. The cut is not in the account, because
-``rate_ready`` for the next precinct rises two cycles after ``read_start`` of the current one and
-the cut ends six cycles after the handshake, long before the reads end. The flush is needed only when a payload does not end on a beat
-boundary, so precincts whose words are all dense take 52 cycles.
+This leaves 128 cycles of the 1,024 in a slice. The pipeline drain (three stages and a flush) and
+the header write of the next packet fit within the cut. The size row read and base cut of the
+next precinct are done while the current one is read, so they are not in the account either.
 
 Clock gating and resets
 -----------------------

@@ -130,3 +130,6 @@ pdn: $(PDN_DIR)/lse.odb
 place: $(PLACE_DIR)/lse.odb $(PLACE_DIR)/timing_func.rpt $(PLACE_DIR)/timing_shift.rpt $(PLACE_DIR)/layout.png
 	cat $(PLACE_DIR)/place.rpt $(PLACE_DIR)/timing_func.rpt $(PLACE_DIR)/timing_shift.rpt
 ci-flow: place check-floorplan test-check-floorplan
+
+# BACK END
+-include flow/backend.mk

@@ -210,6 +210,7 @@ proc stitch_chains {block flops chain_count out_file} {
     remove_dangling $block [lsort -unique $old_nets]
 
     set buffer [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+    set lockup_master [[ord::get_db] findMaster DFFLQNx1_ASAP7_75t_L]
     set total [llength $order]
     set clock_of [dict create]
     foreach inst $core_flops { dict set clock_of $inst core_clk }
@@ -236,7 +237,23 @@ proc stitch_chains {block flops chain_count out_file} {
         }
 
         set position 0
+        set previous_clock core_clk
         foreach inst $members {
+            # A falling-edge core flop ahead of the first fabric flop lets the two
+            # clock pins arrive up to about half a shift period apart in test.
+            if {$previous_clock eq "core_clk" && [dict get $clock_of $inst] eq "fabric_clk"} {
+                set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
+                [$lockup findITerm D] connect $net
+                [$lockup findITerm CLK] connect [[$block findBTerm core_clk] getNet]
+                set net [odb::dbNet_create $block scan_lockup_out_$chain]
+                [$lockup findITerm QN] connect $net
+                lassign [$inst getLocation] x y
+                $lockup setLocation $x $y
+                $lockup setPlacementStatus PLACED
+                puts $channel "$chain $position [$lockup getName] core_clk_fall"
+                incr position
+            }
+            set previous_clock [dict get $clock_of $inst]
             [$inst findITerm SI] connect $net
             set q [$inst findITerm QN]
             set net [$q getNet]

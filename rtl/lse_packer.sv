@@ -91,6 +91,9 @@ module lse_packer #(
   assign served = read_grant & ~write_slot;
 
   // PENDING DESCRIPTOR
+  // The slot takes the next precinct only once the current packet has had its last read, and for
+  // a refinement layer its header written. Otherwise a held port could stop the reads of a precinct
+  // whose other packets have already started to go out.
   logic        pending_valid;
   logic        pending_send;
   logic [3:0]  pending_first;
@@ -553,7 +556,7 @@ module lse_packer #(
     end
 
     assign header_ready = 1'b1;
-    assign descriptor_free = ~pending_valid & ~next_valid;
+    assign descriptor_free = ~pending_valid & ~next_valid & reads_done;
     assign start_ready = pending_valid & reads_done & pipeline_empty;
 
   end else begin : g_refinement
@@ -640,7 +643,7 @@ module lse_packer #(
     assign fifo_push = push_current_header | push_pending_header | payload_push;
     assign payload_space = {1'b0, fifo_space};
     assign header_ready = current_header_done;
-    assign descriptor_free = ~pending_valid;
+    assign descriptor_free = ~pending_valid & current_header_done & reads_done;
     assign start_ready = pending_valid & current_complete & (pending_header_done | ~can_push);
     assign emit_word_index = 3'd0;
     assign emit_done = 1'b0;

@@ -265,6 +265,8 @@ proc next_stage {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
+            } elseif {[[$iterm getMTerm] getName] eq "D" && [regexp {^DFFLQN} $master]} {
+                lappend found $inst
             } elseif {[regexp {^(BUF|HB)} $master]} {
                 lappend queue [[$inst findITerm Y] getNet]
             }
@@ -303,6 +305,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
             lappend problems "synchronizer [$flop getName] in chain $chain"
         }
         set domain [clock_port [$flop findITerm CLK]]
+        if {[regexp {^DFFLQN} [[$flop getMaster] getName]]} {
+            set domain lockup
+        }
         if {[lindex $domains end] ne $domain} {
             lappend domains $domain
         }
@@ -310,7 +315,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         set net [[$flop findITerm QN] getNet]
     }
     lappend lengths $length
-    if {$domains ni {core_clk fabric_clk {core_clk fabric_clk}}} {
+    # The core segment leads, and a falling-edge lockup flop separates it from
+    # the fabric segment.
+    if {$domains ni {core_clk fabric_clk {core_clk lockup fabric_clk}}} {
         lappend problems "chain $chain runs through [join $domains { then }]"
     }
 }

@@ -13,6 +13,8 @@ module lse_tb;
   localparam int CONFIG_WINDOW = 32;        // fabric cycles before beat 0
   localparam int SNAPSHOT_AGE = 64;         // fabric cycles
   localparam int STATUS_LIMIT = 64;         // fabric cycles for CONFIG_PENDING to fall
+  localparam int PACKET_LIMIT = 64;         // cycles from a rate word to its packet's end, plus owed beats
+  localparam int HELD_CAPACITY = 21;        // beats a refinement layer can hold: FIFO 16 plus 5 in flight
 
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_BASE_SIZE = 12'h004;
@@ -184,6 +186,16 @@ module lse_tb;
   } bound_t;
   bound_t bound_checks[$];
   int     bound_checks_done;
+
+  // packet completion under a stall elsewhere
+  typedef struct {
+    int index;
+    int layer;
+    int rate_cycle;
+    int deadline;
+  } completion_t;
+  completion_t completions[$];
+  int          completions_met[4];
   int     expected_total[4];
   bit     totals_known;
 
@@ -302,6 +314,7 @@ module lse_tb;
     end
     dr1_precincts = 0;
     bound_checks_done = 0;
+    foreach (completions_met[layer]) completions_met[layer] = 0;
     totals_known = 1;
 
     source_percent = 100;
@@ -477,6 +490,86 @@ module lse_tb;
     end
   endfunction
 
+  // STALL RULE
+
+  function automatic int packet_size(int index, config_t cfg, int layer);
+    cut_t cut;
+    cut = cut_precinct(precincts[index].sizes, cfg, rate_log[index]);
+    if (!cut.sends[layer]) return 0;
+    if (layer == 0) return cfg.base_size;
+    return 1 + (cut.bits[layer] + 63) / 64;
+  endfunction
+
+  // Beats of the precincts before the given one that have not yet transferred on the layer,
+  // taken as the largest or the smallest over the settings each slice may still use.
+  function automatic int owed_beats(int layer, int stop, bit upper);
+    int owed;
+    owed = -collected[layer].beats.size();
+    for (int index = cursor[layer]; index < stop; index++) begin
+      slice_record slice;
+      int bound;
+      slice = slices[precincts[index].slice];
+      bound = upper ? 0 : BASE_SIZE_MAX;
+      foreach (slice.candidates[c]) begin
+        int size;
+        size = packet_size(index, slice.candidates[c], layer);
+        if (upper ? size > bound : size < bound) bound = size;
+      end
+      owed += bound;
+    end
+    return owed;
+  endfunction
+
+  // A rate word is taken only once every layer has read the precinct before it, so a refinement
+  // layer can owe no more beats than its FIFO and pipeline hold.
+  function automatic void check_rate_against_owed(int index);
+    for (int layer = 1; layer < 4; layer++) begin
+      int owed;
+      owed = owed_beats(layer, index, 0);
+      if (owed > HELD_CAPACITY)
+        fail($sformatf("rate word %0d taken while m_layer%0d still owes %0d beats of earlier precincts, more than the %0d it can hold",
+                       index, layer, owed, HELD_CAPACITY));
+    end
+  endfunction
+
+  // Every packet of the precinct must end within PACKET_LIMIT cycles plus the beats owed ahead of
+  // it on the layer, as long as the layer's ready stays high, whatever the other layers do.
+  function automatic void plan_completions(int index);
+    slice_record slice;
+    slice = slices[precincts[index].slice];
+    for (int layer = 0; layer < 4; layer++) begin
+      bit sends;
+      completion_t entry;
+      sends = 1;
+      foreach (slice.candidates[c]) begin
+        if (packet_size(index, slice.candidates[c], layer) == 0) sends = 0;
+      end
+      if (!sends) continue;
+      entry.index = index;
+      entry.layer = layer;
+      entry.rate_cycle = core_cycle;
+      entry.deadline = core_cycle + PACKET_LIMIT + owed_beats(layer, index, 1);
+      completions.push_back(entry);
+    end
+  endfunction
+
+  function automatic void check_completions();
+    for (int i = completions.size() - 1; i >= 0; i--) begin
+      completion_t entry;
+      entry = completions[i];
+      if (last_ready_low[entry.layer] >= entry.rate_cycle) begin
+        completions.delete(i);
+      end else if (cursor[entry.layer] > entry.index) begin
+        completions_met[entry.layer]++;
+        completions.delete(i);
+      end else if (core_cycle > entry.deadline) begin
+        fail($sformatf("m_layer%0d: packet of precinct %0d not ended by edge %0d, %0d after its rate word",
+                       entry.layer, entry.index, entry.deadline, entry.deadline - entry.rate_cycle));
+        completions.delete(i);
+      end
+    end
+  endfunction
+
   // RATE WORDS AND THE HEADER BOUND
 
   function automatic void rate_accept(bit [47:0] data);
@@ -493,6 +586,8 @@ module lse_tb;
     end
     rate_log.push_back(data);
     count_event(2);
+    check_rate_against_owed(index);
+    plan_completions(index);
 
     record = slices[precincts[index].slice];
     if (record.candidates.size() != 1) totals_known = 0;
@@ -769,6 +864,7 @@ module lse_tb;
       expected_total[layer] = 0;
     end
     bound_checks.delete();
+    completions.delete();
     totals_known = 1;
     first_slice_after_reset = 1;
     while (source_q.size() != 0 && !source_q[0].first) void'(source_q.pop_front());
@@ -908,6 +1004,7 @@ module lse_tb;
         source_taken = 1;
       end
       check_bounds();
+      check_completions();
       check_tready_deadline(in_reset);
 
       if (s_coef_tvalid && s_coef_tready !== 1'b1) input_stall_run++;
@@ -1415,6 +1512,8 @@ module lse_tb;
     $display("%s: %0d slices, %0d rate words, packets %0d %0d %0d %0d, %0d header bounds, %0d input openings",
              test_name, core_counts[0], core_counts[2], core_counts[3], core_counts[4],
              core_counts[5], core_counts[6], bound_checks_done, tready_deadlines_met);
+    $display("%s: packets ended within the stall bound %0d %0d %0d %0d", test_name, completions_met[0],
+             completions_met[1], completions_met[2], completions_met[3]);
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -1525,10 +1624,40 @@ module lse_tb;
     check_throughput("alternate", 2, 11, 0);
   endtask
 
+  // Holds one port and reports how far the others went. The completion and rate-word rules are
+  // checked on every edge by the monitors.
+  task automatic hold_layer(int held, int cycles);
+    int rates_before;
+    int met_before[4];
+    int peak;
+    int owed;
+
+    rates_before = rate_log.size();
+    met_before = completions_met;
+    peak = 0;
+    ready_hold[held] = 1;
+    repeat (cycles) begin
+      @(core_tick);
+      owed = owed_beats(held, rate_log.size(), 0);
+      if (owed > peak) peak = owed;
+    end
+    $display("backpressure: layer %0d held %0d cycles, %0d rate words taken, it owed up to %0d beats, packets ended in time %0d %0d %0d %0d",
+             held, cycles, rate_log.size() - rates_before, peak, completions_met[0] - met_before[0],
+             completions_met[1] - met_before[1], completions_met[2] - met_before[2],
+             completions_met[3] - met_before[3]);
+    if (held != 0 && peak <= HELD_CAPACITY)
+      fail($sformatf("backpressure: layer %0d never owed more than %0d beats, so the hold stopped nothing",
+                     held, HELD_CAPACITY));
+    for (int layer = 0; layer < 4; layer++) begin
+      if (layer != held && completions_met[layer] == met_before[layer])
+        fail($sformatf("backpressure: no packet on layer %0d was timed while layer %0d was held", layer, held));
+    end
+    ready_hold[held] = 0;
+  endtask
+
   task automatic test_backpressure();
     int first;
     int stop;
-    int packets_before[4];
 
     // MAC stalls long enough to stop the input, settings change meanwhile
     budget_style = BUDGET_UNLIMITED;
@@ -1574,22 +1703,21 @@ module lse_tb;
     wait_source_empty();
     wait_caught_up();
 
-    // layer 3 held while the others go on
+    // layer 3 held while the others go on, then the base held
     set_ready(READY_HIGH);
-    repeat (3) queue_random_slice();
+    repeat (4) queue_random_slice();
     wait_core(200);
-    ready_hold[3] = 1;
-    foreach (packets_before[layer]) packets_before[layer] = ended[layer];
-    wait_core(1500);
-    if (collected[0].beats.size() != 0 && core_cycle - last_beat_cycle[0] > 500)
-      fail($sformatf("backpressure: base packet (%s) stopped after %0d beats while layer 3 was held",
-                     header_text(collected[0].beats[0]), collected[0].beats.size()));
-    for (int layer = 0; layer < 3; layer++) begin
-      if (ended[layer] - packets_before[layer] < 8)
-        fail($sformatf("backpressure: only %0d packets on layer %0d while layer 3 was held",
-                       ended[layer] - packets_before[layer], layer));
-    end
-    ready_hold[3] = 0;
+    fork
+      hold_layer(3, 1500);
+      begin
+        wait_core(1499);
+        if (collected[0].beats.size() != 0 && core_cycle - last_beat_cycle[0] > 500)
+          fail($sformatf("backpressure: base packet (%s) stopped after %0d beats while layer 3 was held",
+                         header_text(collected[0].beats[0]), collected[0].beats.size()));
+      end
+    join
+    wait_core(300);
+    hold_layer(0, 1000);
   endtask
 
   task automatic test_framing();

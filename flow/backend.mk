@@ -1,0 +1,117 @@
+# BACK-END SETTINGS
+CTS_DIR ?= $(BUILD)/cts
+ROUTE_DIR ?= $(BUILD)/route
+FINAL_DIR ?= $(BUILD)/final
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+
+# Clock tree
+MIN_CLOCK_LAYER ?= M4
+TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
+TRUNK_STAGE ?= 70
+CTS_OPTIONS ?=
+SRAM_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_SL
+FABRIC_DELAY_BUFFER ?= BUFx4_ASAP7_75t_SL
+FABRIC_DELAY_STEP ?= 20
+TRIM_BUFFER ?= BUFx4_ASAP7_75t_SL
+TRIM_WINDOW ?= 20
+TRIM_STEP ?= 20
+
+# Repair, in ps
+SETUP_MARGIN ?= 0
+HOLD_MARGIN ?= 5
+HOLD_BUFFER_PERCENT ?= 50
+
+# Routing
+ROUTE_ADJUSTMENT ?= 0.25
+ROUTE_END_ITERATION ?= 64
+MAX_OVERFLOW ?= 0
+ROUTE_STOP_WNS ?= -100
+
+# Finishing
+FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+export CTS_DIR ROUTE_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
+export SRAM_CLOCK_BUFFER FABRIC_DELAY_BUFFER FABRIC_DELAY_STEP TRIM_BUFFER TRIM_WINDOW TRIM_STEP
+export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export ROUTE_ADJUSTMENT ROUTE_END_ITERATION MAX_OVERFLOW ROUTE_STOP_WNS FILL_CELLS
+
+CTS_SETTINGS := $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(TRUNK_BUFFER) $(TRUNK_STAGE) $(CTS_OPTIONS) \
+	$(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_BUFFER) $(FABRIC_DELAY_BUFFER) $(FABRIC_DELAY_STEP) \
+	$(TRIM_BUFFER) $(TRIM_WINDOW) $(TRIM_STEP) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(THREADS)
+ROUTE_SETTINGS := $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) \
+	$(ROUTE_END_ITERATION) $(MAX_OVERFLOW) $(ROUTE_STOP_WNS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(THREADS)
+FINAL_SETTINGS := $(FILL_CELLS)
+
+# CLOCK TREE
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/lse.odb $(DONT_USE_FILE) FORCE
+	$(call fingerprint,$(CTS_DIR),flow/common.tcl flow/backend.tcl flow/cts.tcl \
+		$(PLACE_DIR)/lse.odb $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE_FILE),$(CTS_SETTINGS))
+
+$(CTS_DIR)/lse.odb: $(CTS_DIR)/inputs.sha
+	$(call run_openroad,$(CTS_DIR)/cts.log) flow/cts.tcl
+	! grep -E 'STA-[0-9]+\].* not found' $(CTS_DIR)/cts.log
+
+$(CTS_DIR)/clock.rpt: $(CTS_DIR)/lse.odb scripts/clock_report.tcl
+	CLOCK_DIR=$(CTS_DIR) CLOCK_BUILT=1 CLOCK_REPORT=clock.rpt \
+		$(call run_openroad,$(CTS_DIR)/clock_report.log) scripts/clock_report.tcl
+	cat $@
+
+# Placement parasitics after the tree, extracted ones after routing.
+$(CTS_DIR)/timing_%.rpt: $(CTS_DIR)/lse.odb flow/stage_timing.tcl
+	TIMING_MODE=$* TIMING_DIR=$(CTS_DIR) TIMING_PARASITICS=placement \
+		$(call run_openroad,$(CTS_DIR)/timing_$*.log) flow/stage_timing.tcl
+
+$(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/lse.odb flow/stage_timing.tcl
+	TIMING_MODE=$* TIMING_DIR=$(FINAL_DIR) TIMING_PARASITICS=extracted \
+		$(call run_openroad,$(FINAL_DIR)/timing_$*.log) flow/stage_timing.tcl
+
+# ROUTING
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/lse.odb FORCE
+	$(call fingerprint,$(ROUTE_DIR),flow/common.tcl flow/backend.tcl flow/route.tcl \
+		$(CTS_DIR)/lse.odb $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE_FILE),$(ROUTE_SETTINGS))
+
+$(ROUTE_DIR)/lse.odb: $(ROUTE_DIR)/inputs.sha
+	$(call run_openroad,$(ROUTE_DIR)/route.log) flow/route.tcl
+	! grep -E 'STA-[0-9]+\].* not found' $(ROUTE_DIR)/route.log
+
+# FILL, NETLIST AND STREAM
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/lse.odb FORCE
+	$(call fingerprint,$(FINAL_DIR),flow/common.tcl flow/backend.tcl flow/finish.tcl \
+		$(ROUTE_DIR)/lse.odb,$(FINAL_SETTINGS))
+
+$(FINAL_DIR)/lse.odb $(FINAL_DIR)/lse.def $(FINAL_DIR)/lse.v &: $(FINAL_DIR)/inputs.sha
+	$(call run_openroad,$(FINAL_DIR)/finish.log) flow/finish.tcl
+
+# The .lyt's LEF paths count from the DEF's folder, so a copy of it is
+# written beside the DEF. A LEF that is not found only warns and drops the
+# vias. The SRAMs have no layout and stay empty cells.
+$(FINAL_DIR)/lse.gds: $(FINAL_DIR)/lse.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FINAL_DIR)/klayout.lyt --reference-dir $(FINAL_DIR) \
+		--lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/lse.def \
+		-rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FINAL_DIR)/stream.log
+	! grep -E 'ERROR|[Cc]ould not find|not found' $(FINAL_DIR)/stream.log
+
+$(FINAL_DIR)/audit.txt: $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds $(BANNED_FILE)
+	$(AUDIT) $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds | tee $@
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/lse.odb flow/layout_image.py
+	$(KLAYOUT) -zz -rd box_file=$(FINAL_DIR)/layout_boxes.txt -rd png_file=$@ -r flow/layout_image.py
+
+AUDIT_FILES += $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds
+
+.PHONY: cts route final signoff-timing
+cts: $(CTS_DIR)/lse.odb $(CTS_DIR)/clock.rpt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
+	cat $(CTS_DIR)/summary.txt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
+route: $(ROUTE_DIR)/lse.odb
+	cat $(ROUTE_DIR)/summary.txt
+final: $(FINAL_DIR)/lse.odb $(FINAL_DIR)/lse.gds $(FINAL_DIR)/audit.txt $(FINAL_DIR)/layout.png \
+	$(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_shift.rpt
+	cat $(FINAL_DIR)/summary.txt $(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_shift.rpt
+
+signoff-timing: final
+	signoff run signoff/lse.toml --only timing --out build/signoff-timing -j $(THREADS)

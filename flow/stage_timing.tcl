@@ -1,0 +1,40 @@
+source [file dirname [info script]]/backend.tcl
+
+set mode $::env(TIMING_MODE)
+set stage_dir $::env(TIMING_DIR)
+read_db $stage_dir/lse.odb
+read_corner_views
+
+# Shift mode leaves scan_en free, because OpenSTA passes no clock edge
+# through an ICG whose SE is held at 1.
+set ::clock_tree_built 1
+set ::free_scan_enable [expr {$mode eq "shift"}]
+read_sdc $::env(SDC_[string toupper $mode])
+source $platform_dir/setRC.tcl
+
+# PARASITICS
+if {$::env(TIMING_PARASITICS) eq "extracted"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $stage_dir/lse.spef
+    read_spef $stage_dir/lse.spef
+    set source "extracted parasitics"
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set source "placement parasitics, clock wires on M5"
+}
+
+# SLACK PER CLOCK
+set report [open $stage_dir/timing_$mode.rpt w]
+puts $report "mode $mode, setup at SS and hold at FF, $source"
+puts $report [format "%-12s %-6s %10s %12s %10s" clock check wns_ps tns_ps failing]
+foreach clock {core_clk fabric_clk} {
+    puts $report [format "%-12s %-6s %10s %12s %10s" $clock setup {*}[clock_slack $clock max slow]]
+    puts $report [format "%-12s %-6s %10s %12s %10s" $clock hold {*}[clock_slack $clock min fast]]
+}
+close $report
+
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 1 -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators

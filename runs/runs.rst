@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run is made from a clean build of the commit named, at ``THREADS=8``. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and TNS are for
+``core_clk`` in ``func``; the records give the other clocks and modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - p1
+     - before ca62563
+     - placement, OUT_FIFO_DEPTH 8
+     - +56.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,122 (synthesis)
+     - ``p1_first_placement.rst``
+   * - s1
+     - ca62563
+     - synthesis at depths 4, 8 and 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,697 / 6,122 / 6,990
+     - ``s1_fifo_depth.rst``
+   * - t1
+     - before ca62563
+     - trial clock tree on p1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``t1_trial_clock_tree.rst``
+   * - p2
+     - ca62563
+     - placement with scan, OUT_FIFO_DEPTH 16
+     - +20.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,041 (placed)
+     - ``p2_placement.rst``
