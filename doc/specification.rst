@@ -622,11 +622,11 @@ Parameter ``DEPTH``.
    * - ``space``
      - out
      - 5
-     - free entries, registered
+     - free entries of head and storage together, registered
    * - ``m_tdata``, ``m_tvalid``, ``m_tlast``, ``m_tready``
      - out, out, out, in
      - 64, 1, 1, 1
-     - AXI4-Stream master, ``m_tvalid`` low while ``rst`` is asserted
+     - AXI4-Stream master from the head register, ``m_tvalid`` low while ``rst`` is asserted
    * - ``packet_sent``
      - out
      - 1
@@ -804,10 +804,19 @@ TLAST marks the last beat of every packet as Interface, Packets defines it.
 Output FIFO depth
 ~~~~~~~~~~~~~~~~~
 
-Each packer ends in ``lse_out_fifo``, of OUT_FIFO_DEPTH beats of 64 data bits and TLAST. The depth is
-planned at 8 and accepted from 4 to 16 after trial synthesis. It sets only how long a low
-``m_layerN_tready`` is absorbed before the packer sits out reads, never the throughput. At depth 8
-the four FIFOs hold 2,080 bits, 65 per entry.
+Each packer ends in ``lse_out_fifo``, whose entries hold 64 data bits and TLAST. The base FIFO has
+OUT_FIFO_DEPTH entries, and each refinement FIFO four more for the beats still in its packer's
+pipeline. The depth is accepted from 4 to 16 after trial synthesis, and the default is 16. It sets
+only how long a low ``m_layerN_tready`` is absorbed before the packer sits out reads, never the
+throughput. At depth 16 the four FIFOs hold 76 entries, or 4,940 bits.
+
+The oldest beat of a FIFO sits in a head register, and the other entries form a storage ring
+behind it. The head drives ``m_layerN_tdata``, ``m_layerN_tlast`` and ``m_layerN_tvalid``
+directly, so the ring's read mux feeds only the head and the 500 ps output budget is left to the
+clock-to-output and the wire. A beat written into an empty FIFO, or into one whose last beat
+transfers at the same edge, is loaded straight into the head and is valid after the edge that
+writes it. The head thus adds no cycle to the 7-cycle bound. ``m_layerN_tready`` only selects
+between next values of the head and the pointers, and never reaches a clock gate enable.
 
 Cycle account
 -------------

@@ -447,11 +447,11 @@ Parameter ``DEPTH``.
    * - ``space``
      - out
      - 5
-     - free entries, registered
+     - free entries of head and storage together, registered
    * - ``m_tdata``, ``m_tvalid``, ``m_tlast``, ``m_tready``
      - out, out, out, in
      - 64, 1, 1, 1
-     - AXI4-Stream master, ``m_tvalid`` low while ``rst`` is asserted
+     - AXI4-Stream master from the head register, ``m_tvalid`` low while ``rst`` is asserted
    * - ``packet_sent``
      - out
      - 1
@@ -676,6 +676,108 @@ cycles of a P-beat payload. With TREADY high the buffer thus holds at most min(P
 beats, never more than 24, while the space test stops reads only above 25 beats. The base packer
 sits out only when its port is stalled.
 
+Output FIFO
+-----------
+
+``lse_out_fifo`` holds DEPTH beats of 64 data bits and TLAST. The oldest beat sits in a head
+register that drives ``m_tdata``, ``m_tlast`` and ``m_tvalid``, and the other DEPTH - 1 beats wait
+in a storage ring behind it. The ring has one-hot read and write pointers, and its read mux feeds
+only the head register. Every port output therefore comes from a flop. The only gate on a port
+path is the AND that forces ``m_tvalid`` low during ``core_rst``.
+
+At each edge the head and the pushed beat move as follows. A transfer is ``m_tvalid`` and
+``m_tready`` high together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head
+     - Storage
+     - Transfer
+     - Push
+     - Next head
+     - Pushed beat
+   * - empty
+     - empty
+     - no
+     - yes
+     - pushed beat
+     - in the head
+   * - valid
+     - any
+     - no
+     - yes
+     - unchanged
+     - into storage
+   * - valid
+     - empty
+     - yes
+     - yes
+     - pushed beat
+     - in the head
+   * - valid
+     - empty
+     - yes
+     - no
+     - empty
+     -
+   * - valid
+     - not empty
+     - yes
+     - any
+     - oldest stored beat
+     - into storage, if pushed
+
+A beat pushed into an empty FIFO, or into one whose last beat transfers at the same edge, is
+therefore valid on the port right after the edge that pushes it. The head adds no cycle to the
+header path, so the 7-cycle bound holds as derived under Rate handshake.
+
+``space`` counts the free entries of head and storage together. It starts at DEPTH, drops by one
+per push and rises by one per transfer, so the space test of the packer counts the head as one
+entry. The packer pushes only when ``space`` is not zero.
+
+``m_tready`` leaves only half the cycle inside the block. It selects between next values of the
+head, the pointers, ``space`` and the flags, which are all formed without it. Every push writes
+the storage entry at the write pointer, also when the beat goes to the head instead, because that
+entry is free in both cases. The write pointer advances only when the beat stays in storage. This
+keeps ``m_tready`` out of the clock gate enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reset
+     - Clock
+   * - ``head``
+     - 65
+     - none
+     - gated, enable is push, storage not empty or ``rst``
+   * - ``head_valid``
+     - 1
+     - 0
+     - ``clk``
+   * - ``store``
+     - (DEPTH - 1) x 65
+     - none
+     - gated per entry, enable is push at the write pointer or ``rst``
+   * - ``write_pointer``, ``read_pointer``
+     - DEPTH - 1
+     - entry 0
+     - ``clk``
+   * - ``store_empty``
+     - 1
+     - 1
+     - ``clk``
+   * - ``space``
+     - 5
+     - DEPTH
+     - ``clk``
+   * - ``packet_sent``
+     - 1
+     - 0
+     - ``clk``
+
 Cycle account
 -------------
 
@@ -711,8 +813,8 @@ Clock gating and resets
 -----------------------
 
 Every register bank with an enable sits behind ``lse_clock_gate``, with the enable OR'ed with
-``core_rst`` and ``scan_en`` on the test enable: the FIFO entries, the payload buffer entries, the
-count words, the size row, the differences, the budget, the descriptor slots and the packer stage
-registers. Control registers reset synchronously. While ``core_rst`` is asserted,
+``core_rst`` and ``scan_en`` on the test enable: the FIFO entries and heads, the payload buffer
+entries, the count words, the size row, the differences, the budget, the descriptor slots and the
+packer stage registers. Control registers reset synchronously. While ``core_rst`` is asserted,
 ``rate_ready`` and every ``m_layerN_tvalid`` are forced low, and everything in flight is dropped.
 

@@ -25,6 +25,10 @@ Files
      - Top module ``lse_tb``: clocks, drivers, monitors, scoreboard, AHB master and the runs
    * - ``tb/pending``
      - Open items of the bench, one row each
+   * - ``tests/cases/reset_xcheck_tb.sv``
+     - Four-state reset bench for Icarus
+   * - ``scripts/reset_xcheck.sh``
+     - Compiles and runs the reset bench
 
 The bench compiles with Verilator from the repository root, for example::
 
@@ -81,6 +85,9 @@ Besides the model comparison, these rules are checked in every cycle or on every
   most five planes, and no packet exceeds 48 beats;
 * when every previous packet has left and the ready inputs stay high, each header of the precinct
   transfers by 7 edges after its rate word;
+* a packet whose layer keeps its ready high from the rate word on ends within the completion bound
+  below, whatever the other layers do;
+* when a rate word transfers, no refinement layer owes more than 21 beats of earlier precincts;
 * after a core reset alone, ``s_coef_tready`` rises within 64 core plus 16 fabric cycles of edge
   2 of the release (plus two core cycles for the ready register) while a beat is offered;
 * every AHB transfer gets the response the rules give (zero-wait OKAY, or the two-cycle ERROR with
@@ -88,6 +95,34 @@ Besides the model comparison, these rules are checked in every cycle or on every
   exactly what the register model holds;
 * a counter read during traffic returns a value the counter held within the 64 fabric cycles
   before the read, and after 64 idle fabric cycles every counter reads exactly.
+
+Stalled layers
+--------------
+
+The interface lets one held port stop the other layers only after the current precinct. While a
+port is held, every other layer completes every packet of each precinct whose rate word has been
+taken, and the next rate word waits until every layer has read the current precinct. The bench
+checks both halves at the ports, in every run, with two bounds.
+
+Completion bound. Let t be the edge at which a precinct's rate word transfers, and B the beats of
+earlier packets that a layer still owes at t. If the layer's ready stays high from t, its packet of
+that precinct must end by edge t + 64 + B. The reads of the precinct start by t + 8 and last at most
+46 cycles (specification, Cycle account), so they end by t + 54. At most five pipeline stages, the
+base payload buffer and the FIFO bring the last beat to the port by about t + 61, and we round this
+up to the precinct share of 64 cycles. The owed beats leave ahead of the packet at one beat per
+edge. A packet whose layer drops ready after t is not timed. On the RTL the closest packet ends 4
+cycles before the bound (at t + 60 + B, a BASE_SIZE 48 base packet).
+
+Rate-word bound. A layer that has read a precinct holds all of its beats that have not yet left,
+in its FIFO (OUT_FIFO_DEPTH, at most 16 beats) or in the packer pipeline (at most five stages).
+When a rate word transfers, every refinement layer may therefore owe at most 21 beats of earlier
+precincts. A held refinement layer that owes more cannot have read the current precinct, so
+``rate_ready`` must stay low from then until the hold ends. The base layer is left out, because its
+header, count words and padding are formed as they leave and its owed beats are not bounded by its
+storage.
+
+Where the settings of a slice are not yet known, the owed beats are taken over its remaining
+candidates: the largest for the completion bound and the smallest for the rate-word bound.
 
 The model checks itself at the start of every run against precincts worked out by hand: an
 all-zero precinct, one group with counts 3 and 2, a precinct with largest count 8, a dense precinct
@@ -131,8 +166,11 @@ Runs
    * - ``+test=backpressure``
      - All layers stalled until the input stalls, with both registers written during the stall.
        Slow draining so that slice s+2 starts while slice s is still cut, with a write in between.
-       A MAC that takes each base packet whole before the refinements. Layer 3 held for 1,500
-       cycles while the other layers must go on and a started base packet must end.
+       A MAC that takes each base packet whole before the refinements. Layer 3 held from just
+       after a rate word for at least 1,500 cycles, then the base layer for at least 1,000, each
+       until no rate word has transferred for 300 cycles. Each hold must end with a written
+       precinct waiting for its rate word, at least one packet timed on every other layer, and no
+       started base packet idle for 500 cycles.
      - DR9, Configuration, Throughput
    * - ``+test=framing``
      - TLAST early on beats 100, 0 and 1,022, late by six beats, and missing. FRAME_ERRORS must
@@ -164,14 +202,16 @@ Runs
        register writes and reads, bus noise, and a core and a fabric reset at random times.
      - All sections
 
-All twelve runs take about 2 s on the RTL with Verilator, and each has a 200 us watchdog.
+All twelve runs take about 3 s on the RTL with Verilator, and each has a 200 us watchdog. The
+backpressure run passes at seeds 1 to 21 (``+seed=N``).
 
 Coverage and mutants
 --------------------
 
-We expect the runs together to reach the line and branch targets without exclusions. The scan
-ports and the ``scan_en`` terms in the wrappers are not exercised by this bench. The scan shift
-simulation covers them.
+The twelve runs together reach 100% of the RTL's lines (783 of 783) and branches (375 of 375) in
+``signoff run signoff/lse.toml --only coverage``, with no exclusions. The scan ports and the
+``scan_en`` terms in the wrappers are not exercised by this bench. The scan shift simulation covers
+them.
 
 For mutants, the scoreboard compares every beat and the cursor rule catches a missing or extra
 packet on any layer. Control mutants on the handshakes show up through the reset-idle, stability
@@ -180,6 +220,43 @@ through the response check on every fabric edge. A mutant that changes only ``m_
 ``m_layerN_tlast`` while valid is low cannot be caught, because the interface leaves those values
 free.
 
+Reset X-check
+-------------
+
+Verilator runs in two states, so it cannot show a register that leaves reset unknown. A short
+four-state simulation in Icarus does. ``scripts/reset_xcheck.sh`` compiles ``rtl/*.sv`` and
+``rtl/models/*.sv`` with ``tests/cases/reset_xcheck_tb.sv`` (``iverilog -g2012``) and runs it
+twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Resets
+     - Expected
+   * - ``+glitch``
+     - both pins low only before the first edge of their clock, so no synchronizer sees them
+     - ``RESET XCHECK FAIL``, with unknown outputs listed
+   * - default
+     - ``core_rst_n`` low for 16 core edges and ``fabric_rst_n`` for 4 fabric edges from power-up
+     - ``RESET XCHECK PASS``
+
+The clocks run at 1.0 and 4.0 ns and the memories and every register start unknown. At every edge
+``s_coef_tready``, ``rate_ready`` and every ``m_layerN_tvalid`` must be known from edge 3 of the
+assertion and low until edge 2 of the release. Every ``m_layerN_tlast``, ``ahb_hreadyout`` and
+``ahb_hresp`` must be known from edge 4, the first edge after the registers take their reset values.
+After the release the bench sends two precincts, offers rate words, makes four AHB transfers and
+runs for 800 core cycles with every ready high. ``m_layerN_tdata`` must then be known on every valid
+beat, and at least eight packets must end. The script exits non-zero unless the first run fails
+and the second passes. It also fails when Icarus cannot compile the RTL. ``RESET_XCHECK_RTL``
+points it at another RTL directory and ``RESET_XCHECK_OUT`` at another output directory (default
+``build/reset_xcheck``).
+
+Icarus 13 does not compile the RTL as it stands. It rejects the named assignment pattern of
+``descriptor_header`` in ``lse_packer``, the variable indices into the packed array ``words`` in
+``lse_count_buf``, and the enumeration declared inside the ``g_base`` generate block of
+``lse_packer`` together with its assignments from a conditional expression.
+
 Not covered
 -----------
 
@@ -187,6 +264,9 @@ Not covered
 * The speed of the zero fill after an early TLAST is not specified, so it is not checked.
 * Resets shorter than the minimum lengths are outside the specification.
 * The scan mode (``scan_en`` high) is left to the scan shift simulation.
-* How far the other layers run ahead of a held layer is not specified as a number. The
-  backpressure run asks for at least 8 packets on each of layers 0 to 2 in 1,500 cycles.
+* How many precincts the other layers complete while one layer is held depends on how much of the
+  held layer's data its FIFO takes, so no count is checked. The completion and rate-word bounds
+  are checked instead.
+* A layer whose ready falls after the rate word is not held to the completion bound, and the
+  base layer is not held to the rate-word bound.
 * STATUS.CONFIG_PENDING has no stated time to fall. The bench allows 64 fabric cycles.

@@ -186,6 +186,7 @@ module lse_tb;
   } bound_t;
   bound_t bound_checks[$];
   int     bound_checks_done;
+  int     last_rate_cycle;
 
   // packet completion under a stall elsewhere
   typedef struct {
@@ -196,6 +197,7 @@ module lse_tb;
   } completion_t;
   completion_t completions[$];
   int          completions_met[4];
+  int          completion_margin;             // fewest cycles left at a packet's end
   int     expected_total[4];
   bit     totals_known;
 
@@ -314,7 +316,9 @@ module lse_tb;
     end
     dr1_precincts = 0;
     bound_checks_done = 0;
+    last_rate_cycle = 0;
     foreach (completions_met[layer]) completions_met[layer] = 0;
+    completion_margin = PACKET_LIMIT;
     totals_known = 1;
 
     source_percent = 100;
@@ -561,6 +565,7 @@ module lse_tb;
         completions.delete(i);
       end else if (cursor[entry.layer] > entry.index) begin
         completions_met[entry.layer]++;
+        if (entry.deadline - core_cycle < completion_margin) completion_margin = entry.deadline - core_cycle;
         completions.delete(i);
       end else if (core_cycle > entry.deadline) begin
         fail($sformatf("m_layer%0d: packet of precinct %0d not ended by edge %0d, %0d after its rate word",
@@ -585,6 +590,7 @@ module lse_tb;
       return;
     end
     rate_log.push_back(data);
+    last_rate_cycle = core_cycle;
     count_event(2);
     check_rate_against_owed(index);
     plan_completions(index);
@@ -1512,8 +1518,9 @@ module lse_tb;
     $display("%s: %0d slices, %0d rate words, packets %0d %0d %0d %0d, %0d header bounds, %0d input openings",
              test_name, core_counts[0], core_counts[2], core_counts[3], core_counts[4],
              core_counts[5], core_counts[6], bound_checks_done, tready_deadlines_met);
-    $display("%s: packets ended within the stall bound %0d %0d %0d %0d", test_name, completions_met[0],
-             completions_met[1], completions_met[2], completions_met[3]);
+    $display("%s: packets ended within the completion bound %0d %0d %0d %0d, closest %0d cycles before it",
+             test_name, completions_met[0], completions_met[1], completions_met[2], completions_met[3],
+             completion_margin);
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -1624,34 +1631,46 @@ module lse_tb;
     check_throughput("alternate", 2, 11, 0);
   endtask
 
-  // Holds one port and reports how far the others went. The completion and rate-word rules are
-  // checked on every edge by the monitors.
+  // Holds one port from just after a rate word, so that precinct's packets are due on the other
+  // layers, and for as long as it takes the rate words to stop. The completion and rate-word rules
+  // are checked on every edge by the monitors.
   task automatic hold_layer(int held, int cycles);
     int rates_before;
     int met_before[4];
     int peak;
     int owed;
+    int start;
 
     rates_before = rate_log.size();
+    start = core_cycle;
+    while (rate_log.size() == rates_before && core_cycle < start + 5000) @(core_tick);
     met_before = completions_met;
     peak = 0;
+    start = core_cycle;
     ready_hold[held] = 1;
-    repeat (cycles) begin
+    while ((core_cycle < start + cycles || core_cycle - last_rate_cycle < 300) &&
+           core_cycle < start + cycles + 2000) begin
       @(core_tick);
       owed = owed_beats(held, rate_log.size(), 0);
       if (owed > peak) peak = owed;
     end
     $display("backpressure: layer %0d held %0d cycles, %0d rate words taken, it owed up to %0d beats, packets ended in time %0d %0d %0d %0d",
-             held, cycles, rate_log.size() - rates_before, peak, completions_met[0] - met_before[0],
-             completions_met[1] - met_before[1], completions_met[2] - met_before[2],
-             completions_met[3] - met_before[3]);
-    if (held != 0 && peak <= HELD_CAPACITY)
-      fail($sformatf("backpressure: layer %0d never owed more than %0d beats, so the hold stopped nothing",
-                     held, HELD_CAPACITY));
+             held, core_cycle - start, rate_log.size() - rates_before, peak,
+             completions_met[0] - met_before[0], completions_met[1] - met_before[1],
+             completions_met[2] - met_before[2], completions_met[3] - met_before[3]);
+
+    if (core_cycle - last_rate_cycle < 300)
+      fail($sformatf("backpressure: rate words still taken after %0d cycles with layer %0d held",
+                     core_cycle - start, held));
+    if (rate_log.size() >= precincts.size() || !precincts[rate_log.size()].complete)
+      fail("backpressure: no precinct waited for its rate word at the end of the hold");
     for (int layer = 0; layer < 4; layer++) begin
       if (layer != held && completions_met[layer] == met_before[layer])
         fail($sformatf("backpressure: no packet on layer %0d was timed while layer %0d was held", layer, held));
     end
+    if (held != 0 && collected[0].beats.size() != 0 && core_cycle - last_beat_cycle[0] > 500)
+      fail($sformatf("backpressure: base packet (%s) stopped after %0d beats while layer %0d was held",
+                     header_text(collected[0].beats[0]), collected[0].beats.size(), held));
     ready_hold[held] = 0;
   endtask
 
@@ -1707,15 +1726,7 @@ module lse_tb;
     set_ready(READY_HIGH);
     repeat (4) queue_random_slice();
     wait_core(200);
-    fork
-      hold_layer(3, 1500);
-      begin
-        wait_core(1499);
-        if (collected[0].beats.size() != 0 && core_cycle - last_beat_cycle[0] > 500)
-          fail($sformatf("backpressure: base packet (%s) stopped after %0d beats while layer 3 was held",
-                         header_text(collected[0].beats[0]), collected[0].beats.size()));
-      end
-    join
+    hold_layer(3, 1500);
     wait_core(300);
     hold_layer(0, 1000);
   endtask
