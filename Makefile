@@ -87,13 +87,16 @@ test-audit: $(BANNED_FILE)
 # The test command of the README and of CI. signoff exits 0 when every check
 # that it ran passed or is listed in signoff/pending or tb/pending.
 SIGNOFF_OUT := build/signoff
-.PHONY: test test-function test-early
+.PHONY: test test-function test-early test-reset-xcheck
+
+test-reset-xcheck:
+	scripts/reset_xcheck.sh
 
 test-function:
-	signoff run signoff/lse.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j $(THREADS)
+	signoff run signoff/lse.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j $(THREADS)
 
 test-early: $(PLACE_DIR)/lse.odb
 	signoff run signoff/lse.toml --early $(PLACE_DIR)/lse.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
 
-test: test-audit test-function ci-flow test-early
-	@echo "test: 4 passed, 0 failed"
+test: test-audit test-reset-xcheck test-function ci-flow test-early
+	@echo "test: 5 passed, 0 failed"

@@ -18,7 +18,8 @@ the central band, where the registers' centre lies. We build that distance as a 
 own rather than leave it to the tree builder, which pads a long root with delay buffers.
 
 - The tap is placed at the middle of the band: x at the core centre, y halfway between the
-  top of the south macro row and the foot of the north row (130.0, 84.8 um).
+  top of the south macro row and the foot of the north row (130.0, 84.8 um). Legalization
+  moved it to 94.2 um in the first run.
 - The trunk runs north along the west edge into the band and then east to the tap. A
   BUFx16f_ASAP7_75t_SL is placed at the pin and then every ``TRUNK_STAGE`` (70 um) of path,
   which gives four buffers over 208.6 um.
@@ -134,9 +135,96 @@ per mode.
 Results
 -------
 
-RESULTS_TABLE
+The first run started from the placed database of the first netlist (45,166 cells, 13,039
+scan flops). Timing at the clock-tree stage uses placement parasitics with clock wires on M5,
+and at global route the router's parasitics. Setup is at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree
+     - Global route
+   * - core_clk setup, functional mode
+     - WNS +10.2 ps, TNS 0
+     - WNS -23.7 ps before repair, +1.8 ps after, TNS 0
+   * - core_clk hold
+     - WNS -0.5 ps, 8 endpoints
+     - WNS -10.0 ps before repair, margin met after
+   * - fabric_clk setup, functional mode
+     - WNS +1,487 ps
+     - not reported
+   * - Setup, shift mode
+     - WNS +7,265 ps
+     - not reported
+   * - Hold buffers
+     - 6,329
+     - 778 more
+   * - Cells
+     - 53,765, 9,041 um2, 4.2% SLVT
+     -
+   * - Overflow
+     -
+     - 0, at most 28.5% of a layer used (M3)
+   * - Run time
+     - 5.6 minutes
+     - 7.4 minutes
+
+The tree at the core registers, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Trunk to tap
+     - Insertion, latest
+     - Insertion, mean
+     - Skew
+   * - stock, balanced, at placement
+     - 202 ps
+     - 497 ps
+     - 441 ps
+     - 128 ps
+   * - trunk and stock builder, before trim
+     - 110 ps
+     - 486 ps
+     - 430 ps
+     - 117 ps
+   * - trunk, builder and trim
+     - 110 ps
+     - 462 ps
+     - 431 ps
+     - 63 ps
+   * - target
+     - 90 ps
+     - 350 ps
+     -
+     - 80 ps
+
+The SRAM clock pins arrive at 357 to 406 ps. The skew target is met, and the insertion target
+is missed by 112 ps. Below the tap the builder takes about 300 ps on average: its upper tree,
+the clock gate and two or three levels behind it, and the delay buffers that balance the
+ungated registers against the gated ones.
+
+Detailed routing did not finish within the time set for the first run. Its first iteration took
+27.5 minutes at 8 threads and left 21,230 violations, most of them on M2 (end-of-line keep-out,
+spacing and shorts), and the second had brought them to 15,809 at 40% after 15 minutes, when the run was stopped
+at 30.8 GB of memory. No routed database, GDS or extracted timing exists yet.
 
 Open items
 ----------
 
-OPEN_ITEMS
+- Detailed routing must be completed. M2 carries most of the first iteration's violations, so
+  a higher global-route adjustment on M2 (about 0.5, against 0.25) should be tried first, judged
+  by the violation count after iteration 0. The memory of 30.8 GB leaves little room on the
+  shared machine.
+- The insertion target of 350 ps is missed. Larger clock gates would shorten the gated
+  branches, but every ICG is in our own don't-use set, so this needs a decision on the cell
+  list.
+- The trunk is estimated on M5 like the rest of the tree. The router does not keep it on M6
+  and M7 (M7 carries 0.1% of the global route), because this OpenROAD has no per-net layer
+  range that we could use. Its delay must be measured on the extracted routed database.
+- Fill, netlist, stream and audit were run only on a scratch copy of the placed database,
+  where the audit found no banned instance in the netlist or the GDS. The timing reports on
+  extracted parasitics have not run at all.
+- The sign-off timing check has not been run.

@@ -960,8 +960,12 @@ idle.
 
 * Configuration (``lse_cfg_cdc``, the 9 bits of BASE_SIZE[5:0] and LAYER_EN[3:1]). The fabric
   sends after its reset, after a write to either register, and while the core's synchronized
-  ``config_needed`` is high. The core sets ``config_needed`` in reset, clears it on the first
-  capture, and holds ``s_coef_tready`` low until then.
+  ``config_needed`` is high. The core sets ``config_needed`` in reset and clears it on the first
+  capture. After a core reset, ``s_coef_tready`` stays low until the core holds a word and the
+  fabric has confirmed it. The fabric shows this on a second level, set by its reset and by every
+  send and cleared one fabric cycle after the acknowledge, so a word captured around a fabric reset
+  is always followed by the reset values before slice 0 starts. The input opens within 16 fabric
+  and 5 core cycles of edge 2 of a core release.
 * Counters (``lse_stat_cdc``, 7 counters of 32 bits). The counters live in the core. The core copies
   all seven into the snapshot in one cycle and sends it, and starts the next snapshot as soon as the
   handshake is idle again. Each of the four phases passes a synchronizer and one more edge, so a

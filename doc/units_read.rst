@@ -683,7 +683,9 @@ Output FIFO
 register that drives ``m_tdata``, ``m_tlast`` and ``m_tvalid``, and the other DEPTH - 1 beats wait
 in a storage ring behind it. The ring has one-hot read and write pointers, and its read mux feeds
 only the head register. Every port output therefore comes from a flop. The only gate on a port
-path is the AND that forces ``m_tvalid`` low during ``core_rst``.
+path is the AND that forces ``m_tvalid`` low during ``core_rst``. The TLAST bit of the head
+register is reset to zero, so ``m_tlast`` is known from the first reset edge. Its data bits have
+no reset.
 
 At each edge the head and the pushed beat move as follows. A transfer is ``m_tvalid`` and
 ``m_tready`` high together.

@@ -71,7 +71,7 @@ on beat 63, to keep every carry chain short. Framing follows Interface, Input fr
    * - ``config_present``
      - in
      - 1
-     - the core holds a configuration
+     - the core holds a configuration that the fabric has confirmed
    * - ``writer_blocked``
      - in
      - 1
@@ -407,8 +407,17 @@ write, by the fabric reset and by a transfer that the core asked for, and it cle
 acknowledge arrives for a word taken after the last write.
 
 The core captures the word into ``core_base_size`` and ``core_layer_enable``. ``config_needed`` is
-set by the core reset and cleared by the first capture, and ``config_present`` (its inverse) lets
-``s_coef_tready`` rise.
+set by the core reset and cleared by the first capture.
+
+After a core reset the first capture can be a word that a fabric reset has just made stale, because
+the core sees the dropped request for up to three of its cycles. We therefore keep a second level in
+the fabric, ``send_pending``, which is set by the fabric reset and by every send, and cleared one
+fabric cycle after ``done``. Clearing it a cycle late means a fabric reset that starts around the
+acknowledge keeps it high, and the fabric then resends the reset values. The level crosses through
+its own synchronizer bit. ``config_present`` is a core flop, cleared by the core reset and set once
+``config_needed`` is low and the synchronized ``send_pending`` is low. It stays set until the next
+core reset, so the level only gates the first slice after a core reset. Writes cannot hold it off,
+because ``send_pending`` is low for at least two fabric cycles between transfers.
 
 Counters (lse_stat_cdc)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -540,18 +549,24 @@ the old line, and any word that moved in between must be stable again.
      - 4 ``fabric_clk`` cycles
 
 The other two cases need less. After a fabric reset the core can capture the old configuration
-request for less than 3 core cycles, well inside one fabric cycle. After a core reset the fabric
+request for less than 3 core cycles, well inside one fabric cycle, and ``send_pending`` keeps that
+word from opening the input. After a core reset the fabric
 can drop its configuration request late, on an acknowledge that the reset cleared, and the core can
 then capture the old word once more. That word is still held, because the fabric moves it one
 fabric edge after dropping the request at the earliest, and the core sees the next request as well.
 
 First accesses after a reset:
 
-* Core reset: the configuration is captured at edge 3 of the release at the earliest, and
-  ``s_coef_tready`` rises one edge later, so the first beat is accepted at edge 5 at the earliest.
-  Whatever the fabric is doing at the release, the core holds a configuration within one round
-  trip and one request phase after edge 2 (11 fabric cycles), and ``s_coef_tready`` follows one
-  edge later. Interface, Core reset allows 64 core and 16 fabric cycles.
+* Core reset: the configuration is captured at edge 3 of the release at the earliest. Whatever the
+  fabric is doing at the release, the core holds a configuration within one round trip and one
+  request phase after edge 2 (11 fabric cycles). ``s_coef_tready`` then waits for the confirmation:
+  the acknowledge reaches the fabric and ``send_pending`` falls within 5 fabric cycles, and the
+  level crosses back and opens the input within 5 core cycles. The input therefore opens within
+  16 fabric and 5 core cycles of edge 2 (69 ns), and Interface, Core reset allows 64 core and 16
+  fabric cycles (128 ns).
+* Both resets: the fabric sends the reset values at edge 3 of its release, and the core captures
+  them within 4 core cycles once its own reset has ended. The input opens within 6 fabric and 9
+  core cycles (33 ns) of the later of the two edge-2 releases.
 * Fabric reset: the first AHB transfer served is the one taken at edge 3 of the release. A transfer
   taken at edge 3 of the assertion or later, up to edge 2 of the release, gets the ERROR response.
   The reset values of BASE_SIZE and LAYER_EN then reach the core under the rule for writes.

@@ -107,8 +107,11 @@ AUDIT_FILES += $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds
 .PHONY: cts route final signoff-timing
 cts: $(CTS_DIR)/lse.odb $(CTS_DIR)/clock.rpt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
 	cat $(CTS_DIR)/summary.txt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
+# A routed database with violations is kept for inspection, and the target
+# fails on it.
 route: $(ROUTE_DIR)/lse.odb
 	cat $(ROUTE_DIR)/summary.txt
+	grep -qE '^drc +0 ' $(ROUTE_DIR)/summary.txt
 final: $(FINAL_DIR)/lse.odb $(FINAL_DIR)/lse.gds $(FINAL_DIR)/audit.txt $(FINAL_DIR)/layout.png \
 	$(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_shift.rpt
 	cat $(FINAL_DIR)/summary.txt $(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_shift.rpt

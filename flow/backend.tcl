@@ -3,8 +3,12 @@ source [file dirname [info script]]/common.tcl
 # CORNERS
 # Repair sees the slow corner for setup and the fast one for hold. The SRAM
 # views are typical only and stand in at both.
+# The kit's FF RVT SIMPLE library gives XOR, XNOR and HA one non-unate arc
+# where SS has two unate ones, and STA-1111 reports every such cell. It is
+# suppressed so that the log check sees only missing SDC objects.
 proc read_corner_views {} {
     global platform_dir macro_masters
+    suppress_message STA 1111
     define_corners slow fast
     foreach {corner kit_corner} {slow SS fast FF} {
         foreach vt {LVT RVT SLVT} {

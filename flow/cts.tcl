@@ -204,6 +204,7 @@ foreach pin $sram_pins {
     $pin connect $net
 }
 puts "cts: [llength $sram_pins] SRAM clock pins on the register tree"
+estimate_parasitics -placement
 
 # SKEW TRIM
 # The builder balances gated against free branches coarsely. A leaf whose

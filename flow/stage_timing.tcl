@@ -33,6 +33,23 @@ foreach clock {core_clk fabric_clk} {
     puts $report [format "%-12s %-6s %10s %12s %10s" $clock setup {*}[clock_slack $clock max slow]]
     puts $report [format "%-12s %-6s %10s %12s %10s" $clock hold {*}[clock_slack $clock min fast]]
 }
+
+# CORE REGISTER CLOCKS
+# Late arrivals are the slow corner's and early ones the fast corner's.
+# SRAM clock pins are left out.
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    set latencies {}
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+            lappend latencies [get_property $pin $property]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}$latencies]
+    set earliest [tcl::mathfunc::min {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
+    puts $report [format "core_clk insertion at %s: %.1f ps latest, %.1f ps mean, %.1f ps earliest, skew %.1f ps" \
+        $corner $latest $mean $earliest [expr {$latest - $earliest}]]
+}
 close $report
 
 report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout}

@@ -51,7 +51,9 @@ module lse #(
 
   // SCAN
   input  logic         scan_en,
-  input  logic [15:0]  scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  scan_in,        // chains are stitched in the flow
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 

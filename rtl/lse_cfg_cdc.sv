@@ -22,6 +22,8 @@ module lse_cfg_cdc (
   logic       acknowledge;                // core
   logic       config_needed;              // core, from reset until a configuration arrives
   logic [8:0] held_config;                // fabric, stable while request is high
+  logic       send_pending;               // fabric, set by reset and send
+  logic       acknowledged;               // fabric, the cycle after done
 
   // FABRIC: SYNCHRONIZERS
   logic acknowledge_sync;
@@ -48,11 +50,23 @@ module lse_cfg_cdc (
       request        <= 1'b0;
       resend         <= 1'b1;
       config_pending <= 1'b1;
+      send_pending   <= 1'b1;
+      acknowledged   <= 1'b0;
     end else begin
       if (send) begin
         request <= 1'b1;
       end else if (done) begin
         request <= 1'b0;
+      end
+
+      // Pending falls one cycle after done, and only if the reset has not started by then. The
+      // core can still capture the dropped request for up to three of its cycles, which is less
+      // than that fabric cycle, so a word captured around a fabric reset is never confirmed.
+      acknowledged <= done;
+      if (send) begin
+        send_pending <= 1'b1;
+      end else if (acknowledged) begin
+        send_pending <= 1'b0;
       end
 
       // A write in the cycle of send is not in the held word, so it keeps resend set.
@@ -85,13 +99,14 @@ module lse_cfg_cdc (
     held_config <= {fabric_layer_enable, fabric_base_size};
   end
 
-  // CORE: SYNCHRONIZER
+  // CORE: SYNCHRONIZERS
   logic request_sync;
+  logic pending_sync;
 
-  lse_sync #(.WIDTH(1)) u_core_sync (
+  lse_sync #(.WIDTH(2)) u_core_sync (
     .clk      (core_clk),
-    .async_in (request),
-    .sync_out (request_sync)
+    .async_in ({request, send_pending}),
+    .sync_out ({request_sync, pending_sync})
   );
 
   // CORE: RECEIVER
@@ -116,7 +131,16 @@ module lse_cfg_cdc (
     end
   end
 
-  assign config_present = ~config_needed;
+  // The first capture after a core reset can be a word that a fabric reset has just made stale.
+  // The input therefore opens only once the fabric has confirmed a transfer and has none pending.
+  // After that the pending level is ignored.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      config_present <= 1'b0;
+    end else if (~config_needed & ~pending_sync) begin
+      config_present <= 1'b1;
+    end
+  end
 
   logic config_clk;
 

@@ -175,7 +175,12 @@ module lse_count_buf (
   end
 
   // READ PORTS
-  assign read_count_word = words[read_set][read_word_index];
-  assign emit_count_word = words[emit_set][emit_word_index];
+  logic [7:0][63:0] read_set_words;
+  logic [7:0][63:0] emit_set_words;
+
+  assign read_set_words  = words[read_set];
+  assign emit_set_words  = words[emit_set];
+  assign read_count_word = read_set_words[read_word_index];
+  assign emit_count_word = emit_set_words[emit_word_index];
 
 endmodule

@@ -109,11 +109,16 @@ module lse_out_fifo #(
     .gated_clk   (head_clk)
   );
 
+  // The tlast bit is reset so that m_tlast is known from the first reset edge. The data bits
+  // keep no reset.
   always_ff @(posedge head_clk) begin
     if (pop) begin
       head <= head_refill;
     end else if (!head_valid) begin
       head <= {push_last, push_data};
+    end
+    if (rst) begin
+      head[64] <= 1'b0;
     end
   end
 

@@ -69,6 +69,15 @@ module lse_packer #(
             header.precinct, 2'd0, 2'(LAYER)};
   endfunction
 
+  // Base layer packet states. Kept at module scope because Icarus cannot bind enum labels
+  // declared inside the g_base generate block.
+  typedef enum logic [1:0] {
+    EMIT_IDLE,
+    EMIT_COUNTS,
+    EMIT_PADDING,
+    EMIT_PAYLOAD
+  } emit_state_t;
+
   header_t     descriptor_header;
   logic        served;
   logic        fifo_push;
@@ -80,13 +89,11 @@ module lse_packer #(
   logic [5:0]  payload_space;     // room for payload beats in the FIFO or the base buffer
   logic        pipeline_empty;
 
-  assign descriptor_header = '{
-    payload_bits: descriptor_payload_bits,
-    planes:       descriptor_planes,
-    first:        descriptor_first,
-    slice:        descriptor_slice,
-    precinct:     descriptor_precinct
-  };
+  assign descriptor_header.payload_bits = descriptor_payload_bits;
+  assign descriptor_header.planes       = descriptor_planes;
+  assign descriptor_header.first        = descriptor_first;
+  assign descriptor_header.slice        = descriptor_slice;
+  assign descriptor_header.precinct     = descriptor_precinct;
 
   assign served = read_grant & ~write_slot;
 
@@ -443,13 +450,6 @@ module lse_packer #(
     assign payload_space = buffer_space;
 
     // BASE PACKET SEQUENCE
-    typedef enum logic [1:0] {
-      EMIT_IDLE,
-      EMIT_COUNTS,
-      EMIT_PADDING,
-      EMIT_PAYLOAD
-    } emit_state_t;
-
     emit_state_t emit_state;
     logic        next_valid;
     header_t     next_header;
@@ -506,13 +506,21 @@ module lse_packer #(
           EMIT_COUNTS: begin
             count_index <= count_index + 3'd1;
             if (count_index == 3'd7) begin
-              emit_state <= (padding_left != 6'd0) ? EMIT_PADDING : EMIT_PAYLOAD;
+              if (padding_left != 6'd0) begin
+                emit_state <= EMIT_PADDING;
+              end else begin
+                emit_state <= EMIT_PAYLOAD;
+              end
             end
           end
           EMIT_PADDING: begin
             padding_left <= padding_left - 6'd1;
             if (padding_left == 6'd1) begin
-              emit_state <= (payload_left != 6'd0) ? EMIT_PAYLOAD : EMIT_IDLE;
+              if (payload_left != 6'd0) begin
+                emit_state <= EMIT_PAYLOAD;
+              end else begin
+                emit_state <= EMIT_IDLE;
+              end
             end
           end
           default: begin

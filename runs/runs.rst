@@ -58,3 +58,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - not run
      - 8,041 (placed)
      - ``p2_placement.rst``
+   * - r1
+     - 9e34ebe (placement of ca62563)
+     - clock tree, global route, detailed route stopped
+     - +1.8 (global route)
+     - 0
+     - met with 5 ps margin at FF
+     - 0
+     - 15,809 in iteration 2, stopped
+     - 9,041 (after the tree)
+     - ``r1_first_route.rst``
