@@ -88,7 +88,8 @@ First review
      - medium
      - SLVT clock buffers on the trunk and tree, the stock builder below the trunk, and a 90 ps
        trunk budget.
-     - trial clock tree at the floorplan, measured by ``scripts/clock_report.tcl``
+     - trial clock tree (run t1) and the clock-tree stage (run r1), measured by
+       ``scripts/clock_report.tcl``: skew met, insertion still 112 ps over
    * - DR12
      - The south macro row with the size table and the AHB strip needed 251 um of a 249 um core.
      - medium
@@ -148,7 +149,8 @@ Second review
      - medium
      - Reset synchronizers without asynchronous reset, so both edges follow the domain clock. Their
        latency is in the minimum reset lengths.
-     - bench ``core_reset``, ``fabric_reset``, ``resets``
+     - bench ``core_reset``, ``fabric_reset``, ``resets`` (seeds 1 to 40), and
+       ``scripts/reset_xcheck.sh``
    * - R5
      - In shift both clock pins carry one tester clock, but nothing makes the chip balance them.
        With ``fabric_clk`` 400 ps after ``core_clk`` the first fabric flop of a chain takes the new
@@ -156,4 +158,5 @@ Second review
      - medium
      - A falling-edge flop on ``core_clk`` (DFFLQN) between the core and fabric segments of a chain.
        The allowed pin skew is stated in the integration notes.
-     - scan shift simulation through every chain
+     - ``make check-floorplan`` requires the lockup flop between the segments. The scan shift
+       simulation through every chain is still to be written.

@@ -412,12 +412,14 @@ set by the core reset and cleared by the first capture.
 After a core reset the first capture can be a word that a fabric reset has just made stale, because
 the core sees the dropped request for up to three of its cycles. We therefore keep a second level in
 the fabric, ``send_pending``, which is set by the fabric reset and by every send, and cleared one
-fabric cycle after ``done``. Clearing it a cycle late means a fabric reset that starts around the
-acknowledge keeps it high, and the fabric then resends the reset values. The level crosses through
+fabric cycle after ``done`` unless a write is waiting to be sent. Clearing it a cycle late means a
+fabric reset that starts around the acknowledge keeps it high, and the fabric then resends the reset
+values. Keeping it high for a waiting write means that a word sent before a write made during a
+long core reset is never taken as the first configuration. The level crosses through
 its own synchronizer bit. ``config_present`` is a core flop, cleared by the core reset and set once
 ``config_needed`` is low and the synchronized ``send_pending`` is low. It stays set until the next
-core reset, so the level only gates the first slice after a core reset. Writes cannot hold it off,
-because ``send_pending`` is low for at least two fabric cycles between transfers.
+core reset, so the level only gates the first slice after a core reset. Only writes that follow
+each other faster than one transfer can hold it off.
 
 Counters (lse_stat_cdc)
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -90,6 +90,11 @@ Besides the model comparison, these rules are checked in every cycle or on every
 * when a rate word transfers, no refinement layer owes more than 21 beats of earlier precincts;
 * after a core reset alone, ``s_coef_tready`` rises within 64 core plus 16 fabric cycles of edge
   2 of the release (plus two core cycles for the ready register) while a beat is offered;
+* after a core reset, ``s_coef_tready`` stays low while a fabric reset that began at least two
+  fabric cycles before the core release still lasts, because a fabric in reset sends no
+  configuration;
+* while a core reset lasts, STATUS.CONFIG_PENDING reads high once a configuration has been sent
+  after edge 2 of its assertion, because a core in reset cannot take it;
 * every AHB transfer gets the response the rules give (zero-wait OKAY, or the two-cycle ERROR with
   zero data), ``ahb_hrdata`` is zero outside an OKAY read, and ID, BASE_SIZE and LAYER_EN read
   exactly what the register model holds;
@@ -184,8 +189,9 @@ Runs
      - Registers, Transfers and responses
    * - ``+test=core_reset``
      - A core reset at minimum length with every FIFO full and BASE_SIZE 24, traffic offered in
-       the first cycle after it, then a reset at idle (counters read zero, nothing comes out) and
-       a reset in the middle of packets under random stalls just after a write.
+       the first cycle after it, then a reset at idle (counters read zero, nothing comes out), a
+       96-cycle reset with a write and two STATUS reads inside it, and a reset in the middle of
+       packets under random stalls just after a write.
      - DR6, DR8, Core reset
    * - ``+test=fabric_reset``
      - A fabric reset at minimum length in sustained traffic, which must not slow the core. An AHB
@@ -194,8 +200,9 @@ Runs
      - DR6, DR7, Fabric reset
    * - ``+test=resets``
      - Both resets together in random order and overlap, each reset at its minimum length alone
-       and together from random states, a core reset started every 3 core cycles and a fabric
-       reset every fabric cycle across the configuration transfer that follows a write.
+       and together from random states, a core reset inside a 40-cycle fabric reset with beat 0
+       waiting, a core reset started every 3 core cycles and a fabric reset every fabric cycle
+       across the configuration transfer that follows a write.
      - Both resets
    * - ``+test=random +seed=1``
      - Random data, budgets, enables, stalls, long holds on single layers, framing errors,
@@ -219,6 +226,54 @@ and rate-bound checks, on the counters through the exact reads after idle, and i
 through the response check on every fabric edge. A mutant that changes only ``m_layerN_tdata`` or
 ``m_layerN_tlast`` while valid is low cannot be caught, because the interface leaves those values
 free.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+A signoff mutants run left seven survivors. Two are now caught, and we found no stimulus within the
+interface that can show the other five at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 12
+     - ``done & ~resend`` inverted as the condition that clears ``config_pending`` in
+       ``lse_cfg_cdc``
+     - Caught in ``core_reset``. CONFIG_PENDING falls one cycle after the write, and the STATUS
+       reads during the 96-cycle reset fail with "STATUS.CONFIG_PENDING low while the core reset
+       still holds back a configuration sent during it".
+   * - 13
+     - Bit 31 of the RATE_WORDS counter stuck at 0
+     - Not caught. It needs 2^31 rate words, far beyond any run.
+   * - 19
+     - ``ce_in`` of plane memory 12 stuck at 1
+     - Not caught. The extra reads leave the array unchanged, and ``read_data`` is taken into the
+       packer pipeline only in the cycle after a granted read, when it holds that read's word.
+   * - 91
+     - The hold path of ``send`` in ``lse_cutter`` inverted
+     - Not caught. ``send`` reaches the packers only in FINISH_1 to FINISH_3, and each of these
+       directly follows the CUT state that loads it.
+   * - 102
+     - Bit 2 of ``count_index`` cleared in EMIT_IDLE of the base packer
+     - Not caught. ``count_index`` wraps from 7 to 0 as the last count word leaves, so it is
+       already 0 in EMIT_IDLE.
+   * - 105
+     - Core reset removed from ``stage1_valid`` of the layer 2 packer
+     - Not caught. ``read_grant`` and ``write_slot`` are reset, so ``stage1_valid`` clears in the
+       second reset cycle while the later stages are still held. Only a core reset shorter than
+       two cycles, below the 16-cycle minimum, would pass a stale read.
+   * - 107
+     - The hold path of ``config_needed`` stuck at 0, so it falls after the release without a
+       capture
+     - Caught in every run on the RTL that the mutants were drawn from: ``s_coef_tready`` rises
+       at power-up while the fabric is still in reset ("s_coef_tready high after a core reset
+       while the fabric has been in reset since before its release"). The RTL now also waits
+       for the first word sent after a fabric reset, which hides the mutant there. Without a
+       fabric reset the fabric always has its word on the way before a minimum-length core
+       reset ends, so the early opening never changes the setting of slice 0.
 
 Reset X-check
 -------------
@@ -252,10 +307,9 @@ and the second passes. It also fails when Icarus cannot compile the RTL. ``RESET
 points it at another RTL directory and ``RESET_XCHECK_OUT`` at another output directory (default
 ``build/reset_xcheck``).
 
-Icarus 13 does not compile the RTL as it stands. It rejects the named assignment pattern of
-``descriptor_header`` in ``lse_packer``, the variable indices into the packed array ``words`` in
-``lse_count_buf``, and the enumeration declared inside the ``g_base`` generate block of
-``lse_packer`` together with its assignments from a conditional expression.
+The RTL keeps to what Icarus 13 compiles. It avoids named assignment patterns, two variable
+indices into one packed array, enumerations declared inside generate blocks and enumeration
+assignments from a conditional expression.
 
 Not covered
 -----------

@@ -59,13 +59,15 @@ module lse_cfg_cdc (
         request <= 1'b0;
       end
 
-      // Pending falls one cycle after done, and only if the reset has not started by then. The
-      // core can still capture the dropped request for up to three of its cycles, which is less
-      // than that fabric cycle, so a word captured around a fabric reset is never confirmed.
+      // Pending falls one cycle after done, and only if the reset has not started by then and no
+      // write waits to be sent. The core can still capture the dropped request for up to three of
+      // its cycles, which is less than that fabric cycle, so a word captured around a fabric
+      // reset is never confirmed, and neither is one that a write made during a core reset has
+      // already replaced.
       acknowledged <= done;
       if (send) begin
         send_pending <= 1'b1;
-      end else if (acknowledged) begin
+      end else if (acknowledged & ~resend) begin
         send_pending <= 1'b0;
       end
 

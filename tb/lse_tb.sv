@@ -229,6 +229,7 @@ module lse_tb;
   int   fabric_judged_from;                 // response flops have no reset, so they settle first
   real  fabric_release_time;
   real  fabric_last_reset_time;             // latest fabric edge spent in reset
+  real  fabric_reset_time;                  // edge 2 of the latest assertion
 
   // register model
   int       reg_base;
@@ -269,6 +270,7 @@ module lse_tb;
   int           ahb_other_wait;
   bit           ahb_noise;
   bit           counter_window_check;
+  int           pending_reads_in_reset;     // STATUS reads held to the core reset rule
 
   // INITIAL STATE
 
@@ -340,6 +342,7 @@ module lse_tb;
     fabric_judged_from = 0;
     fabric_release_time = 0.0;
     fabric_last_reset_time = 0.0;
+    fabric_reset_time = 0.0;
     reg_base = BASE_SIZE_RESET;
     reg_en = LAYER_EN_RESET;
     reg_base_before_reset = BASE_SIZE_RESET;
@@ -359,6 +362,7 @@ module lse_tb;
     ahb_other_wait = 0;
     ahb_noise = 0;
     counter_window_check = 1;
+    pending_reads_in_reset = 0;
     other_slave_ready = 1;
     ahb_hsel = 0;
     ahb_haddr = '0;
@@ -912,6 +916,15 @@ module lse_tb;
     end
   endfunction
 
+  // A fabric in reset sends nothing, so the configuration that a core reset asks for cannot arrive
+  // while a fabric reset that began before the core release lasts.
+  function automatic void check_input_closed(bit in_reset);
+    if (in_reset || fabric_sync2) return;
+    if (fabric_reset_time > core_release_time - 2 * fabric_period) return;
+    if (s_coef_tready === 1'b1)
+      fail("s_coef_tready high after a core reset while the fabric has been in reset since before its release");
+  endfunction
+
   // CORE DRIVERS
 
   function automatic bit [15:0] random_budget();
@@ -1012,6 +1025,7 @@ module lse_tb;
       check_bounds();
       check_completions();
       check_tready_deadline(in_reset);
+      check_input_closed(in_reset);
 
       if (s_coef_tvalid && s_coef_tready !== 1'b1) input_stall_run++;
       else input_stall_run = 0;
@@ -1083,6 +1097,18 @@ module lse_tb;
     endcase
   endfunction
 
+  // A core in reset cannot take a configuration, so one sent after edge 2 of the assertion is
+  // still pending while the reset lasts.
+  function automatic bit sent_during_core_reset();
+    if (core_release_time >= core_reset_time) return 0;
+    foreach (config_log[i]) begin
+      if (config_log[i].when > core_reset_time + fabric_period &&
+          config_log[i].when <= ahb_address_time + 1.5 * fabric_period)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void check_read(ahb_request_t request, bit [31:0] data, bit in_reset);
     bit [31:0] expected;
     bit [31:0] before_reset;
@@ -1101,6 +1127,11 @@ module lse_tb;
       end
       10'd3: begin
         if (data[31:1] != 0) fail($sformatf("STATUS reads %h", data));
+        if (!in_reset && sent_during_core_reset()) begin
+          pending_reads_in_reset++;
+          if (!data[0])
+            fail("STATUS.CONFIG_PENDING low while the core reset still holds back a configuration sent during it");
+        end
         return;
       end
       default: begin
@@ -1168,6 +1199,7 @@ module lse_tb;
     if (fabric_sync2 && !fabric_sync1) begin
       if (!fabric_armed) fabric_judged_from = fabric_cycle + 4;
       fabric_armed = 1;
+      fabric_reset_time = $realtime;
       reg_base_before_reset = reg_base;
       reg_en_before_reset = reg_en;
       reg_base = BASE_SIZE_RESET;
@@ -1922,6 +1954,25 @@ module lse_tb;
                        data));
     end
 
+    // a write during a long reset stays pending until the core is back
+    fork
+      core_reset_pulse(6 * CORE_RESET_MIN);
+      begin
+        wait (core_rst_n == 0);
+        wait_core(4);
+        ahb_write(ADDR_BASE_SIZE, 40);
+        wait_fabric(2);
+        ahb_read(ADDR_STATUS, data);
+        ahb_read(ADDR_STATUS, data);
+      end
+    join
+    if (pending_reads_in_reset < 2)
+      fail("core_reset: STATUS was not read during the reset that followed a write");
+    wait_config_applied();
+    queue_frame({KIND_RANDOM, KIND_DENSE}, 128, 1);
+    wait_source_empty();
+    wait_caught_up();
+
     // a reset in the middle of packets under random stalls, settings changed just before
     set_ready(READY_RANDOM, 50);
     repeat (2) queue_random_slice();
@@ -2049,6 +2100,25 @@ module lse_tb;
     source_percent = 100;
     wait_source_empty();
     wait_caught_up();
+
+    // a core reset inside a long fabric reset, with beat 0 waiting
+    write_config(44, 4'hA);
+    settle_config();
+    fork
+      fabric_reset_pulse(10 * FABRIC_RESET_MIN);
+      begin
+        wait_fabric(3);
+        core_reset_pulse(CORE_RESET_MIN);
+      end
+      begin
+        wait (core_rst_n == 0);
+        wait_core(3);
+        queue_frame({KIND_RANDOM}, 64, 1);
+      end
+    join
+    wait_source_empty();
+    wait_caught_up();
+    check_register(ADDR_BASE_SIZE, 32);
 
     // a reset in each cycle of the configuration transfer after a write
     for (int offset = -4; offset <= 41; offset += 3) begin

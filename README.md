@@ -17,36 +17,40 @@ the packers and FIFOs by the east-edge pins.
 ## Targets and results
 
 Figures come from the run named, at the commit that the runs table gives (`runs/runs.rst`). The
-block is not signed off: it has not yet been routed, and no full `signoff run` has been made.
+block is not signed off: detailed routing has not converged yet, so there is no routed database,
+GDS or full `signoff run`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1,024 cycles per slice | 1,024 | bench `workload` (signoff `bench_slice_cycles`) |
-| Cells | about 50,000 | 44,938 at OUT_FIFO_DEPTH 16 | s1 |
-| Banned cell instances | 0 | 0 in the synthesized netlist | s1, `make audit` |
-| SLVT share | at most 32% | 0% after synthesis | s1 |
-| Setup, `core_clk` func, SS | met | +20.1 ps after placement | p2 |
-| Setup, `fabric_clk` func, SS | met | +1,472 ps after placement | p2 |
-| Setup, shift, SS | met | +7,413 ps after placement | p2 |
-| Hold, SS and FF | met | not yet analysed | |
-| Clock insertion delay | at most 350 ps | 427 ps (trial tree) | t1 |
-| Clock skew | at most 80 ps | 128 to 162 ps (trial tree) | t1 |
-| Utilization, outline | 52%, 3:2 | 49.4% placed, 253.5 x 170.1 um die | p2 |
-| Scan | 16 chains within 2% | 16 chains of 815 to 816 flops | p2 |
+| Cells | about 50,000 | 45,810 at OUT_FIFO_DEPTH 16 (synthesis) | `make synth` at 90223ef, s1 |
+| Banned cell instances | 0 | 0 in the synthesized netlist | `make synth` audit |
+| SLVT share | at most 32% | 4.2% after the clock tree | r1 |
+| Setup, `core_clk` func, SS | met | +1.8 ps after global route and repair | r1 |
+| Setup, `fabric_clk` func, SS | met | +1,487 ps after the clock tree | r1 |
+| Setup, shift, SS | met | +7,265 ps after the clock tree | r1 |
+| Hold, FF | met | met with 5 ps margin after global route (func); shift -0.5 ps after the tree | r1 |
+| Clock insertion delay | at most 350 ps | 462 ps | r1 |
+| Clock skew | at most 80 ps | 63 ps | r1 |
+| Utilization, outline | 52%, 3:2 | 49.4% placed, 3:2 | p2 |
+| Scan | 16 chains within 2% | 16 chains of 815 flops, lockup flop between domains | p2 and 9e34ebe |
+| Routing | no violation | global route 0 overflow; detailed route stopped at 15,809 violations | r1 |
 | Static IR drop | at most 3% per rail | not yet run | |
+| Coverage | 90% lines and branches | 100% and 100% | signoff coverage at 9e2f97f |
+| Mutants | 85% and 70% caught | bars met, 7 survivors | signoff mutants at 9e2f97f |
 
 ## Status
 
-Closed: the specification and interface, the RTL, the reference model and testbench, the cell
-list and its audit, constraints for both modes, and the flow through placement and scan, with
-timing met at placement.
+Closed: the specification and interface, the RTL, the reference model and testbench with coverage
+and mutants, the four-state reset check, the cell list and its audit, constraints for both modes,
+and the flow through placement and scan with timing met, the clock tree and global route.
 
 Open:
-- The testbench run `backpressure` fails (listed in `tb/pending`): a base packet stops short of
-  BASE_SIZE while layer 3 is held.
-- Clock tree, routing, GDS and the full sign-off run.
-- The trial clock tree misses the insertion and skew limits (run t1).
-- Mutants and coverage are run by `signoff` but not yet judged against their bars in CI.
+- Detailed routing does not converge (21,230 violations after its first iteration, mostly on M2),
+  so GDS, the full sign-off run and the IR-drop check are still to come.
+- Clock insertion delay is 462 ps against 350 ps. Most of it is below the trunk, behind x1 clock
+  gates.
+- The scan shift simulation through every chain is not written yet.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
@@ -56,7 +60,8 @@ The test command, which CI runs:
 
     make test
 
-It runs the cell-audit self-test, `signoff run signoff/lse.toml --only lock,design,bench,mutants`,
+It runs the cell-audit self-test, the four-state reset check in Icarus
+(`scripts/reset_xcheck.sh`), `signoff run signoff/lse.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement and scan with the floorplan checks (`make ci-flow`), and
 `signoff run --early` on the placed database. Other targets:
 
@@ -64,7 +69,7 @@ the flow through placement and scan with the floorplan checks (`make ci-flow`), 
 |---|---|
 | `make cells` | the approved cell list and don't-use list under `build/lse/cells` |
 | `make synth` | `build/lse/synth/lse.v` |
-| `make floorplan`, `make pdn`, `make place` | checkpoints under `build/lse/STAGE` |
+| `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make final` | checkpoints under `build/lse/STAGE` |
 | `make check-floorplan` | floorplan, pin, macro and scan-chain checks on the placed database |
 | `make audit` | banned-cell count on every checkpoint |
 
@@ -84,4 +89,4 @@ count, so results repeat exactly.
 - `doc/interface.rst`: everything visible at the ports and registers
 - `doc/design_review.rst`: review findings, fixes and the tests that cover them
 - `doc/verification.rst`: the testbench and its runs
-- `doc/flow_synthesis.rst`, `doc/flow_physical.rst`: the flow
+- `doc/flow_synthesis.rst`, `doc/flow_physical.rst`, `doc/flow_backend.rst`: the flow
