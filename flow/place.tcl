@@ -51,6 +51,12 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
+
+# Setup repair holds scan_en low, because its port budget would otherwise show
+# every clock-gate enable as a false miss.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

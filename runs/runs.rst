@@ -68,3 +68,23 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 15,809 in iteration 2, stopped
      - 9,041 (after the tree)
      - ``r1_first_route.rst``
+   * - p3
+     - 90223ef
+     - placement with scan (CI's ``make ci-flow``)
+     - -64.9
+     - -367.4
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``p3_placement_repair.rst``
+   * - p4
+     - this record's commit
+     - placement with setup repair
+     - +11.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,077 (placed)
+     - ``p3_placement_repair.rst``

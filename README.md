@@ -8,9 +8,9 @@ has a fixed size set over AHB-Lite, and three refinement layers follow byte budg
 sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block is one flat level,
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list.
 
-![Placed block, run p2](runs/placed_layout.png)
+![Placed block, run p4](runs/placed_layout.png)
 
-The picture shows run p2 after placement: plane macros 15 to 8 along the north edge and 7 to 0
+The picture shows run p4 after placement: plane macros 15 to 8 along the north edge and 7 to 0
 along the south edge in facing pairs, the size table and the count memory at the east ends, and
 the packers and FIFOs by the east-edge pins.
 
@@ -32,7 +32,8 @@ GDS or full `signoff run`.
 | Hold, FF | met | met with 5 ps margin after global route (func); shift -0.5 ps after the tree | r1 |
 | Clock insertion delay | at most 350 ps | 462 ps | r1 |
 | Clock skew | at most 80 ps | 63 ps | r1 |
-| Utilization, outline | 52%, 3:2 | 49.4% placed, 3:2 | p2 |
+| Setup, `core_clk` func, SS, placed | met | +11.6 ps | p4 |
+| Utilization, outline | 52%, 3:2 | 49.2% placed, 3:2 | p4 |
 | Scan | 16 chains within 2% | 16 chains of 815 flops, lockup flop between domains | p2 and 9e34ebe |
 | Routing | no violation | global route 0 overflow; detailed route stopped at 15,809 violations | r1 |
 | Static IR drop | at most 3% per rail | not yet run | |
