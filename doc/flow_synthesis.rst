@@ -129,7 +129,7 @@ functional crossings and where a chain passes from the core segment to the fabri
 segment.
 
 Port budgets count from the mean clock arrival at the registers through
-``at_mean_arrival`` of the sign-off SDC helpers. The minimum delay is 0 on every
+``at_mean_arrival`` of the sign-off SDC procedures. The minimum delay is 0 on every
 port, so every clocked port keeps its hold check.
 
 .. list-table::

@@ -46,3 +46,6 @@ every clock-gate enable as a false miss. Run p4 (``make place``, 8 threads, 8 mi
 The repair found eight failing endpoints and resized three cells to a faster threshold voltage.
 The shift figure fell from about 7.4 ns to 4.6 ns because the lockup flop on the falling edge of
 ``core_clk`` leaves half a shift period to the first fabric flop, as intended. Hold was not analysed.
+
+A clean-checkout run of CI at commit f78ad50 (15 min 43 s for the whole test command) placed the
+design again with the same +11.58 ps and 49.15%, so the stage repeats exactly at 8 threads.
