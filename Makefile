@@ -57,6 +57,10 @@ synth: $(NETLIST)
 # PHYSICAL STAGES
 -include flow/pnr.mk
 
+# OWN CHECKS
+-include flow/checks.mk
+-include flow/scan_shift.mk
+
 # CELL AUDIT
 # The physical stages add their checkpoints to AUDIT_FILES in flow/pnr.mk, as
 # netlist, DEF, ODB or GDS, which is why this part follows the include.
@@ -100,3 +104,22 @@ test-early: $(PLACE_DIR)/lse.odb
 
 test: test-audit test-reset-xcheck test-function ci-flow test-early
 	@echo "test: 5 passed, 0 failed"
+
+# RELEASE RUN
+# Rebuilds the block to GDS, runs the full sign-off and every own check.
+# Run it as 'make -k signoff', so that one failing check does not hide the
+# others. The clock check reads the slow-corner extraction of the sign-off
+# run.
+SIGNOFF_RUN := $(SIGNOFF_OUT)/lse
+.PHONY: signoff signoff-run own-checks check-floorplan-final
+
+signoff: signoff-run own-checks
+
+signoff-run: final
+	signoff run signoff/lse.toml --out $(SIGNOFF_RUN) -j $(THREADS)
+
+check-floorplan-final: $(FINAL_DIR)/lse.odb
+	CHECK_ODB=$(FINAL_DIR)/lse.odb UTILIZATION_BELOW=1 $(OPENROAD) -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl | tee $(FINAL_DIR)/check_floorplan.txt
+
+own-checks: audit check-floorplan-final check-slvt check-clock test-checks test-scan-shift test-reset-xcheck

@@ -1,5 +1,6 @@
 # BACK-END SETTINGS
 CTS_DIR ?= $(BUILD)/cts
+GROUTE_DIR ?= $(BUILD)/groute
 ROUTE_DIR ?= $(BUILD)/route
 FINAL_DIR ?= $(BUILD)/final
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -23,7 +24,7 @@ HOLD_MARGIN ?= 5
 HOLD_BUFFER_PERCENT ?= 50
 
 # Routing
-ROUTE_ADJUSTMENT ?= 0.25
+ROUTE_ADJUSTMENT ?= M2-M7 0.25
 ROUTE_END_ITERATION ?= 64
 MAX_OVERFLOW ?= 0
 ROUTE_STOP_WNS ?= -100
@@ -31,7 +32,7 @@ ROUTE_STOP_WNS ?= -100
 # Finishing
 FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-export CTS_DIR ROUTE_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
+export CTS_DIR GROUTE_DIR ROUTE_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
 export SRAM_CLOCK_BUFFER FABRIC_DELAY_BUFFER FABRIC_DELAY_STEP TRIM_BUFFER TRIM_WINDOW TRIM_STEP
 export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export ROUTE_ADJUSTMENT ROUTE_END_ITERATION MAX_OVERFLOW ROUTE_STOP_WNS FILL_CELLS
@@ -39,8 +40,9 @@ export ROUTE_ADJUSTMENT ROUTE_END_ITERATION MAX_OVERFLOW ROUTE_STOP_WNS FILL_CEL
 CTS_SETTINGS := $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(TRUNK_BUFFER) $(TRUNK_STAGE) $(CTS_OPTIONS) \
 	$(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_BUFFER) $(FABRIC_DELAY_BUFFER) $(FABRIC_DELAY_STEP) \
 	$(TRIM_BUFFER) $(TRIM_WINDOW) $(TRIM_STEP) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(THREADS)
-ROUTE_SETTINGS := $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) \
-	$(ROUTE_END_ITERATION) $(MAX_OVERFLOW) $(ROUTE_STOP_WNS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(THREADS)
+GROUTE_SETTINGS := $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) \
+	$(MAX_OVERFLOW) $(ROUTE_STOP_WNS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(THREADS)
+ROUTE_SETTINGS := $(ROUTE_END_ITERATION) $(THREADS)
 FINAL_SETTINGS := $(FILL_CELLS)
 
 # CLOCK TREE
@@ -66,14 +68,22 @@ $(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/lse.odb flow/stage_timing.tcl
 	TIMING_MODE=$* TIMING_DIR=$(FINAL_DIR) TIMING_PARASITICS=extracted \
 		$(call run_openroad,$(FINAL_DIR)/timing_$*.log) flow/stage_timing.tcl
 
-# ROUTING
-$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/lse.odb FORCE
+# GLOBAL ROUTE AND REPAIR
+$(GROUTE_DIR)/inputs.sha: $(CTS_DIR)/lse.odb FORCE
+	$(call fingerprint,$(GROUTE_DIR),flow/common.tcl flow/backend.tcl flow/groute.tcl \
+		$(CTS_DIR)/lse.odb $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE_FILE),$(GROUTE_SETTINGS))
+
+$(GROUTE_DIR)/lse.odb: $(GROUTE_DIR)/inputs.sha
+	$(call run_openroad,$(GROUTE_DIR)/groute.log) flow/groute.tcl
+	! grep -E 'STA-[0-9]+\].* not found' $(GROUTE_DIR)/groute.log
+
+# DETAILED ROUTE
+$(ROUTE_DIR)/inputs.sha: $(GROUTE_DIR)/lse.odb FORCE
 	$(call fingerprint,$(ROUTE_DIR),flow/common.tcl flow/backend.tcl flow/route.tcl \
-		$(CTS_DIR)/lse.odb $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE_FILE),$(ROUTE_SETTINGS))
+		$(GROUTE_DIR)/lse.odb,$(ROUTE_SETTINGS))
 
 $(ROUTE_DIR)/lse.odb: $(ROUTE_DIR)/inputs.sha
 	$(call run_openroad,$(ROUTE_DIR)/route.log) flow/route.tcl
-	! grep -E 'STA-[0-9]+\].* not found' $(ROUTE_DIR)/route.log
 
 # FILL, NETLIST AND STREAM
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/lse.odb FORCE
@@ -102,11 +112,13 @@ $(FINAL_DIR)/audit.txt: $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds $(BANNED_FILE)
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/lse.odb flow/layout_image.py
 	$(KLAYOUT) -zz -rd box_file=$(FINAL_DIR)/layout_boxes.txt -rd png_file=$@ -r flow/layout_image.py
 
-AUDIT_FILES += $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds
+AUDIT_FILES += $(CTS_DIR)/lse.odb $(GROUTE_DIR)/lse.odb $(ROUTE_DIR)/lse.odb $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds
 
-.PHONY: cts route final signoff-timing
+.PHONY: cts groute route final signoff-timing
 cts: $(CTS_DIR)/lse.odb $(CTS_DIR)/clock.rpt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
 	cat $(CTS_DIR)/summary.txt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
+groute: $(GROUTE_DIR)/lse.odb
+	cat $(GROUTE_DIR)/summary.txt
 # A routed database with violations is kept for inspection, and the target
 # fails on it.
 route: $(ROUTE_DIR)/lse.odb

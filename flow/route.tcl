@@ -4,109 +4,25 @@ set out_dir $::env(ROUTE_DIR)
 file mkdir $out_dir
 set start_time [clock seconds]
 
-read_db $::env(CTS_DIR)/lse.odb
-read_corner_views
+read_db $::env(GROUTE_DIR)/lse.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-set ::free_scan_enable 0
-read_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
 set_thread_count $::env(THREADS)
-puts "route: [apply_dont_use $::env(DONT_USE_FILE)] cells set dont_use"
-
-# LAYERS
-# Signals and clocks stay on M2 to M7. M8 and M9 carry only the chip grid.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-
-# GLOBAL ROUTE
-# The router is allowed to finish with overflow, so that the congestion
-# report shows where the channel mouths fail. The gate below then stops.
-set congestion_file $out_dir/congestion.rpt
-file delete $congestion_file
-global_route -congestion_iterations 50 -congestion_report_file $congestion_file -allow_congestion -verbose
-set overflow_markers 0
-if {[file exists $congestion_file]} {
-    set channel [open $congestion_file]
-    set overflow_markers [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-}
-set global_route_time [expr {[clock seconds] - $start_time}]
-
-estimate_parasitics -global_routing
-set before {}
-foreach clock {core_clk fabric_clk} {
-    dict set before $clock setup [clock_slack $clock max slow]
-    dict set before $clock hold [clock_slack $clock min fast]
-}
-
-# REPAIR AFTER GLOBAL ROUTE
-# The moved and added cells are rerouted incrementally.
-global_route -start_incremental
-repair_design
-repair_both_modes -global_routing
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
-
-estimate_parasitics -global_routing
-set after {}
-foreach clock {core_clk fabric_clk} {
-    dict set after $clock setup [clock_slack $clock max slow]
-    dict set after $clock hold [clock_slack $clock min fast]
-}
-check_placement -verbose
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-# ANTENNAS
-# The ASAP7 technology LEF has no antenna rules, so this is a check only.
-set antenna_nets [check_antennas]
-if {$antenna_nets eq ""} {
-    set antenna_nets "not counted"
-}
-
-proc write_summary {file before after extra} {
-    global block overflow_markers antenna_nets start_time
-    lassign [cell_figures $block] cells cell_area slvt
-    set summary [open $file w]
-    puts $summary "stage route, functional mode, global-route parasitics"
-    foreach clock {core_clk fabric_clk} {
-        puts $summary [format "%-11s setup SS  wns %s ps  tns %s ps  failing %s (before repair: wns %s, tns %s)" \
-            $clock {*}[dict get $after $clock setup] {*}[lrange [dict get $before $clock setup] 0 1]]
-        puts $summary [format "%-11s hold  FF  wns %s ps  tns %s ps  failing %s (before repair: wns %s, tns %s)" \
-            $clock {*}[dict get $after $clock hold] {*}[lrange [dict get $before $clock hold] 0 1]]
-    }
-    puts $summary "overflow    $overflow_markers congested gcells"
-    puts $summary "antennas    $antenna_nets nets"
-    puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
-    foreach line $extra {
-        puts $summary $line
-    }
-    puts $summary "run time    [expr {[clock seconds] - $start_time}] s, peak memory [peak_memory_gb] GB"
-    close $summary
-}
-
-write_db $out_dir/global_route.odb
-
-# GATE BEFORE DETAILED ROUTE
-# A long detailed route is only worth running on a sound global route.
-set worst_setup [lindex [dict get $after core_clk setup] 0]
-if {$overflow_markers > $::env(MAX_OVERFLOW) || ($worst_setup ne "-" && $worst_setup < $::env(ROUTE_STOP_WNS))} {
-    write_summary $out_dir/summary.txt $before $after [list "stopped before detailed route"]
-    puts stderr "route: stopped after global route, see $out_dir/summary.txt"
-    exit 1
-}
 
 # DETAILED ROUTE
-# The summary of the global route stands until detailed routing ends.
-write_summary $out_dir/summary.txt $before $after [list "drc         detailed route not finished"]
-set detailed_start [clock seconds]
-detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+# The guides of the global route are kept in the database. A report of the
+# violations is written every five iterations, so that a run which does not
+# converge can be judged while it runs.
+detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 5 \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 set violations [detailed_route_num_drvs]
+check_antennas
 
-write_summary $out_dir/summary.txt $before $after [list \
-    "drc         $violations router violations" \
-    "routing     global $global_route_time s, detailed [expr {[clock seconds] - $detailed_start}] s"]
+lassign [cell_figures $block] cells cell_area slvt
+set summary [open $out_dir/summary.txt w]
+puts $summary "stage route"
+puts $summary "drc         $violations router violations"
+puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+puts $summary "run time    [expr {[clock seconds] - $start_time}] s, peak memory [peak_memory_gb] GB"
+close $summary
+
 write_db $out_dir/lse.odb

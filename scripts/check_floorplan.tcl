@@ -38,10 +38,14 @@ result outline [expr {abs($aspect - 1.5) <= 0.015 && [$die dx] > [$die dy]}] \
     "core [um [$core dx]] x [um [$core dy]] um (aspect [format %.3f $aspect]), die [um [$die dx]] x [um [$die dy]] um"
 
 # UTILIZATION
-# Cells, taps and macros over the core. Placement comes before the clock
-# tree and hold repair, so the band reaches further below the target.
+# Cells, taps and macros over the core, without fill. Placement comes before
+# the clock tree and hold repair, so its band reaches further below the
+# target than the routed design's.
 set used 0.0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        continue
+    }
     set box [$inst getBBox]
     set used [expr {$used + double([$box getDX]) * [$box getDY]}]
 }

@@ -1,9 +1,12 @@
-include = "signoff/lse.limits.toml"
+include = ["signoff/lse.limits.toml", "signoff/lse.power.toml"]
 design = "design.json"
+
+[vars]
+stage = "final"
 
 [files]
 synth = "build/lse/synth/lse.v"
-odb = "build/lse/final/lse.odb"
+odb = "build/lse/$stage/lse.odb"
 gds = "build/lse/final/lse.gds"
 
 [[mode]]
@@ -21,3 +24,44 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan chains are stitched in the placement stage, and scan_en low is functional mode"
+
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.acknowledge", "u_cfg_cdc.config_needed", "u_cfg_cdc.request", "u_cfg_cdc.send_pending", "u_stat_cdc.acknowledge", "u_stat_cdc.request"]
+reason = "request, acknowledge and status lines of the configuration and counter handshakes, each into an lse_sync pair"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.stage1"]
+modes = ["func"]
+reason = "the fabric reset pin is asynchronous and enters only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stat_cdc.snapshot"]
+to = ["counter_copy"]
+reason = "the counter snapshot is held stable from request to acknowledge and captured only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_config"]
+to = ["core_base_size", "core_layer_enable"]
+reason = "the configuration word is held stable from request to acknowledge and captured only while the synchronized request is high"

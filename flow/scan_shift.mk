@@ -1,0 +1,27 @@
+# SCAN SHIFT SIMULATION
+FINAL_DIR ?= $(BUILD)/final
+SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
+SCAN_SHIFT_ODB ?= $(FINAL_DIR)/lse.odb
+SCAN_SHIFT_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_SHIFT_SEED ?= 1
+SCAN_SHIFT = $(PYTHON_EXE) scripts/scan_shift.py --openroad $(OPENROAD) --threads $(THREADS) --seed $(SCAN_SHIFT_SEED)
+
+.PHONY: scan-shift test-scan-shift
+
+scan-shift: $(SCAN_SHIFT_ODB) $(SCAN_SHIFT_CHAINS)
+	mkdir -p $(SCAN_SHIFT_DIR)
+	$(SCAN_SHIFT) $(SCAN_SHIFT_ODB) $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_DIR) | tee $(SCAN_SHIFT_DIR)/result.txt
+
+# The check must fail on a scratch copy in which chain 5 bypasses one
+# element, and only on that chain, before it runs on the real database.
+test-scan-shift: $(SCAN_SHIFT_ODB) $(SCAN_SHIFT_CHAINS)
+	mkdir -p $(SCAN_SHIFT_DIR)/bypass
+	SOURCE_ODB=$(SCAN_SHIFT_ODB) CHAINS_FILE=$(SCAN_SHIFT_CHAINS) BROKEN_ODB=$(SCAN_SHIFT_DIR)/bypass/lse.odb \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit tests/cases/scan_shift_break.tcl
+	if $(SCAN_SHIFT) $(SCAN_SHIFT_DIR)/bypass/lse.odb $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_DIR)/bypass \
+		> $(SCAN_SHIFT_DIR)/bypass/result.txt 2>&1; then \
+		cat $(SCAN_SHIFT_DIR)/bypass/result.txt; echo "test-scan-shift: the bypassed element passed"; exit 1; fi
+	grep -E '^FAIL chain 5: shifts [0-9]+ cycles' $(SCAN_SHIFT_DIR)/bypass/result.txt
+	grep -F 'scan_shift: FAIL 1 of 16 chains' $(SCAN_SHIFT_DIR)/bypass/result.txt
+	echo "test-scan-shift: the bypassed element failed as expected"
+	$(SCAN_SHIFT) $(SCAN_SHIFT_ODB) $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_DIR) | tee $(SCAN_SHIFT_DIR)/result.txt
