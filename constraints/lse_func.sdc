@@ -66,8 +66,16 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {ahb_hreadyout ahb_hresp a
 # Scan
 set_input_delay {*}$core_outside -max 500 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The fabric segment closes the last chain, so scan_out[15] leaves from a
+# fabric_clk register and is timed against that clock.
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_output_delay {*}$core_outside -max 500 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
+set_output_delay {*}$fabric_outside -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
 
 # CLOCK CROSSINGS
 # core_clk and fabric_clk are asynchronous. Every crossing ends in a

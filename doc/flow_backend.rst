@@ -18,41 +18,52 @@ the central band, where the registers' centre lies. We build that distance as a 
 own rather than leave it to the tree builder, which pads a long root with delay buffers.
 
 - The tap is placed at the middle of the band: x at the core centre, y halfway between the
-  top of the south macro row and the foot of the north row (130.0, 84.8 um). Legalization
-  moved it to 94.2 um in the first run.
+  top of the south macro row and the foot of the north row.
 - The trunk runs north along the west edge into the band and then east to the tap. A
-  BUFx16f_ASAP7_75t_SL is placed at the pin and then every ``TRUNK_STAGE`` (70 um) of path,
-  which gives four buffers over 208.6 um.
+  BUFx12f_ASAP7_75t_SL is placed at the pin and then every ``TRUNK_STAGE`` (105 um) of path,
+  which gives three buffers.
 - The trunk nets carry a non-default rule of double width and spacing on M4 to M7 (0.048 um
   on M4 and M5, 0.064 um on M6 and M7).
 
-The trunk budget is 90 ps. Measured with the M5 estimate that the whole tree uses, the four
-stages take 110 ps to the tap. Note that the estimate is pessimistic for the trunk, whose
-double-width wires have about half the resistance of a minimum M5 wire.
+The trunk budget is 90 ps. With the M5 estimate that the whole tree uses, the trunk reaches
+the tap in 94.7 ps (run c2). The estimate is pessimistic for the trunk, whose double-width
+wires have about half the resistance of a minimum M5 wire.
 
 Tree below the tap
 ~~~~~~~~~~~~~~~~~~
 
-For the tree builder, ``core_clk`` is defined on the tap's output. It then builds one tree
-below the tap, gated branches included, and balances them with its own delay buffers, while it
-leaves the trunk alone. The SDC puts the clock back on its port before any timing is used.
-The SRAM clock pins are disconnected while the tree is built. Clock wires are estimated on M5
-(``set_wire_rc -clock -layer M5``), and the builder uses SLVT buffers (BUFx4, BUFx8 and a
-BUFx12f root). Only SLVT sequential cells are banned, so these are allowed.
+For the tree builder, ``core_clk`` is defined on the tap's output, so it builds the tree below
+the tap and leaves the trunk alone. The SDC puts the clock back on its port before any timing
+is used. The SRAM clock pins are disconnected while the tree is built. Clock wires are
+estimated on M5 (``set_wire_rc -clock -layer M5``), and the builder uses BUFx12f_ASAP7_75t_SL
+at every level. Only SLVT sequential cells are banned, so SLVT buffers are allowed.
 
-The builder balances gated against free branches coarsely. The trim step then groups the
-core registers by the driver of their clock net. A group whose mean arrival is more than
-``TRIM_WINDOW`` (20 ps) ahead of the median register gets BUFx4_ASAP7_75t_SL delay buffers in
-front of its driver, one for every ``TRIM_STEP`` (20 ps) of lead. Two passes took the early
-end of the spread from 369 to 398 ps with 237 buffers.
+The builder takes each clock gate's subtree as an insertion delay of a macro and pads the whole
+tree to the slowest gate. At this size that put about 144 ps of delay buffers in front of the
+ungated registers and 752 trim buffers behind them (run r1 and the clock tree of r3). It
+therefore runs with ``-no_insertion_delay`` and builds one tree to the gates and the free
+registers, and the following steps balance it.
+
+1. The root buffer that the builder puts below the tap and below every clock gate is removed,
+   and its driver takes its loads.
+2. Every clock gate is sized to the LVT master that clocks its loads earliest (ICGx1 to ICGx5
+   and ICGx8DC). The fab allows RVT and LVT clock gates, and our don't-use set still keeps
+   them out of repair. All 208 gates chose ICGx8DC.
+3. A gate whose latest register is more than 10 ps behind the median register is fed from a
+   higher level of the tree, through a BUFx12f of its own placed at that level, so that the
+   long wire does not load the upper tree. This runs twice before the trim and once after
+   legalization.
+4. Trim: a leaf whose latest register is more than ``TRIM_WINDOW`` (20 ps) ahead of the median
+   gets BUFx4_ASAP7_75t_SL delay buffers, one for every whole ``TRIM_STEP`` (25 ps) of lead.
+   They go in front of the leaf driver when it clocks only these registers, and on the
+   registers' own pins otherwise.
 
 SRAMs and the fabric clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each SRAM gets a BUFx8_ASAP7_75t_SL beside its clock pin. It is fed from the nearest buffer of
 the ungated register tree whose output arrives 50 to 120 ps ahead of the mean register, which
-leaves time for the wire to the macro. The macros are then clocked slightly ahead of the
-registers, which favours hold at their inputs.
+leaves time for the wire to the macro.
 
 ``fabric_clk`` gets its own small tree. In shift mode both clock pins carry the tester clock,
 so paths between the two domains are timed for hold. BUFx4 delay buffers at the fabric root
@@ -84,22 +95,35 @@ Routing
 -------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7, with the platform's layer adjustment of
-0.25. M8 and M9 carry only the chip grid. Global routing runs first and is allowed to finish
-with overflow, so that ``congestion.rpt`` shows where it fails. Timing is then repaired on
-global-route parasitics in both modes, with incremental rerouting of the changed nets.
+0.25 on every layer (``ROUTE_ADJUSTMENT`` takes pairs of layer range and value). M8 and M9
+carry only the chip grid.
 
-The stage stops before detailed routing when the global route leaves overflow
-(``MAX_OVERFLOW``, 0) or when core_clk setup is worse than ``ROUTE_STOP_WNS`` (-100 ps). The
-repaired database is kept as ``global_route.odb`` in either case.
+The global route is a stage of its own (``flow/groute.tcl``). It may finish with overflow, so
+that ``congestion.rpt`` shows where it fails. Timing is then repaired on global-route
+parasitics in both modes, with incremental rerouting of the changed nets. The stage fails,
+and keeps ``gate_failed.odb`` for inspection, when the global route leaves overflow
+(``MAX_OVERFLOW``, 0) or when core_clk setup is worse than ``ROUTE_STOP_WNS`` (-100 ps).
 
 The ASAP7 technology LEF has no antenna rules, so ``check_antennas`` is run as a check only and
-no diodes are inserted. Detailed routing runs at ``THREADS`` threads for at most
-``ROUTE_END_ITERATION`` (64) iterations. The stage fails when router violations remain.
+no diodes are inserted. Detailed routing (``flow/route.tcl``) reads the guides from the global
+route's database and runs at ``THREADS`` threads for at most ``ROUTE_END_ITERATION`` (64)
+iterations, writing the violations every five. Its database is kept with any violations that
+remain, and ``make route`` then fails.
+
+Repair on the routed database
+-----------------------------
+
+The last setup and hold misses are repaired by a scripted ECO stage (``flow/eco.tcl``). It
+extracts the routed database with the platform's rules, reads the SPEF at both corners, repairs
+setup at SS in functional mode and hold at FF in both modes with margins of
+``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (2 ps), and legalizes. Every net whose pins or
+cells changed loses its wires, and an incremental global route and a detailed route connect
+them again. The stage extracts once more and reports both modes.
 
 Fill and stream
 ---------------
 
-The final stage fills every row with FILLERxp5 and FILLER cells of all three threshold
+The final stage reads the database of ``FINAL_FROM`` (the ECO stage unless set) and fills every row with FILLERxp5 and FILLER cells of all three threshold
 voltages. The filler placer needs a filler of each implant type that occurs in a row, so a
 single flavour is not enough. It then runs ``global_connect`` and writes ``lse.odb``,
 ``lse.def`` and the netlist ``lse.v``.
@@ -120,8 +144,12 @@ Running
      - Result
    * - ``make cts``
      - ``build/lse/cts/lse.odb``, ``clock.rpt``, ``timing_func.rpt``, ``timing_shift.rpt``
+   * - ``make groute``
+     - ``build/lse/groute/lse.odb``, ``congestion.rpt``, ``summary.txt``
    * - ``make route``
-     - ``build/lse/route/lse.odb``, ``congestion.rpt``, ``drc.rpt``
+     - ``build/lse/route/lse.odb``, ``drc.rpt``
+   * - ``make eco``
+     - ``build/lse/eco/lse.odb`` and the extracted slack before and after repair
    * - ``make final``
      - ``build/lse/final/lse.odb``, ``lse.def``, ``lse.v``, ``lse.gds``, ``audit.txt``,
        ``layout.png`` and the timing reports on extracted parasitics
@@ -130,101 +158,4 @@ Running
 
 Settings are make variables in ``flow/backend.mk``. Each stage reruns when the hash of its
 input files and settings changes. The timing reports are written in sessions of their own, one
-per mode.
-
-Results
--------
-
-The first run started from the placed database of the first netlist (45,166 cells, 13,039
-scan flops). Timing at the clock-tree stage uses placement parasitics with clock wires on M5,
-and at global route the router's parasitics. Setup is at SS and hold at FF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Clock tree
-     - Global route
-   * - core_clk setup, functional mode
-     - WNS +10.2 ps, TNS 0
-     - WNS -23.7 ps before repair, +1.8 ps after, TNS 0
-   * - core_clk hold
-     - WNS -0.5 ps, 8 endpoints
-     - WNS -10.0 ps before repair, margin met after
-   * - fabric_clk setup, functional mode
-     - WNS +1,487 ps
-     - not reported
-   * - Setup, shift mode
-     - WNS +7,265 ps
-     - not reported
-   * - Hold buffers
-     - 6,329
-     - 778 more
-   * - Cells
-     - 53,765, 9,041 um2, 4.2% SLVT
-     -
-   * - Overflow
-     -
-     - 0, at most 28.5% of a layer used (M3)
-   * - Run time
-     - 5.6 minutes
-     - 7.4 minutes
-
-The tree at the core registers, at SS:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tree
-     - Trunk to tap
-     - Insertion, latest
-     - Insertion, mean
-     - Skew
-   * - stock, balanced, at placement
-     - 202 ps
-     - 497 ps
-     - 441 ps
-     - 128 ps
-   * - trunk and stock builder, before trim
-     - 110 ps
-     - 486 ps
-     - 430 ps
-     - 117 ps
-   * - trunk, builder and trim
-     - 110 ps
-     - 462 ps
-     - 431 ps
-     - 63 ps
-   * - target
-     - 90 ps
-     - 350 ps
-     -
-     - 80 ps
-
-The SRAM clock pins arrive at 357 to 406 ps. The skew target is met, and the insertion target
-is missed by 112 ps. Below the tap the builder takes about 300 ps on average: its upper tree,
-the clock gate and two or three levels behind it, and the delay buffers that balance the
-ungated registers against the gated ones.
-
-Detailed routing did not finish within the time set for the first run. Its first iteration took
-27.5 minutes at 8 threads and left 21,230 violations, most of them on M2 (end-of-line keep-out,
-spacing and shorts), and the second had brought them to 15,809 at 40% after 15 minutes, when the run was stopped
-at 30.8 GB of memory. No routed database, GDS or extracted timing exists yet.
-
-Open items
-----------
-
-- Detailed routing must be completed. M2 carries most of the first iteration's violations, so
-  a higher global-route adjustment on M2 (about 0.5, against 0.25) should be tried first, judged
-  by the violation count after iteration 0. The memory of 30.8 GB leaves little room on the
-  shared machine.
-- The insertion target of 350 ps is missed. Larger clock gates would shorten the gated
-  branches, but every ICG is in our own don't-use set, so this needs a decision on the cell
-  list.
-- The trunk is estimated on M5 like the rest of the tree. The router does not keep it on M6
-  and M7 (M7 carries 0.1% of the global route), because this OpenROAD has no per-net layer
-  range that we could use. Its delay must be measured on the extracted routed database.
-- Fill, netlist, stream and audit were run only on a scratch copy of the placed database,
-  where the audit found no banned instance in the netlist or the GDS. The timing reports on
-  extracted parasitics have not run at all.
-- The sign-off timing check has not been run.
+per mode. The figures of each run are in ``runs/``.

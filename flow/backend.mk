@@ -2,21 +2,24 @@
 CTS_DIR ?= $(BUILD)/cts
 GROUTE_DIR ?= $(BUILD)/groute
 ROUTE_DIR ?= $(BUILD)/route
+ECO_DIR ?= $(BUILD)/eco
 FINAL_DIR ?= $(BUILD)/final
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 
 # Clock tree
+# One buffer size below the tap keeps the levels alike.
+TREE_BUFFERS ?= BUFx12f_ASAP7_75t_SL
 MIN_CLOCK_LAYER ?= M4
-TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
-TRUNK_STAGE ?= 70
+TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_SL
+TRUNK_STAGE ?= 105
 CTS_OPTIONS ?=
 SRAM_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_SL
 FABRIC_DELAY_BUFFER ?= BUFx4_ASAP7_75t_SL
 FABRIC_DELAY_STEP ?= 20
 TRIM_BUFFER ?= BUFx4_ASAP7_75t_SL
 TRIM_WINDOW ?= 20
-TRIM_STEP ?= 20
+TRIM_STEP ?= 25
 
 # Repair, in ps
 SETUP_MARGIN ?= 0
@@ -29,20 +32,27 @@ ROUTE_END_ITERATION ?= 64
 MAX_OVERFLOW ?= 0
 ROUTE_STOP_WNS ?= -100
 
-# Finishing
+# Routed repair, in ps
+ECO_SETUP_MARGIN ?= 2
+ECO_HOLD_MARGIN ?= 2
+
+# Finishing. FINAL_FROM names the stage whose database is filled and
+# streamed, normally the routed repair.
+FINAL_FROM ?= $(ECO_DIR)
 FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-export CTS_DIR GROUTE_DIR ROUTE_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
+export TREE_BUFFERS CTS_DIR GROUTE_DIR ROUTE_DIR ECO_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
 export SRAM_CLOCK_BUFFER FABRIC_DELAY_BUFFER FABRIC_DELAY_STEP TRIM_BUFFER TRIM_WINDOW TRIM_STEP
-export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export ROUTE_ADJUSTMENT ROUTE_END_ITERATION MAX_OVERFLOW ROUTE_STOP_WNS FILL_CELLS
 
-CTS_SETTINGS := $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(TRUNK_BUFFER) $(TRUNK_STAGE) $(CTS_OPTIONS) \
+CTS_SETTINGS := $(TREE_BUFFERS) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(TRUNK_BUFFER) $(TRUNK_STAGE) $(CTS_OPTIONS) \
 	$(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_BUFFER) $(FABRIC_DELAY_BUFFER) $(FABRIC_DELAY_STEP) \
 	$(TRIM_BUFFER) $(TRIM_WINDOW) $(TRIM_STEP) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(THREADS)
 GROUTE_SETTINGS := $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) \
 	$(MAX_OVERFLOW) $(ROUTE_STOP_WNS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(THREADS)
 ROUTE_SETTINGS := $(ROUTE_END_ITERATION) $(THREADS)
+ECO_SETTINGS := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ROUTE_END_ITERATION) $(THREADS)
 FINAL_SETTINGS := $(FILL_CELLS)
 
 # CLOCK TREE
@@ -85,10 +95,21 @@ $(ROUTE_DIR)/inputs.sha: $(GROUTE_DIR)/lse.odb FORCE
 $(ROUTE_DIR)/lse.odb: $(ROUTE_DIR)/inputs.sha
 	$(call run_openroad,$(ROUTE_DIR)/route.log) flow/route.tcl
 
+# REPAIR ON THE ROUTED DATABASE
+# The last setup and hold misses are repaired on extracted parasitics, and
+# only the nets that the repair touched are routed again.
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/lse.odb FORCE
+	$(call fingerprint,$(ECO_DIR),flow/common.tcl flow/backend.tcl flow/eco.tcl \
+		$(ROUTE_DIR)/lse.odb $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE_FILE),$(ECO_SETTINGS))
+
+$(ECO_DIR)/lse.odb: $(ECO_DIR)/inputs.sha
+	$(call run_openroad,$(ECO_DIR)/eco.log) flow/eco.tcl
+	! grep -E 'STA-[0-9]+\].* not found' $(ECO_DIR)/eco.log
+
 # FILL, NETLIST AND STREAM
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/lse.odb FORCE
+$(FINAL_DIR)/inputs.sha: $(FINAL_FROM)/lse.odb FORCE
 	$(call fingerprint,$(FINAL_DIR),flow/common.tcl flow/backend.tcl flow/finish.tcl \
-		$(ROUTE_DIR)/lse.odb,$(FINAL_SETTINGS))
+		$(FINAL_FROM)/lse.odb,$(FINAL_SETTINGS))
 
 $(FINAL_DIR)/lse.odb $(FINAL_DIR)/lse.def $(FINAL_DIR)/lse.v &: $(FINAL_DIR)/inputs.sha
 	$(call run_openroad,$(FINAL_DIR)/finish.log) flow/finish.tcl
@@ -112,9 +133,9 @@ $(FINAL_DIR)/audit.txt: $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds $(BANNED_FILE)
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/lse.odb flow/layout_image.py
 	$(KLAYOUT) -zz -rd box_file=$(FINAL_DIR)/layout_boxes.txt -rd png_file=$@ -r flow/layout_image.py
 
-AUDIT_FILES += $(CTS_DIR)/lse.odb $(GROUTE_DIR)/lse.odb $(ROUTE_DIR)/lse.odb $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds
+AUDIT_FILES += $(CTS_DIR)/lse.odb $(GROUTE_DIR)/lse.odb $(ROUTE_DIR)/lse.odb $(ECO_DIR)/lse.odb $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds
 
-.PHONY: cts groute route final signoff-timing
+.PHONY: cts groute route eco final signoff-timing
 cts: $(CTS_DIR)/lse.odb $(CTS_DIR)/clock.rpt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
 	cat $(CTS_DIR)/summary.txt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
 groute: $(GROUTE_DIR)/lse.odb
@@ -124,6 +145,8 @@ groute: $(GROUTE_DIR)/lse.odb
 route: $(ROUTE_DIR)/lse.odb
 	cat $(ROUTE_DIR)/summary.txt
 	grep -qE '^drc +0 ' $(ROUTE_DIR)/summary.txt
+eco: $(ECO_DIR)/lse.odb
+	cat $(ECO_DIR)/summary.txt
 final: $(FINAL_DIR)/lse.odb $(FINAL_DIR)/lse.gds $(FINAL_DIR)/audit.txt $(FINAL_DIR)/layout.png \
 	$(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_shift.rpt
 	cat $(FINAL_DIR)/summary.txt $(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_shift.rpt

@@ -112,18 +112,111 @@ foreach name $trunk_names {
 
 # TREE BELOW THE TAP
 # core_clk is defined on the tap for the builder, so that it builds one
-# balanced tree, gated branches included, below the trunk and leaves the
-# trunk alone. The SDC puts the clock back on its port afterwards.
+# tree below the trunk and leaves the trunk alone. The SDC puts the clock
+# back on its port afterwards.
+# The builder would take each clock gate's subtree as a macro insertion
+# delay and pad the whole tree to the slowest gate, which cost 144 ps of
+# delay buffers in front of the ungated registers. With
+# -no_insertion_delay it builds one tree to the gates and the free
+# registers, and the steps below balance it.
 create_clock -name core_clk -period 1000 [get_pins [$tap getName]/Y]
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-    -sink_clustering_enable -dont_use_dummy_load {*}$::env(CTS_OPTIONS)
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(TREE_BUFFERS) \
+    -sink_clustering_enable -dont_use_dummy_load -no_insertion_delay {*}$::env(CTS_OPTIONS)
+
+# ROOT BUFFERS
+# The builder puts a root buffer next to the driver of every net it builds.
+# Below the tap and below each clock gate that is one stage of delay that
+# buys nothing, so the driver takes over the root buffer's loads.
+proc collapse_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+proc single_root_buffer {net driver} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $driver} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [regexp {^clkbuf_} [[lindex $loads 0] getName]]} {
+        return [lindex $loads 0]
+    }
+    return ""
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set roots [list $tap_net $tap]
+foreach gate $gates {
+    lappend roots [[$gate findITerm GCLK] getNet] $gate
+}
+set collapsed 0
+foreach {net driver} $roots {
+    set root [single_root_buffer $net $driver]
+    if {$root ne ""} {
+        collapse_buffer $root
+        incr collapsed
+    }
+}
+puts "cts: $collapsed root buffers taken out"
+
+# CLOCK GATE SIZES
+# Every clock gate is in the don't-use set, which keeps repair off them.
+# Each one is sized here to the master that clocks its loads earliest.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+set gate_masters {}
+foreach name {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+    ICGx8DC_ASAP7_75t_L} {
+    lappend gate_masters [$db findMaster $name]
+}
+set gate_sizes {}
+foreach gate $gates {
+    set probes {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $gate} {
+            continue
+        }
+        if {[regexp {^BUF} [[$load getMaster] getName]]} {
+            lappend probes [get_pins [$load getName]/Y]
+        } else {
+            lappend probes [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set best ""
+    foreach master $gate_masters {
+        $gate swapMaster $master
+        set latest 0.0
+        foreach probe $probes {
+            set latest [expr {max($latest, [get_property $probe arrival_max_rise])}]
+        }
+        if {$best eq "" || $latest < $best_latest - 0.5} {
+            set best $master
+            set best_latest $latest
+        }
+    }
+    $gate swapMaster $best
+    dict incr gate_sizes [$best getName]
+}
+puts "cts: clock gates sized to $gate_sizes"
 
 # FABRIC CLOCK LATENCY
 # In shift mode both pins carry the tester clock and fabric to core paths
 # get a hold check. Delay at the fabric root brings its registers to the
 # mean core arrival, so that hold repair there stays small.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 proc mean_arrival {clock} {
     set total 0.0
@@ -206,14 +299,135 @@ foreach pin $sram_pins {
 puts "cts: [llength $sram_pins] SRAM clock pins on the register tree"
 estimate_parasitics -placement
 
+# LATE GATES
+# A gate whose latest register is more than 10 ps behind the median is fed
+# from a higher level of the tree, through a buffer of its own placed at
+# that level so that the long wire does not load the upper tree. The level
+# is the lowest one that takes out the lag.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc gate_registers {gate} {
+    set pins {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {$load eq $gate || [$iterm isOutputSignal]} {
+                continue
+            }
+            if {[regexp {^BUF} [[$load getMaster] getName]]} {
+                lappend pending [[$load findITerm Y] getNet]
+            } else {
+                lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+proc lift_late_gates {} {
+    global block dbu gates lifted
+    set late_window 10.0
+    set lift_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    foreach gate $gates {
+        set latest 0.0
+        foreach pin [gate_registers $gate] {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+        if {$latest < $median + $late_window} {
+            continue
+        }
+        set lag [expr {$latest - $median - $late_window / 2}]
+        set clock_iterm [$gate findITerm CLK]
+        set clock_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+        lassign [$gate getLocation] gate_x gate_y
+
+        # The gain allows for the new buffer and its wire to the gate.
+        set driver [clock_driver [$clock_iterm getNet]]
+        set feed ""
+        while {$driver ne "" && [regexp {^clkbuf_} [$driver getName]]} {
+            set upper [[$driver findITerm A] getNet]
+            set source [clock_driver $upper]
+            if {$source eq ""} {
+                break
+            }
+            lassign [$source getLocation] x y
+            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+            if {$distance > 200} {
+                break
+            }
+            set source_arrival [get_property [get_pins -of_objects [get_cells [$source getName]] \
+                -filter "direction==output"] arrival_max_rise]
+            set gain [expr {$clock_arrival - $source_arrival - 24.0 - 0.08 * $distance - 0.0017 * $distance * $distance}]
+            if {$gain > 0} {
+                set feed $upper
+                set feed_x $x
+                set feed_y $y
+            }
+            if {$gain >= $lag} {
+                break
+            }
+            set driver $source
+        }
+        if {$feed eq ""} {
+            continue
+        }
+
+        set old_net [$clock_iterm getNet]
+        set buffer [odb::dbInst_create $block $lift_master clock_lift_${lifted}_core_clk]
+        $buffer setLocation $feed_x $feed_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set net [odb::dbNet_create $block clock_lift_${lifted}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+        incr lifted
+
+        # Tree buffers left without loads go too.
+        while {[llength [$old_net getITerms]] == 1} {
+            set dead [clock_driver $old_net]
+            if {$dead eq "" || ![regexp {^clkbuf_} [$dead getName]]} {
+                break
+            }
+            set above [[$dead findITerm A] getNet]
+            odb::dbInst_destroy $dead
+            odb::dbNet_destroy $old_net
+            set old_net $above
+        }
+    }
+    estimate_parasitics -placement
+}
+set lifted 0
+lift_late_gates
+lift_late_gates
+puts "cts: $lifted clock gates fed from higher in the tree"
+
 # SKEW TRIM
-# The builder balances gated against free branches coarsely. A leaf whose
-# registers arrive more than TRIM_WINDOW ps ahead of the median register
-# gets delay buffers in front of its driver, one per TRIM_STEP ps.
+# A leaf whose latest register is more than TRIM_WINDOW ps ahead of the median
+# register gets delay buffers, one per whole TRIM_STEP ps of lead. They go
+# in front of the leaf driver when it clocks only these registers, and on
+# the registers' own pins otherwise, so that gates and buffers on the same
+# net keep their arrival.
 set trimmed 0
 foreach pass {1 2} {
     set arrivals {}
     set leaves {}
+    set leaf_pins {}
     foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
         if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
             continue
@@ -221,23 +435,30 @@ foreach pass {1 2} {
         set arrival [get_property $pin arrival_max_rise]
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
         dict lappend leaves $driver $arrival
+        dict lappend leaf_pins $driver $pin
         lappend arrivals $arrival
     }
     set arrivals [lsort -real $arrivals]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     dict for {driver leaf_arrivals} $leaves {
-        set mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
-        if {$mean > $median - $::env(TRIM_WINDOW)} {
+        set leaf_latest [tcl::mathfunc::max {*}$leaf_arrivals]
+        if {$leaf_latest > $median - $::env(TRIM_WINDOW)} {
             continue
         }
         set inst [sta::sta_to_db_inst $driver]
         set clock_input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
         lassign [$inst getLocation] x y
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        set count [expr {max(1, round(($median - $mean) / $::env(TRIM_STEP)))}]
+        set count [expr {max(1, int(($median - $leaf_latest) / $::env(TRIM_STEP)))}]
+        set targets [get_pins -of_objects $driver -filter "lib_pin_name==$clock_input"]
+        set group [dict get $leaf_pins $driver]
+        if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $group 0]] -filter "direction==input"]]
+            > [llength $group]} {
+            set targets $group
+        }
         for {set step 0} {$step < $count} {incr step} {
             insert_buffer -buffer_cell $::env(TRIM_BUFFER) -location $location -buffer_name clock_trim_$trimmed \
-                -load_pins [get_pins -of_objects $driver -filter "lib_pin_name==$clock_input"]
+                -load_pins $targets
             incr trimmed
         }
     }
@@ -247,6 +468,12 @@ puts "cts: $trimmed trim buffers, median register arrival $median ps before the 
 
 detailed_placement
 estimate_parasitics -placement
+
+# Legalization and the trim move some gates late again.
+lift_late_gates
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $lifted clock gates fed from higher in the tree after the trim"
 report_clock_latency -clock core_clk
 report_cts
 

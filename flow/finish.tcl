@@ -4,7 +4,7 @@ set out_dir $::env(FINAL_DIR)
 file mkdir $out_dir
 set start_time [clock seconds]
 
-read_db $::env(ROUTE_DIR)/lse.odb
+read_db $::env(FINAL_FROM)/lse.odb
 set block [ord::get_db_block]
 
 # FILL AND SUPPLIES

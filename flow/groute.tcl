@@ -18,9 +18,7 @@ puts "route: [apply_dont_use $::env(DONT_USE_FILE)] cells set dont_use"
 # Signals and clocks stay on M2 to M7. M8 and M9 carry only the chip grid.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-# Pairs of layer range and capacity adjustment. Detailed routing of a guide
-# set made with 0.5 on M2 and 0.35 on M3 ran five times slower than with
-# the stock 0.25 on every layer.
+# Pairs of layer range and capacity adjustment.
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

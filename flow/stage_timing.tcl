@@ -9,7 +9,6 @@ read_corner_views
 # through an ICG whose SE is held at 1.
 set ::clock_tree_built 1
 set ::free_scan_enable [expr {$mode eq "shift"}]
-read_sdc $::env(SDC_[string toupper $mode])
 source $platform_dir/setRC.tcl
 
 # PARASITICS
@@ -17,12 +16,21 @@ if {$::env(TIMING_PARASITICS) eq "extracted"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $stage_dir/lse.spef
-    read_spef $stage_dir/lse.spef
+    # Each corner reads the file itself, or the fast corner keeps estimates.
     set source "extracted parasitics"
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set source "placement parasitics, clock wires on M5"
+}
+
+# The port budgets follow the mean clock arrival, so the SDC is read once
+# the wires are known. A load set after the SPEF is only timed right once
+# the SPEF is read again.
+read_sdc $::env(SDC_[string toupper $mode])
+if {$::env(TIMING_PARASITICS) eq "extracted"} {
+    read_spef -corner slow $stage_dir/lse.spef
+    read_spef -corner fast $stage_dir/lse.spef
 }
 
 # SLACK PER CLOCK

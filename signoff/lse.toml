@@ -2,12 +2,13 @@ include = ["signoff/lse.limits.toml", "signoff/lse.power.toml"]
 design = "design.json"
 
 [vars]
+build = "build/lse"
 stage = "final"
 
 [files]
-synth = "build/lse/synth/lse.v"
-odb = "build/lse/$stage/lse.odb"
-gds = "build/lse/final/lse.gds"
+synth = "$build/synth/lse.v"
+odb = "$build/$stage/lse.odb"
+gds = "$build/final/lse.gds"
 
 [[mode]]
 name = "func"
