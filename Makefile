@@ -102,8 +102,8 @@ test-function:
 test-early: $(PLACE_DIR)/lse.odb
 	signoff run signoff/lse.toml --early $(PLACE_DIR)/lse.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
 
-test: test-audit test-reset-xcheck test-function ci-flow test-early
-	@echo "test: 5 passed, 0 failed"
+test: test-audit test-reset-xcheck test-function ci-flow test-early test-checks
+	@echo "test: 6 passed, 0 failed"
 
 # RELEASE RUN
 # Rebuilds the block to GDS, runs the full sign-off and every own check.

@@ -87,20 +87,22 @@ First review
        350 ps insertion limit.
      - medium
      - SLVT clock buffers on the trunk and tree, the stock builder below the trunk, and a 90 ps
-       trunk budget.
-     - trial clock tree (run t1) and the clock-tree stage (run r1), measured by
-       ``scripts/clock_report.tcl``: skew met, insertion still 112 ps over
+       trunk budget. The builder's padding to the slowest clock gate is switched off, and every
+       clock gate is sized to its load.
+     - trial clock tree (run t1), clock-tree stages of runs r1, r3 and c2, measured by
+       ``scripts/clock_report.tcl`` and ``scripts/check_clock.tcl``: insertion 347.7 ps and skew
+       59.2 ps at placement estimates (c2), not yet routed
    * - DR12
      - The south macro row with the size table and the AHB strip needed 251 um of a 249 um core.
      - medium
      - The size table moves to the north row and the count macro to the south row.
-     - floorplan stage and ``make check-floorplan``
+     - floorplan stage and ``make check-floorplan`` (run p4), and the routed design of run r3
    * - DR13
      - One feed point per bump gave about 3.25% static drop near the plane pairs.
      - medium
      - Each bump is given as feed points on the M9 straps under a 16 um pad, recorded as an
        integration assumption.
-     - ``signoff run`` ir check on the first routed database
+     - ``signoff run`` ir check on the routed database of run r3
    * - N1
      - A scan chain crossing from fabric to core flops is a hold check across two trees.
      - low

@@ -14,44 +14,48 @@ Outline
 ~~~~~~~
 
 The core is a 3:2 rectangle with the long side east-west, at 52% utilization (standard cells,
-taps and macros over the core). Until RTL freeze its size is derived from the synthesized
-netlist. The scan swap is counted exactly, because every flop outside the synchronizers becomes
-its SDFH twin (SDFHx1 is 0.0729 um2 larger than DFFHQNx1). A growth of 1.16 is then allowed for
-the clock tree, timing repair and the hold buffers at the SRAM pins.
+taps and macros over the core). Its height is a whole number of row pairs (0.54 um), which makes
+the width a whole number of sites, and it is the smallest such core at which utilization does
+not exceed 52%.
+
+The outline was frozen at RTL freeze from the routed design of run r3 (RTL of commit 75ff3d8),
+and ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/pnr.mk`` now fix it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Rule
-     - Current netlist
-   * - Cells, as synthesized
-     - measured
-     - 6,122 um2
-   * - Scan swap
-     - 0.0729 um2 for each of 10,895 flops
-     - 794 um2
-   * - Cells at sign-off
-     - (cells + scan) x 1.16
-     - 8,023 um2
+     - Routed design, run r3
+   * - Standard cells
+     - measured after routing, without fill and taps
+     - 56,330 cells, 9,235.0 um2
    * - Taps
-     - estimated from the row count
-     - 158 um2
+     - measured
+     - 168.9 um2
    * - Macros
      - 17 x 16.72 x 42.0 + 33.25 x 46.8
-     - 13,494 um2
-   * - Core area
+     - 13,494.2 um2
+   * - Core area at 52%
      - sum / 0.52
-     - 41,763 um2
+     - 44,034.8 um2
+   * - Core height
+     - sqrt(area / 1.5) = 171.34 um, rounded up to 318 row pairs
+     - 171.72 um
    * - Core
-     - height a whole number of row pairs (0.54 um), width 1.5 times
-     - 250.29 x 166.86 um
+     - width 1.5 times the height
+     - 257.58 x 171.72 um, 44,231.6 um2
+   * - Utilization
+     - (cells + taps + macros) / core
+     - 51.77%
    * - Die
      - core + 1.62 um on every side
-     - 253.53 x 170.10 um
+     - 260.82 x 174.96 um
 
-``CORE_WIDTH`` and ``CORE_HEIGHT`` fix the outline instead. They are set once the outline is
-frozen at RTL freeze.
+One row pair less (256.77 x 171.18 um) would give 52.09%. Before the freeze the same rule was
+applied to the synthesized netlist, with the scan swap counted exactly (SDFHx1 is 0.0729 um2
+larger than DFFHQNx1) and a growth of 1.16 for the clock tree, timing repair and hold buffers.
+That estimate gave the same outline as the routed design.
 
 Macro rows
 ~~~~~~~~~~
@@ -189,8 +193,9 @@ Static IR drop is limited to 3% per rail at 1.8 mW per SRAM macro. The feed is a
 bump array for integration: each rail has bumps at 50 um pitch from the die's south-west
 corner (VDD at 25 um in both axes, VSS offset by another 25 um), and each bump is given as
 three points 6 um apart on every M9 strap of its net under its 16 um pad.
-``make power-sources`` writes them to ``flow/power_sources.toml`` for the sign-off
-configuration. It must be run again whenever the outline or the grid changes.
+``make power-sources`` writes them to ``signoff/lse.power.toml``, which the sign-off
+configuration includes, and ``make check-power-sources`` fails when that file no longer matches
+the grid.
 
 Placement
 ---------
@@ -337,7 +342,7 @@ Running
    * - ``make clock-trial``
      - ``build/lse/place/clock_trial.rpt``
    * - ``make power-sources``
-     - ``flow/power_sources.toml``
+     - ``signoff/lse.power.toml``
 
 Each stage reruns when the hash of its input files and settings changes. Settings are make
 variables in ``flow/pnr.mk``. Runs use ``THREADS`` (8) threads.

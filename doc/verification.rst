@@ -311,6 +311,62 @@ The RTL keeps to what Icarus 13 compiles. It avoids named assignment patterns, t
 indices into one packed array, enumerations declared inside generate blocks and enumeration
 assignments from a conditional expression.
 
+Scan shift simulation
+---------------------
+
+The sign-off command does not trace scan chains, so ``scripts/scan_shift.py`` flushes them in a
+gate-level simulation. It writes the netlist of a database with OpenROAD, builds cell models from
+the kit's RVT Verilog at run time (renamed for the LVT and SLVT cells, and with a 10 ps delay on
+every flop output, without which bits were lost behind the zero-delay clock tree), and runs
+``tests/scan_shift_tb.sv`` in Icarus with the SRAM models. One tester clock drives both clock
+pins, ``scan_en`` is high, both resets are held released and the other inputs are quiet. Each
+chain gets a random pattern of 2 x 815 + 64 cycles, and ``scan_out`` must equal ``scan_in``
+delayed by the chain's length, inverted when the chain has an odd number of elements, with no
+unknown bit once the chain has been flushed. The lengths and elements come from the placement
+stage's ``scan_chains.txt``. The polarity is read from each element's clock-to-output line in
+the kit's models: SDFH gives QN equal to the inverse of SI on the rising edge, and the DFFLQN
+lockup flop the inverse of D on the falling edge, where it adds no cycle.
+
+``make test-scan-shift`` first runs it on a scratch copy in which one SI pin of chain 5 skips an
+element (``tests/cases/scan_shift_break.tcl``), where it must report ``FAIL chain 5`` and
+``FAIL 1 of 16 chains``, and then on the real database. A run takes about 3.5 minutes. It shows
+neither shift timing nor the SRAM chip enables, which no chain observes, nor capture mode.
+
+Own target checks
+-----------------
+
+These targets are not measured by the sign-off command. Each check has a case in
+``tests/cases`` on which it must fail, run by ``make test-checks``, ``make test-audit`` and
+``make test-check-floorplan``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Failing case
+   * - ``scripts/audit_cells.py``
+     - no banned instance in any checkpoint netlist, DEF, database or GDS
+     - a netlist, a DEF and a GDS with banned cells
+   * - ``scripts/check_slvt.py``
+     - SLVT at most 32% of the standard cells (fill, taps and macros left out)
+     - a netlist with 40% SLVT cells
+   * - ``scripts/check_clock.tcl``
+     - ``core_clk`` insertion at most 350 ps and skew at most 80 ps at the core registers, at
+       SS, on the given SPEF or else on placement estimates
+     - a small placed design with six extra buffers on one register's clock pin, a resistive
+       SPEF, a stale SPEF and a placed database with no tree
+   * - ``scripts/check_floorplan.tcl``
+     - outline 3:2, long side east-west, utilization, macros, keep-outs, pin sides and layers,
+       chains balanced within 2%, routing layers
+     - a copy with ``s_coef_tvalid`` moved to the east edge
+   * - ``scripts/scan_shift.py``
+     - every chain shifts its length with the expected polarity
+     - chain 5 with one element bypassed
+   * - ``scripts/reset_xcheck.sh``
+     - no control output unknown after reset
+     - resets that no synchronizer sees
+
 Not covered
 -----------
 

@@ -15,8 +15,10 @@ PLACE_DIR ?= $(BUILD)/place
 # Floorplan
 UTILIZATION ?= 52
 CELL_GROWTH ?= 1.16
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+# The outline was frozen at RTL freeze. Left empty, both are derived from
+# the netlist and CELL_GROWTH.
+CORE_WIDTH ?= 257.58
+CORE_HEIGHT ?= 171.72
 CORE_MARGIN ?= 1.62
 MACRO_HALO ?= 0.54
 CHANNEL_WIDTH ?= 14

@@ -79,7 +79,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - not recorded
      - ``p3_placement_repair.rst``
    * - p4
-     - this record's commit
+     - f78ad50
      - placement with setup repair
      - +11.6
      - 0
@@ -88,3 +88,23 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - not run
      - 8,077 (placed)
      - ``p3_placement_repair.rst``
+   * - r2
+     - 633f267
+     - global route with M2 0.5, M3 0.35, M4 to M7 0.2; detailed route stopped
+     - -4.8 (global route)
+     - -14.9
+     - +0.75 at FF
+     - 0
+     - stopped in iteration 0
+     - 9,235 (global route)
+     - ``r2_route_adjustment.rst``
+   * - c2
+     - 2b8e394
+     - clock tree and global route
+     - -5.9 (global route)
+     - -32.8
+     - -2.6 at FF (14 endpoints)
+     - 0
+     - not run
+     - 9,218 (global route)
+     - ``c2_clock_tree.rst``

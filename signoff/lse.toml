@@ -66,3 +66,13 @@ scheme = "qualified"
 from = ["u_cfg_cdc.held_config"]
 to = ["core_base_size", "core_layer_enable"]
 reason = "the configuration word is held stable from request to acknowledge and captured only while the synchronized request is high"
+
+[[allow]]
+what = "unread_input"
+names = ["rate_data[0]", "rate_data[1]", "rate_data[2]", "rate_data[16]", "rate_data[17]", "rate_data[18]", "rate_data[32]", "rate_data[33]", "rate_data[34]"]
+reason = "a budget counts bytes and a layer sends whole 8-byte beats, so the three low bits of each budget cannot change a cut"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only HTRANS[1] is read"
