@@ -89,7 +89,7 @@ test-audit: $(BANNED_FILE)
 
 # PROJECT TESTS
 # The test command of the README and of CI. signoff exits 0 when every check
-# that it ran passed or is listed in signoff/pending or tb/pending.
+# that it ran passed or is listed in signoff/pending.
 SIGNOFF_OUT := build/signoff
 .PHONY: test test-function test-early test-reset-xcheck
 

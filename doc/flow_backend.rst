@@ -22,12 +22,13 @@ own rather than leave it to the tree builder, which pads a long root with delay 
 - The trunk runs north along the west edge into the band and then east to the tap. A
   BUFx12f_ASAP7_75t_SL is placed at the pin and then every ``TRUNK_STAGE`` (105 um) of path,
   which gives three buffers.
-- The trunk nets carry a non-default rule of double width and spacing on M4 to M7 (0.048 um
-  on M4 and M5, 0.064 um on M6 and M7).
+- The trunk nets carry a non-default rule of double spacing on M4 to M7 (0.048 um on M4 and
+  M5, 0.064 um on M6 and M7). Double width, used until run r3, broke the M4 rule against widths
+  of an even multiple of the minimum (M4.W.3) and left jogs at the core_clk pin on M5 that are
+  not plain rectangles.
 
 The trunk budget is 90 ps. With the M5 estimate that the whole tree uses, the trunk reaches
-the tap in 94.7 ps (run c2). The estimate is pessimistic for the trunk, whose double-width
-wires have about half the resistance of a minimum M5 wire.
+the tap in 94.7 ps (run c2).
 
 Tree below the tap
 ~~~~~~~~~~~~~~~~~~
@@ -78,9 +79,11 @@ both modes:
 
 1. Functional mode, with ``scan_en`` held low as sign-off does: setup at SS, then hold at
    both corners.
-2. Shift mode, with ``scan_en`` free so that the gated registers stay timed: hold only. The
-   functional crossing exceptions are removed first, because shift times the paths between
-   the two trees.
+2. Shift mode, with ``scan_en`` free so that the gated registers stay timed: design rules
+   (slew, capacitance and fanout), then hold. The functional crossing exceptions are removed
+   first, because shift times the paths between the two trees. Only here is the ``scan_en`` tree
+   seen, since the enable is a constant in functional mode; run r3, made before this step was
+   added, had SE pins at up to 369 ps of slew against the 320 ps limit.
 3. The functional SDC is read again.
 
 Repair with ``scan_en`` free in functional mode is wrong for this block. The enable then

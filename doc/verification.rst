@@ -23,8 +23,6 @@ Files
      - Precinct generators, scoreboard records and the model self-test
    * - ``tb/lse_tb.sv``
      - Top module ``lse_tb``: clocks, drivers, monitors, scoreboard, AHB master and the runs
-   * - ``tb/pending``
-     - Open items of the bench, one row each
    * - ``tests/cases/reset_xcheck_tb.sv``
      - Four-state reset bench for Icarus
    * - ``scripts/reset_xcheck.sh``

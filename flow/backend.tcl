@@ -54,6 +54,9 @@ proc repair_both_modes {parasitics} {
     set ::free_scan_enable 1
     read_sdc $::env(SDC_SHIFT)
     estimate_parasitics $parasitics
+    # scan_en is a constant in functional mode, so only here does repair see
+    # the slew of its tree at the SE pins.
+    repair_design
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
     set ::free_scan_enable 0
     read_sdc $::env(SDC_FUNC)

@@ -101,9 +101,10 @@ foreach net [lrange $trunk_nets 0 end-1] {
 puts [format "cts: trunk of %d buffers over %.1f um to (%.1f, %.1f) um" [expr {$stages + 1}] \
     [expr {$length / double($dbu)}] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
 
-# Double width and spacing on every layer the trunk can take.
+# Double spacing on every layer the trunk can take. Double width broke the
+# rule against M4 widths of an even multiple of the minimum (M4.W.3) and
+# left jogs at the core_clk pin that are not plain rectangles on M5.
 create_ndr -name CLOCK_TRUNK \
-    -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
     -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 assign_ndr -ndr CLOCK_TRUNK -net [$clock_net getName]
 foreach name $trunk_names {

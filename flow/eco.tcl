@@ -79,7 +79,33 @@ check_placement -verbose
 
 # REROUTE
 # A net whose pins or cells changed loses its wires, and the incremental
-# global route gives it new guides for the detailed router.
+# global route gives it new guides for the detailed router. So does every
+# net that the detailed route left with a violation, and such a net also
+# loses any non-default rule, because the router could not mend the
+# non-rectangular jogs of a double-width trunk at the core_clk pin.
+set failed_nets {}
+if {[file exists $::env(ROUTE_DIR)/drc.rpt]} {
+    set channel [open $::env(ROUTE_DIR)/drc.rpt]
+    foreach line [split [read $channel] \n] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {[lsearch -exact $failed_nets $name] < 0} {
+                lappend failed_nets $name
+            }
+        }
+    }
+    close $channel
+}
+foreach name $failed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+    dict set signatures $name {}
+}
+puts "eco: [llength $failed_nets] nets with router violations routed again"
 set touched 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {

@@ -108,3 +108,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - not run
      - 9,218 (global route)
      - ``c2_clock_tree.rst``
+   * - r3
+     - 633f267 (tree, global route) and the freeze commit (detailed route, final)
+     - routed, GDS, full sign-off (SIGNOFF FAIL)
+     - -40.7 (signoff, SS)
+     - -940.3
+     - -11.7 at FF (23 endpoints)
+     - 0
+     - 3 router, 4 DRC
+     - 9,233 (routed)
+     - ``r3_first_signoff.rst``
