@@ -60,6 +60,7 @@ synth: $(NETLIST)
 # OWN CHECKS
 -include flow/checks.mk
 -include flow/scan_shift.mk
+-include flow/ir.mk
 
 # CELL AUDIT
 # The physical stages add their checkpoints to AUDIT_FILES in flow/pnr.mk, as
@@ -122,4 +123,8 @@ check-floorplan-final: $(FINAL_DIR)/lse.odb
 	CHECK_ODB=$(FINAL_DIR)/lse.odb UTILIZATION_BELOW=1 $(OPENROAD) -no_init -no_splash -exit \
 		scripts/check_floorplan.tcl | tee $(FINAL_DIR)/check_floorplan.txt
 
-own-checks: audit check-floorplan-final check-slvt check-clock test-checks test-scan-shift test-reset-xcheck
+# The clock and drop checks read the sign-off run's extraction and activity.
+own-checks: IR_SPEF = $(SIGNOFF_RUN)/parasitics/TT.spef
+own-checks: IR_ACTIVITY = $(SIGNOFF_RUN)/activity/activity.tcl
+own-checks: CLOCK_SPEF = $(SIGNOFF_RUN)/parasitics/SS.spef
+own-checks: audit check-floorplan-final check-slvt check-clock test-checks test-scan-shift test-ir-drop test-reset-xcheck

@@ -102,7 +102,8 @@ First review
      - medium
      - Each bump is given as feed points on the M9 straps under a 16 um pad, recorded as an
        integration assumption.
-     - ``signoff run`` ir check on the routed database of run r3
+     - run r3: ``signoff run`` stopped before its ir check (see ``signoff/pending``), and
+       ``scripts/ir_drop.tcl`` with the same feed points gave 1.68% on VDD and 1.45% on VSS
    * - N1
      - A scan chain crossing from fabric to core flops is a hold check across two trees.
      - low

@@ -29,7 +29,7 @@ and ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/pnr.mk`` now fix it.
      - Routed design, run r3
    * - Standard cells
      - measured after routing, without fill and taps
-     - 56,330 cells, 9,235.0 um2
+     - 56,298 cells, 9,232.6 um2
    * - Taps
      - measured
      - 168.9 um2
@@ -38,16 +38,16 @@ and ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/pnr.mk`` now fix it.
      - 13,494.2 um2
    * - Core area at 52%
      - sum / 0.52
-     - 44,034.8 um2
+     - 44,030.2 um2
    * - Core height
-     - sqrt(area / 1.5) = 171.34 um, rounded up to 318 row pairs
+     - sqrt(area / 1.5) = 171.33 um, rounded up to 318 row pairs
      - 171.72 um
    * - Core
      - width 1.5 times the height
      - 257.58 x 171.72 um, 44,231.6 um2
    * - Utilization
      - (cells + taps + macros) / core
-     - 51.77%
+     - 51.76%
    * - Die
      - core + 1.62 um on every side
      - 260.82 x 174.96 um

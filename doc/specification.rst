@@ -1027,7 +1027,7 @@ Floorplan
 
 The outline is a 3:2 rectangle, long side east-west, at 52% utilization counting standard cells,
 taps and macros over the core. It was fixed at RTL freeze from the cell area of the routed design
-(run r3): a core of 257.58 x 171.72 um and a die of 260.82 x 174.96 um, at 51.77%. The derivation
+(run r3): a core of 257.58 x 171.72 um and a die of 260.82 x 174.96 um, at 51.76%. The derivation
 is in the physical flow notes (Outline). The table below is the plan's first estimate, from
 8,000 um2 of standard cells after scan and the clock tree.
 
@@ -1207,7 +1207,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 75ff3d8. At OUT_FIFO_DEPTH 16 it synthesizes to 45,794 cells
-(7,055 um2), and the routed design of run r3 has 56,330 standard cells with 9,235.0 um2 of
+(7,055 um2), and the routed design of run r3 has 56,298 standard cells with 9,232.6 um2 of
 standard-cell area, about 15% over synthesis and scan because of the clock tree and the hold
 buffers. The cell count stays under the estimate of about 50,000 at synthesis and passes it
 only through the back end's buffers. A later change to the RTL needs a reason from a report, a

@@ -334,8 +334,10 @@ Own target checks
 -----------------
 
 These targets are not measured by the sign-off command. Each check has a case in
-``tests/cases`` on which it must fail, run by ``make test-checks``, ``make test-audit`` and
-``make test-check-floorplan``.
+``tests/cases`` on which it must fail, run by ``make test-checks``, ``make test-audit``,
+``make test-check-floorplan``, ``make test-scan-shift`` and ``make test-ir-drop``. On the routed
+database of run r3 the audit, SLVT, floorplan, scan shift and IR-drop checks pass, and the clock
+check fails (insertion 460.2 ps, skew 96.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +366,10 @@ These targets are not measured by the sign-off command. Each check has a case in
    * - ``scripts/reset_xcheck.sh``
      - no control output unknown after reset
      - resets that no synchronizer sees
+   * - ``scripts/ir_drop.tcl``
+     - static IR drop at most 3% per rail at TT, with 1.8 mW per SRAM and the bump feed points
+       of ``signoff/lse.power.toml``, while the sign-off command's own drop check cannot run
+     - one feed point per rail in the south-west corner (``tests/cases/ir_corner_feed.toml``)
 
 Not covered
 -----------

@@ -34,26 +34,23 @@ Clock tree and global route
      - 0, 33.2% / 30.5% / 29.5%
    * - cells, area, SLVT
      - 55,486, 9,172.9 um2, 5.1%
-     - 56,330, 9,235.0 um2, 5.0%
+     - 56,298, 9,232.6 um2, 5.0%
 
 Detailed route
 --------------
 
 At 8 threads the router took 29.5, 42.1, 28.6 and 15.5 minutes for its first four iterations,
-with 20,587, 3,137, 1,764 and 42 violations after them, and 7 after the fifth. Six then stayed
-through the remaining iterations to the limit of 64. The peak memory was 29.4 GB. While other
-runs shared the machine, the first iterations were slower.
+with 20,587, 3,137, 1,764 and 42 violations after them, and 7 after the fifth. The last three
+stayed through the remaining iterations to the limit of 64 (2 h 21 min in all, 28.7 GB peak).
+The first iterations were slower while other runs shared the machine.
 
-The six are all ``Rect Only`` markers on M4 and M5, on ``core_clk`` at its pin and on the
-trunk's first net at (3.1, 65.3) um, where the trunk's double-width rule makes jogs that are not
-plain rectangles::
+They are ``Rect Only`` markers on M5 on ``core_clk`` at its pin, where the trunk's double-width
+rule makes jogs that are not plain rectangles, and three more on the trunk's first net on M4
+were mended on the way::
 
     violation type: Rect Only
         srcs: net:core_clk
         bbox = (2.1120, 0.1600) - (2.1360, 0.2080) on Layer M5
-    violation type: Rect Only
-        srcs: net:clock_trunk_0_net
-        bbox = (3.0840, 65.2680) - (3.1080, 65.3040) on Layer M4
 
 The routed repair stage now takes the rule off every net that the router leaves with a
 violation and routes it again.
@@ -82,6 +79,10 @@ route databases, final netlist and GDS). The own checks on the final database:
        expected polarity and no unknown bit
    * - ``audit_cells.py``
      - PASS: 0 banned instances in 7 checkpoints
+   * - ``ir_drop.tcl`` with sign-off's TT extraction and activity
+     - PASS: VDD 11.77 mV (1.68%) near the north edge at (190.3, 155.3) um, VSS 10.15 mV (1.45%)
+       at plane macro 4; 51.74 mW in all at TT with 1.8 mW for each SRAM; 74 nets had no
+       parasitics
 
 Sign-off
 --------
@@ -173,7 +174,7 @@ The causes, as far as they were read:
   SPEF is read (``pin m_layer0_tdata[1]:6 not found``). OpenROAD reading its own extraction of the
   routed database in the repair stage shows the same warnings. Other port nets of the same shape
   are read. The cause has not been found, so power and static IR drop were not judged by the
-  sign-off command.
+  sign-off command, and ``scripts/ir_drop.tcl`` stands in for the drop.
 
 Not run on r3: the routed repair stage, which was written during this run, and the timing
 reports of ``make final``, which were run afterwards.

@@ -105,13 +105,13 @@ if {$spef_file ne "none"} {
     sta::redirect_string_begin
     report_parasitic_annotation
     set annotation [sta::redirect_string_end]
-    regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-    if {![info exists unannotated]} {
-        set unannotated 0
+    if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        puts "ir_drop: $unannotated nets without parasitics after $spef_file"
+    } else {
+        puts $annotation
     }
-    puts "ir_drop: $unannotated nets without parasitics after $spef_file"
 } else {
-    puts "ir_drop: no SPEF, wire load from placement only"
+    puts "ir_drop: no SPEF, switching power from pin loads only"
 }
 
 # ACTIVITY

@@ -8,50 +8,70 @@ has a fixed size set over AHB-Lite, and three refinement layers follow byte budg
 sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block is one flat level,
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list.
 
-![Placed block, run p4](runs/placed_layout.png)
+![Routed block, run r3](runs/routed_layout.png)
 
-The picture shows run p4 after placement: plane macros 15 to 8 along the north edge and 7 to 0
-along the south edge in facing pairs, the size table and the count memory at the east ends, and
+The picture shows the routed block of run r3: plane macros 15 to 8 along the north edge and 7 to
+0 along the south edge in facing pairs, the size table and the count memory at the east ends, and
 the packers and FIFOs by the east-edge pins.
 
 ## Targets and results
 
-Figures come from the run named, at the commit that the runs table gives (`runs/runs.rst`). The
-block is not signed off: detailed routing has not converged yet, so there is no routed database,
-GDS or full `signoff run`.
+The block is **not signed off**. The first full `signoff run` (run r3) gives SIGNOFF FAIL: 20 checks pass and 8 fail (routing, drc, parasitics, power, ir, slack, clocks, electrical), every miss listed in `signoff/pending`. Figures come from the run named, whose commit the
+runs table gives (`runs/runs.rst`). Run r3 is the first routed database: its clock tree is the
+older one, so its insertion delay misses; run c2 has the current clock-tree stage, which is not
+routed yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | bench `workload` (signoff `bench_slice_cycles`) |
-| Cells | about 50,000 | 45,810 at OUT_FIFO_DEPTH 16 (synthesis) | `make synth` at 90223ef, s1 |
-| Banned cell instances | 0 | 0 in the synthesized netlist | `make synth` audit |
-| SLVT share | at most 32% | 4.2% after the clock tree | r1 |
-| Setup, `core_clk` func, SS | met | +1.8 ps after global route and repair | r1 |
-| Setup, `fabric_clk` func, SS | met | +1,487 ps after the clock tree | r1 |
-| Setup, shift, SS | met | +7,265 ps after the clock tree | r1 |
-| Hold, FF | met | met with 5 ps margin after global route (func); shift -0.5 ps after the tree | r1 |
-| Clock insertion delay | at most 350 ps | 462 ps | r1 |
-| Clock skew | at most 80 ps | 63 ps | r1 |
-| Setup, `core_clk` func, SS, placed | met | +11.6 ps | p4 |
-| Utilization, outline | 52%, 3:2 | 49.2% placed, 3:2 | p4 |
-| Scan | 16 chains within 2% | 16 chains of 815 flops, lockup flop between domains | p2 and 9e34ebe |
-| Routing | no violation | global route 0 overflow; detailed route stopped at 15,809 violations | r1 |
-| Static IR drop | at most 3% per rail | not yet run | |
-| Coverage | 90% lines and branches | 100% and 100% | signoff coverage at 9e2f97f |
-| Mutants | 85% and 70% caught | bars met, 7 survivors | signoff mutants at 9e2f97f |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r3 |
+| Cells | about 50,000 | 45,794 synthesized at OUT_FIFO_DEPTH 16; 56,298 routed, with the clock tree and hold buffers | s1, r3 |
+| Banned cell instances | 0 | 0 in every checkpoint netlist and database and in the GDS | audit, r3 |
+| SLVT share | at most 32% | 5.0% routed (r3); 3.7% with the current tree (c2) | `check_slvt.py`, r3 |
+| Setup, `core_clk`, func, SS | met | -40.7 ps, 73 endpoints, at the `m_layer*_tdata` port registers | signoff, r3 |
+| Setup, func, TT and FF | met | +115.6 ps and +164.9 ps | signoff, r3 |
+| Setup, shift, SS | met | +4,656 ps | signoff, r3 |
+| Hold, func and shift | met | -11.7 ps at FF, 23 endpoints on base-packer scan inputs | signoff, r3 |
+| Clock insertion delay | at most 350 ps | 460.2 ps extracted (r3); 347.7 ps on placement estimates (c2) | `check_clock.tcl` |
+| Clock skew | at most 80 ps | 96.3 ps extracted (r3); 59.2 ps on placement estimates (c2) | `check_clock.tcl` |
+| Outline, utilization | 3:2, long side east-west, 52% | core 257.58 x 171.72 um, 51.76% | `check_floorplan.tcl`, r3 |
+| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation | `check_floorplan.tcl`, `test-scan-shift`, r3 |
+| Routing and DRC | no marker | 3 router markers and 4 DRC markers, all from the trunk's former double-width rule | signoff, r3 |
+| Static IR drop | at most 3% per rail | VDD 1.68% (11.8 mV), VSS 1.45% (10.2 mV) with the own stand-in, 51.7 mW at TT; sign-off's own check stopped (see Open) | `ir_drop.tcl`, r3 |
+| Equivalence, gate simulation, LVS, crossings | pass | pass | signoff, r3 |
+| Coverage | 90% lines and branches | 100% and 100% | signoff, r3 |
+| Mutants | signoff's bars | 93.3% caught, 80.0% of control mutants, 5 survivors | signoff, r3 |
+
+## RTL freeze
+
+The RTL is frozen at commit 75ff3d8. It synthesizes to 45,794 standard cells (7,055 um2) at
+OUT_FIFO_DEPTH 16, and the routed design of run r3 has 56,298 standard cells with 9,232.6 um2 of
+standard-cell area. The outline that gives 52% utilization at 3:2, long side east-west, with a
+core height of whole row pairs, is a core of 257.58 x 171.72 um (51.76%) in a die of 260.82 x
+174.96 um; the derivation is in `doc/flow_physical.rst` (Outline). The flow fixes it with
+`CORE_WIDTH` and `CORE_HEIGHT`. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Status
 
-Closed: the specification and interface, the RTL, the reference model and testbench with coverage
-and mutants, the four-state reset check, the cell list and its audit, constraints for both modes,
-and the flow through placement and scan with timing met, the clock tree and global route.
+Closed: the specification and interface, the RTL (frozen), the reference model and testbench with
+coverage and mutants, the four-state reset check, the cell list and its audit, constraints for
+both modes, the flow from synthesis to GDS with a scripted repair stage on the routed database,
+the own checks (cell audit, SLVT share, clock insertion and skew, floorplan and scan chains, scan
+shift simulation, static IR drop), each seen to fail on a bad input, and the first full sign-off run.
 
-Open:
-- Detailed routing does not converge (21,230 violations after its first iteration, mostly on M2),
-  so GDS, the full sign-off run and the IR-drop check are still to come.
-- Clock insertion delay is 462 ps against 350 ps. Most of it is below the trunk, behind x1 clock
-  gates.
-- The scan shift simulation through every chain is not written yet.
+Open (each miss stands in `signoff/pending` with its figure):
+- Timing on r3: setup at the `m_layer*_tdata` port registers (-40.7 ps), hold at FF (-11.7 ps),
+  the slew of the `scan_en` tree at SE pins, clock-pin slew at the lockup flop and the reset
+  synchronizer's port skew. The routed repair stage (`make eco`) was written during r3 and has not
+  been applied to it.
+- Clock insertion and skew on the routed r3 tree (460.2 ps, 96.3 ps). The clock-tree stage of
+  run c2 meets both on placement estimates with 2.3 ps to spare on insertion, but is not routed.
+- The trunk's former double-width rule left 3 router and 4 DRC markers. It is now spacing only.
+- The 256 `m_layer*_tdata` port nets lose their inner nodes when the extracted SPEF is read, so
+  sign-off's parasitics check fails and its power and IR-drop checks stop. The cause is not found.
+  `scripts/ir_drop.tcl` stands in for the drop.
+- A release run (`make -k signoff`) of the current commit has not been made: the figures above
+  are from r3, whose clock tree and global route predate this commit.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
@@ -63,16 +83,24 @@ The test command, which CI runs:
 
 It runs the cell-audit self-test, the four-state reset check in Icarus
 (`scripts/reset_xcheck.sh`), `signoff run signoff/lse.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement and scan with the floorplan checks (`make ci-flow`), and
-`signoff run --early` on the placed database. Other targets:
+the flow through placement and scan with the floorplan checks (`make ci-flow`),
+`signoff run --early` on the placed database, and the self-tests of the own target checks
+(`make test-checks`). The release run rebuilds everything from a clean checkout and runs the full
+sign-off and every own check:
+
+    make -k signoff
 
 | Target | Result |
 |---|---|
 | `make cells` | the approved cell list and don't-use list under `build/lse/cells` |
 | `make synth` | `build/lse/synth/lse.v` |
-| `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make final` | checkpoints under `build/lse/STAGE` |
+| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `final` | checkpoints under `build/lse/STAGE` |
 | `make check-floorplan` | floorplan, pin, macro and scan-chain checks on the placed database |
-| `make audit` | banned-cell count on every checkpoint |
+| `make audit` | banned-cell count on every checkpoint and the GDS |
+| `make check-slvt`, `make check-clock` | SLVT share and core clock insertion and skew on the final database |
+| `make test-scan-shift` | scan shift simulation through every chain, after a case that must fail |
+| `make ir-drop`, `make test-ir-drop` | static IR drop at the bump feed points, on the final database |
+| `make signoff-run` | `signoff run signoff/lse.toml` on the final database and GDS |
 
 A stage reruns only when the content of its inputs changes. `THREADS` (default 8) pins the thread
 count, so results repeat exactly.
@@ -89,5 +117,5 @@ count, so results repeat exactly.
 - `doc/specification.rst`: the design, its memories, units, cycle account, floorplan and clocking
 - `doc/interface.rst`: everything visible at the ports and registers
 - `doc/design_review.rst`: review findings, fixes and the tests that cover them
-- `doc/verification.rst`: the testbench and its runs
+- `doc/verification.rst`: the testbench, its runs and the own checks
 - `doc/flow_synthesis.rst`, `doc/flow_physical.rst`, `doc/flow_backend.rst`: the flow
