@@ -121,12 +121,14 @@ extracts the routed database with the platform's rules, reads the SPEF at both c
 setup at SS in functional mode and hold at FF in both modes with margins of
 ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (2 ps), and legalizes. Every net whose pins or
 cells changed loses its wires, and an incremental global route and a detailed route connect
-them again. The stage extracts once more and reports both modes.
+them again. The stage extracts once more and reports both modes. On the database of run r3 the
+repair met setup and hold, but the incremental detailed route reported 868,466 markers early in
+its first iteration and was stopped (run e1), so the stage is not usable yet.
 
 Fill and stream
 ---------------
 
-The final stage reads the database of ``FINAL_FROM`` (the ECO stage unless set) and fills every row with FILLERxp5 and FILLER cells of all three threshold
+The final stage reads the database of ``FINAL_FROM`` (the detailed route's, until the repair stage works) and fills every row with FILLERxp5 and FILLER cells of all three threshold
 voltages. The filler placer needs a filler of each implant type that occurs in a row, so a
 single flavour is not enough. It then runs ``global_connect`` and writes ``lse.odb``,
 ``lse.def`` and the netlist ``lse.v``.

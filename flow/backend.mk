@@ -37,8 +37,9 @@ ECO_SETUP_MARGIN ?= 2
 ECO_HOLD_MARGIN ?= 2
 
 # Finishing. FINAL_FROM names the stage whose database is filled and
-# streamed, normally the routed repair.
-FINAL_FROM ?= $(ECO_DIR)
+# streamed. It stays on the detailed route until the routed repair's own
+# reroute works (run e1).
+FINAL_FROM ?= $(ROUTE_DIR)
 FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 export TREE_BUFFERS CTS_DIR GROUTE_DIR ROUTE_DIR ECO_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS

@@ -156,6 +156,28 @@ The main figures went to ``runs/signoff.csv``. Every failing item is in ``signof
      - 290 ps
      - 249 ps
 
+Per clock, from the timing reports of ``make final`` on the flow's own extraction, which gave
+the same worst core_clk paths as sign-off (setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, clock
+     - Setup WNS, TNS
+     - Hold WNS, TNS
+   * - func, ``core_clk``
+     - -40.66 ps, -940.3 ps (73)
+     - -11.65 ps, -45.9 ps (23)
+   * - func, ``fabric_clk``
+     - +1,456.59 ps
+     - -0.28 ps, -0.5 ps (2)
+   * - shift, ``core_clk``
+     - +4,669.45 ps
+     - -11.65 ps, -45.9 ps (23)
+   * - shift, ``fabric_clk``
+     - +4,656.38 ps
+     - -0.28 ps, -0.5 ps (2)
+
 The causes, as far as they were read:
 
 - Setup: every miss ends at an ``m_layer*_tdata`` port register of the base packer, whose clock
@@ -176,5 +198,4 @@ The causes, as far as they were read:
   are read. The cause has not been found, so power and static IR drop were not judged by the
   sign-off command, and ``scripts/ir_drop.tcl`` stands in for the drop.
 
-Not run on r3: the routed repair stage, which was written during this run, and the timing
-reports of ``make final``, which were run afterwards.
+Not applied to r3: the routed repair stage, which was written during this run.

@@ -118,3 +118,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 3 router, 4 DRC
      - 9,233 (routed)
      - ``r3_first_signoff.rst``
+   * - e1
+     - the freeze commit, on the r3 database
+     - routed repair; detailed route stopped
+     - +5.4 (repair, extracted)
+     - 0
+     - met at FF after repair, before rerouting
+     - 
+     - 868,466 at 30% of iteration 0, stopped
+     - 
+     - ``e1_routed_repair.rst``

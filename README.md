@@ -30,7 +30,8 @@ routed yet.
 | Setup, `core_clk`, func, SS | met | -40.7 ps, 73 endpoints, at the `m_layer*_tdata` port registers | signoff, r3 |
 | Setup, func, TT and FF | met | +115.6 ps and +164.9 ps | signoff, r3 |
 | Setup, shift, SS | met | +4,656 ps | signoff, r3 |
-| Hold, func and shift | met | -11.7 ps at FF, 23 endpoints on base-packer scan inputs | signoff, r3 |
+| Hold, func and shift, FF | met | `core_clk` -11.7 ps, 23 endpoints on base-packer scan inputs; `fabric_clk` -0.3 ps, 2 endpoints | signoff and `make final`, r3 |
+| Setup, `fabric_clk`, SS | met | +1,456.6 ps func, +4,656.4 ps shift | `make final`, r3 |
 | Clock insertion delay | at most 350 ps | 460.2 ps extracted (r3); 347.7 ps on placement estimates (c2) | `check_clock.tcl` |
 | Clock skew | at most 80 ps | 96.3 ps extracted (r3); 59.2 ps on placement estimates (c2) | `check_clock.tcl` |
 | Outline, utilization | 3:2, long side east-west, 52% | core 257.58 x 171.72 um, 51.76% | `check_floorplan.tcl`, r3 |
@@ -55,15 +56,16 @@ failing test.
 
 Closed: the specification and interface, the RTL (frozen), the reference model and testbench with
 coverage and mutants, the four-state reset check, the cell list and its audit, constraints for
-both modes, the flow from synthesis to GDS with a scripted repair stage on the routed database,
+both modes, the flow from synthesis to GDS,
 the own checks (cell audit, SLVT share, clock insertion and skew, floorplan and scan chains, scan
 shift simulation, static IR drop), each seen to fail on a bad input, and the first full sign-off run.
 
 Open (each miss stands in `signoff/pending` with its figure):
 - Timing on r3: setup at the `m_layer*_tdata` port registers (-40.7 ps), hold at FF (-11.7 ps),
   the slew of the `scan_en` tree at SE pins, clock-pin slew at the lockup flop and the reset
-  synchronizer's port skew. The routed repair stage (`make eco`) was written during r3 and has not
-  been applied to it.
+  synchronizer's port skew. The routed repair stage (`make eco`) met setup and hold on r3's extraction
+  (run e1), but its incremental detailed route broke down (868,466 markers) and was stopped, so
+  it is not usable yet.
 - Clock insertion and skew on the routed r3 tree (460.2 ps, 96.3 ps). The clock-tree stage of
   run c2 meets both on placement estimates with 2.3 ps to spare on insertion, but is not routed.
 - The trunk's former double-width rule left 3 router and 4 DRC markers. It is now spacing only.
