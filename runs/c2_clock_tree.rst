@@ -13,7 +13,7 @@ leaves towards a median of 420 ps.
 Fix
 ---
 
-The clock-tree stage of this commit builds the tree with ``-no_insertion_delay``, takes out the
+The clock-tree stage of commit 2b8e394 builds the tree with ``-no_insertion_delay``, takes out the
 root buffers below the tap and below each gate, sizes every gate to the LVT master that clocks
 its loads earliest (all 208 chose ICGx8DC_ASAP7_75t_L), feeds late gates from a higher level
 through a buffer of their own, and trims by each leaf's latest register. The trunk has three
@@ -26,8 +26,8 @@ alone (411 ps latest, because the long wires loaded the upper tree).
 Figures
 -------
 
-Placement parasitics with clock wires on M5, at SS unless marked, from a clean build of this
-commit (``build/lse/cts``) against the clock tree of r3.
+Placement parasitics with clock wires on M5, at SS unless marked, from a clean build of commit
+2b8e394 (``make BUILD=build/lseb cts groute``) against the clock tree of r3.
 
 .. list-table::
    :header-rows: 1

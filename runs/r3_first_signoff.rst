@@ -3,10 +3,10 @@ r3: first routed database and full sign-off run
 
 The placement of p4 was taken to a routed database and GDS, and ``signoff run`` was run on it in
 full. The clock tree and global route come from commit 633f267 with ``ROUTE_ADJUSTMENT`` set to
-0.25 on every layer (the default since 2b8e394), and the detailed route, fill and stream from
-the stage scripts of the freeze commit Its clock tree is the older one, which c2 has since
-replaced. The routed repair stage was skipped (``FINAL_FROM=build/lse/route``), because it was
-written during this run.
+0.25 on every layer (the default since 2b8e394), the detailed route from the same commit's
+``flow/route.tcl``, and fill and stream from commit 2b8e394 with ``FINAL_FROM=build/lse/route``.
+Its clock tree is the older one, which c2 has since replaced. The routed repair stage was
+written during this run and was tried on it afterwards (run e1).
 
 Clock tree and global route
 ---------------------------

@@ -109,7 +109,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 9,218 (global route)
      - ``c2_clock_tree.rst``
    * - r3
-     - 633f267 (tree, global route) and the freeze commit (detailed route, final)
+     - 633f267 (tree, routing) and 2b8e394 (final)
      - routed, GDS, full sign-off (SIGNOFF FAIL)
      - -40.7 (signoff, SS)
      - -940.3
@@ -119,7 +119,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 9,233 (routed)
      - ``r3_first_signoff.rst``
    * - e1
-     - the freeze commit, on the r3 database
+     - 2e73f41, on the r3 database
      - routed repair; detailed route stopped
      - +5.4 (repair, extracted)
      - 0
