@@ -84,3 +84,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_slice_cycles"
 max = 1024
+
+[[goal]]
+figure = "die_area_um2"
+min = 45630
+max = 45636
