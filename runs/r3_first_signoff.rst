@@ -90,41 +90,41 @@ Sign-off
 ``signoff run signoff/lse.toml --record`` (1.6d, 8 jobs, 19 minutes) on the final database and
 GDS gave SIGNOFF FAIL: 20 checks passed, 8 failed, 6 not applicable::
 
-    N    /    A                   r    e    b    u    i    l    t                                  n    o         [    [    r    e    b    u    i    l    t    ]    ]         v    i    e    w         i    s         l    i    s    t    e    d    
-    N    /    A                   f    r    o    z    e    n                                       t    h    e         c    o    n    f    i    g    u    r    a    t    i    o    n         f    r    e    e    z    e    s         n    o    t    h    i    n    g    
-    P    A    S    S              l    o    c    k                                                 2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
-    P    A    S    S              d    e    s    i    g    n                                       1    4         o    f         1    4         i    t    e    m    s         p    a    s    s    e    d    ,         1         s    
-    P    A    S    S              s    i    z    e                                                 2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         2    4         s    
-    P    A    S    S              s    t    r    u    c    t    u    r    e                        7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         2    5         s    
-    N    /    A                   a    n    t    e    n    n    a                                  t    h    e         k    i    t         h    a    s         n    o         a    n    t    e    n    n    a         r    u    l    e    s    
-    P    A    S    S              p    l    a    c    e    m    e    n    t                        4         o    f         4         i    t    e    m    s         p    a    s    s    e    d    ,         1    5    2         s    
-    P    A    S    S              e    q    u    i    v                                            6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         1    7    0         s    
-    P    A    S    S              c    o    v    e    r    a    g    e                             3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         1    7    0         s    
-    P    A    S    S              g    r    i    d                                                 7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         2    6    8         s    
-    P    A    S    S              b    e    n    c    h                                            1    6         o    f         1    6         i    t    e    m    s         p    a    s    s    e    d    ,         2    9    8         s    
-    P    A    S    S              c    r    o    s    s    i    n    g    s                        7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         3    0    3         s    
-    P    A    S    S              l    v    s                                                      7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         4    4    6         s    
-    P    A    S    S              r    t    l                                                      6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         4    9    6         s    
-    F    A    I    L              p    a    r    a    s    i    t    i    c    s                   0         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         5    2    9         s    
-    F    A    I    L              e    l    e    c    t    r    i    c    a    l                   7         o    f         1    3         i    t    e    m    s         p    a    s    s    e    d    ,         5    2    9         s    
-    F    A    I    L              s    l    a    c    k                                            2    9         o    f         3    6         i    t    e    m    s         p    a    s    s    e    d    ,         5    3    0         s    
-    P    A    S    S              c    o    r    n    e    r    s                                  1    1         o    f         1    1         i    t    e    m    s         p    a    s    s    e    d    ,         5    3    0         s    
-    E    R    R    O    R         p    o    w    e    r                                            0         o    f         1         i    t    e    m    s         p    a    s    s    e    d    ,         5    3    9         s    
-    E    R    R    O    R         i    r                                                           0         o    f         1         i    t    e    m    s         p    a    s    s    e    d    ,         5    3    9         s    
-    P    A    S    S              m    a    c    r    o    s                                       1    1         o    f         1    1         i    t    e    m    s         p    a    s    s    e    d    ,         6    8    4         s    
-    P    A    S    S              g    a    t    e    s    i    m                                  2    4         o    f         2    4         i    t    e    m    s         p    a    s    s    e    d    ,         7    1    6         s    
-    P    A    S    S              c    o    n    s    t    r    a    i    n    e    d              1    9         o    f         1    9         i    t    e    m    s         p    a    s    s    e    d    ,         8    5    7         s    
-    P    A    S    S              e    x    c    e    p    t    i    o    n    s                   3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         8    5    7         s    
-    F    A    I    L              c    l    o    c    k    s                                       1    1         o    f         1    6         i    t    e    m    s         p    a    s    s    e    d    ,         8    5    7         s    
-    P    A    S    S              s    d    c                                                      2    1         o    f         2    1         i    t    e    m    s         p    a    s    s    e    d    ,         8    5    8         s    
-    F    A    I    L              d    r    c                                                      3         o    f         4         i    t    e    m    s         p    a    s    s    e    d    ,         1    0    5    2         s    
-    F    A    I    L              r    o    u    t    i    n    g                                  5         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         1    1    3    2         s    
-    P    A    S    S              m    u    t    a    n    t    s                                  2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         1    1    5    6         s    
-    N    /    A                   l    e    v    e    l    s                                       n    o         m    a    c    r    o         i    s         a         h    a    r    d    e    n    e    d         b    l    o    c    k         w    i    t    h         a         g    d    s         a    n    d         n    o         n    e    t    l    i    s    t    
-    P    A    S    S              g    o    a    l    s                                            1         o    f         1         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
-    N    /    A                   f    a    u    l    t    s                                       n    o         [    [    f    a    u    l    t    ]    ]         i    s         l    i    s    t    e    d         f    o    r         t    h    i    s         r    u    n    
-    N    /    A                   r    e    c    o    r    d                                       1    6         f    i    g    u    r    e    s         w    e    r    e         w    r    i    t    t    e    n         t    o         r    u    n    s    /    s    i    g    n    o    f    f    .    c    s    v    ,         n    o    t         c    o    m    p    a    r    e    d    
-    S    I    G    N    O    F    F         F    A    I    L         l    s    e         (    n    o    t         s    i    g    n    e    d         o    f    f    )    :         2    0         p    a    s    s    e    d    ;         f    a    i    l    e    d    :         r    o    u    t    i    n    g    ,         p    o    w    e    r    ,         i    r    ,         d    r    c    ,         p    a    r    a    s    i    t    i    c    s    ,         s    l    a    c    k    ,         c    l    o    c    k    s    ,         e    l    e    c    t    r    i    c    a    l    ;         n    o    t         a    p    p    l    i    c    a    b    l    e    :         f    r    o    z    e    n    ,         a    n    t    e    n    n    a    ,         r    e    b    u    i    l    t    ,         l    e    v    e    l    s    ,         f    a    u    l    t    s    ,         r    e    c    o    r    d    
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    7 of 7 items passed, 25 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 152 s
+    PASS  equiv        6 of 6 items passed, 170 s
+    PASS  coverage     3 of 3 items passed, 170 s
+    PASS  grid         7 of 7 items passed, 268 s
+    PASS  bench        16 of 16 items passed, 298 s
+    PASS  crossings    7 of 7 items passed, 303 s
+    PASS  lvs          7 of 7 items passed, 446 s
+    PASS  rtl          6 of 6 items passed, 496 s
+    FAIL  parasitics   0 of 3 items passed, 529 s
+    FAIL  electrical   7 of 13 items passed, 529 s
+    FAIL  slack        29 of 36 items passed, 530 s
+    PASS  corners      11 of 11 items passed, 530 s
+    ERROR power        0 of 1 items passed, 539 s
+    ERROR ir           0 of 1 items passed, 539 s
+    PASS  macros       11 of 11 items passed, 684 s
+    PASS  gatesim      24 of 24 items passed, 716 s
+    PASS  constrained  19 of 19 items passed, 857 s
+    PASS  exceptions   3 of 3 items passed, 857 s
+    FAIL  clocks       11 of 16 items passed, 857 s
+    PASS  sdc          21 of 21 items passed, 858 s
+    FAIL  drc          3 of 4 items passed, 1052 s
+    FAIL  routing      5 of 6 items passed, 1132 s
+    PASS  mutants      2 of 2 items passed, 1156 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lse (not signed off): 20 passed; failed: routing, power, ir, drc, parasitics, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The main figures went to ``runs/signoff.csv``. Every failing item is in ``signoff/pending``.
 
