@@ -48,6 +48,9 @@ opt -purge
 # Registers take the name of the signal they hold, bit by bit, so that
 # equivalence checks and timing reports can match them to the RTL.
 splitnets
+# A register on a bit of an output bus would take that bit's own name, and the
+# SPEF reader then reads the port net's nodes as pins of the register.
+yosys rename -wire -suffix _reg o:* {%ci1:+[Q]} {t:$_*DFF*} %i
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 
 # FLOPS
