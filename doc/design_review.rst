@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it, working concrete
-cases through it by hand. A second review of the plan and requirements followed while the RTL was
-being written. Every finding below is fixed in the specification, and each one of high or medium
-severity has a named bench run, assertion or flow run. Bench runs are named by their ``+test``
-argument (see Verification).
+Before any design work, the plan was reviewed by working concrete cases through it by hand. A second
+review of the plan and requirements followed while the RTL was being written. Every finding below is
+fixed in the specification, and each one of high or medium severity has a named bench run, assertion
+or flow run. Bench runs are named by their ``+test`` argument (see Verification).
 
 First review
 ------------
@@ -160,6 +159,19 @@ Second review
        bit.
      - medium
      - A falling-edge flop on ``core_clk`` (DFFLQN) between the core and fabric segments of a chain.
-       The allowed pin skew is stated in the integration notes.
-     - ``make check-floorplan`` requires the lockup flop between the segments. The scan shift
-       simulation through every chain is still to be written.
+       The allowed pin skew is derived in the specification (Scan).
+     - ``make check-floorplan`` requires the lockup flop between the segments, and
+       ``make test-scan-shift`` shifts every chain through it in simulation.
+   * - R6
+     - In shift ``fabric_clk`` may reach its pin up to the allowed skew before or after
+       ``core_clk``. Late, the first fabric flop can take the lockup flop's new bit at the wrong
+       edge (hold). Early, it can miss it (setup).
+     - medium
+     - The lockup flop of R5 launches half a period away from both fabric edges.
+       ``make scan-skew`` times shift on the sign-off extraction with ``fabric_clk`` moved by the
+       allowed skew both ways, and fails on a negative slack or when it finds no crossing.
+     - ``make test-scan-skew``, run k1 on the r3 database, from ``scan_lockup_15`` to
+       ``u_ahb_regs.phase_register[2]/SI``. With ``fabric_clk`` late, setup is +9,156.4 ps and
+       hold +576.8 ps. With it early, setup is +156.4 ps and hold +9,576.8 ps. No scan path
+       crosses from ``fabric_clk`` to ``core_clk``. A 6 ns skew fails as it must (hold -923.2 ps,
+       setup -1,343.6 ps).

@@ -74,10 +74,10 @@ released precinct k - 32, because the memories hold two slices of 16 precincts. 
 back-pressure the banks therefore absorb about one slice before ``s_coef_tready`` falls.
 
 Every macro sits behind a wrapper (``lse_sram_256x64``, ``lse_sram_64x256``) that holds chip enable
-low while ``scan_en`` is high. The wrappers come with their own simulation models, because the kit's
-fakeram model ORs a write into the old word and fakeram7_64x256 ships only a stub. Read data appears
-in the cycle after a served read. A write cycle returns the old word on the read bus, which no unit
-uses.
+low while ``scan_en`` is high, so shifting writes nothing. The wrappers come with their own
+simulation models, because the kit's fakeram model ORs a write into the old word and fakeram7_64x256
+ships only a stub. Read data appears in the cycle after a served read. A write cycle returns the old
+word on the read bus, which no unit uses.
 
 Both macros have a typical view only. We derate their figures by 10%, and every timing figure that
 involves them is an estimate.
@@ -151,7 +151,7 @@ AHB slave and the two handshakes to the core are the only logic on ``fabric_clk`
      - significance masks, compaction, bit append, header, base packet layout and payload buffer
    * - ``lse_out_fifo`` (x4)
      - core
-     - output FIFO of OUT_FIFO_DEPTH beats and AXI4-Stream master, inside each packer
+     - output FIFO and AXI4-Stream master, inside each packer
    * - ``lse_ahb_regs``
      - fabric
      - AHB-Lite slave, configuration and counter snapshot registers
@@ -183,7 +183,7 @@ The write side and the read side meet at a small internal contract, all on ``cor
      - registered level, the size table is written in this cycle and serves no read
    * - ``bank_base_size``, ``bank_layer_enable``
      - write
-     - configuration copy of each bank, loaded when the writer accepts beat 0 of a slice
+     - configuration copy of each bank
    * - ``plane_read_request``, ``plane_read_address``, ``plane_read_enable``
      - read
      - registered read of the plane macros, served unless ``write_slot`` is high, in which case the
@@ -201,29 +201,600 @@ The write side and the read side meet at a small internal contract, all on ``cor
      - read
      - counter events for ``lse_stat_cdc``
 
-Write side
-~~~~~~~~~~
+Multi-dimensional ports are packed arrays, the first index being the layer, bank or plane.
 
-The write-side units (``lse_coef_in``, ``lse_splitter``, ``lse_plane_lane``, ``lse_bank_ctrl``,
-``lse_size_acct``), the AHB slave and the two handshakes are described with their ports and internal
-timing in the Write side unit notes.
+Write side
+----------
+
+The write side takes one beat per core cycle and writes the 17 words of a word position, the 16
+plane words and the count word, in one write slot. Next to it sit the AHB slave on ``fabric_clk``
+and the two handshakes that carry the configuration into the core and the counters out of it.
+
+Pipeline
+~~~~~~~~
+
+A beat accepted at core edge n moves through three registers before its word is written. No stage
+can stall, so a beat that the port has accepted always reaches the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Register loaded
+   * - n
+     - ``lse_coef_in``
+     - input register: beat (or a zero beat of a fill), beat index, bank
+   * - n + 1
+     - ``lse_splitter``
+     - eight bits for each plane lane, the two group counts
+   * - n + 2
+     - ``lse_plane_lane``, ``lse_size_acct``, ``lse_bank_ctrl``
+     - lanes shift, histogram bin update, write slot and address for the eighth beat of a word
+   * - n + 3
+     - memories
+     - the 16 plane macros and the count macro capture the word (write slot cycle)
+
+The size row of a precinct is written at edge n + 5 + 2M, where n is the acceptance edge of the
+precinct's last beat, so at edge n + 35 at the latest.
+
+lse_coef_in
+~~~~~~~~~~~
+
+The input register loads straight from the port. ``s_coef_tready`` is a register, decided one cycle
+ahead from the state that the next beat will find: the configuration has arrived, no zero fill is
+running, and a beat that starts a precinct finds its rows released. Because an accepted beat never
+waits, the unit needs no skid entry behind the input register. The port value is the register ANDed
+with the inverted ``core_rst``, so it is low from edge 2 of a core reset.
+
+The beat counter is split into a 6-bit beat-in-precinct count and a 4-bit precinct count that steps
+on beat 63, to keep every carry chain short. Framing follows Interface, Input framing:
+
+* A beat with ``s_coef_tlast`` whose index is below 1,023 starts a zero fill of the rest of the
+  slice. The fill enters one zero beat per cycle while ``s_coef_tready`` is low, and it waits in
+  front of a precinct whose rows are still owned by the read side.
+* ``frame_error`` pulses for every accepted beat whose TLAST does not match index 1,023.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst``, ``scan_en``
+     - in
+     - 1
+     - ``core_clk``, ``core_rst``, test enable of the clock gates
+   * - ``s_coef_tdata``, ``s_coef_tvalid``, ``s_coef_tlast``, ``s_coef_tready``
+     - in, in, in, out
+     - 128, 1, 1, 1
+     - coefficient stream
+   * - ``config_present``
+     - in
+     - 1
+     - the core holds a configuration that the fabric has confirmed
+   * - ``writer_blocked``
+     - in
+     - 1
+     - the next precinct may not be started
+   * - ``beat_valid``, ``beat_data``, ``beat_index``, ``beat_bank``
+     - out
+     - 1, 128, 10, 1
+     - registered beat and its place in the slice
+   * - ``slice_entry``, ``slice_entry_bank``
+     - out
+     - 1, 1
+     - beat 0 of a slice is accepted in this cycle, and its bank
+   * - ``frame_error``
+     - out
+     - 1
+     - registered pulse per framing error
+
+lse_splitter
+~~~~~~~~~~~~
+
+The splitter ORs the magnitudes of coefficients 0 to 3 and 4 to 7 and finds the highest set bit of
+each, which gives the two group counts of the beat. The plane bits need no logic: lane p gets bit p
+of coefficients 7 to 0. Both go into one output register so that the plane lanes and the count lane
+see the beat in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst``, ``scan_en``
+     - in
+     - 1
+     -
+   * - ``beat_valid``, ``beat_data``, ``beat_index``, ``beat_bank``
+     - in
+     - 1, 128, 10, 1
+     - from ``lse_coef_in``
+   * - ``lane_valid``, ``lane_index``, ``lane_bank``
+     - out
+     - 1, 10, 1
+     - registered beat position
+   * - ``lane_bits``
+     - out
+     - [15:0][7:0]
+     - bit p of coefficients 7 to 0 for lane p
+   * - ``group_counts``
+     - out
+     - 8
+     - count of coefficients 7 to 4 in bits 7:4, of coefficients 3 to 0 in bits 3:0
+
+lse_plane_lane
+~~~~~~~~~~~~~~
+
+A lane shifts its eight bits in at the top of a 64-bit register, so after eight beats bit k holds
+coefficient k of the word. The count lane is the same module fed with the two group counts, which
+puts the count of group g in bits 4g+3 to 4g. The word is written in the cycle after its eighth beat
+and the next beat can shift in only at the end of that cycle, so the shift register holds the word
+for the write slot without a second register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst``, ``scan_en``
+     - in
+     - 1
+     -
+   * - ``shift``, ``bits_in``
+     - in
+     - 1, 8
+     - shift eight bits in
+   * - ``word``
+     - out
+     - 64
+     - the word being built
+
+lse_bank_ctrl
+~~~~~~~~~~~~~
+
+Write slots
+^^^^^^^^^^^
+
+When the eighth beat of a word reaches the lanes, ``write_slot`` is set for the next cycle with the
+address {bank, word}, word being bits 9:3 of the beat index. The slot always wins the shared
+address, and the read side repeats a read that meets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Address
+     - Chip enable
+     - Write enable
+   * - plane p
+     - ``write_slot`` ? write address : ``plane_read_address``
+     - ``write_slot`` or (``plane_read_request`` and ``plane_read_enable[p]``)
+     - ``write_slot``
+   * - count
+     - ``write_slot`` ? write address : ``count_read_address``
+     - ``write_slot`` or ``count_read_request``
+     - ``write_slot``
+   * - size table
+     - ``size_write`` ? {0, bank, precinct} : {0, ``size_read_address``}
+     - ``size_write`` or ``size_read_request``
+     - ``size_write``
+
+``slice_written`` pulses with the slot of word 127, which is the SLICES_IN event.
+``precinct_written`` is ``size_write`` itself. The size row is written at least two cycles after the
+precinct's last word, so it is always the precinct's last write.
+
+Row ownership
+^^^^^^^^^^^^^
+
+The ownership rule of Memories is kept with a 6-bit counter of the started and unreleased precincts.
+It counts up when beat 0 of a precinct reaches the lanes and down on ``precinct_released``, and
+``writer_blocked`` is its top bit (32). The count-up lags the acceptance by two cycles and a release
+is seen one cycle late. Both delays only hold the writer back longer, and neither matters in steady
+state because the next precinct start is at least 64 beats away.
+
+Configuration copies
+^^^^^^^^^^^^^^^^^^^^
+
+Each bank has its own copy of BASE_SIZE and LAYER_EN bits 3:1. A copy loads at the edge at which
+beat 0 of a slice into that bank is accepted, from the configuration that the core holds at that
+edge. The copy of a bank changes again only when beat 0 of the slice two later is accepted, which
+requires precinct 0 of the slice that the read side holds in that bank to be released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst``, ``scan_en``
+     - in
+     - 1
+     -
+   * - ``lane_valid``, ``lane_index``, ``lane_bank``
+     - in
+     - 1, 10, 1
+     - beat shifting into the lanes
+   * - ``write_slot``, ``slice_written``, ``writer_blocked``
+     - out
+     - 1
+     - registered slot, SLICES_IN event, ownership stop
+   * - ``slice_entry``, ``slice_entry_bank``, ``config_base_size``, ``config_layer_enable``
+     - in
+     - 1, 1, 6, 3
+     - copy load and the core's configuration
+   * - ``bank_base_size``, ``bank_layer_enable``
+     - out
+     - [1:0][5:0], [1:0][2:0]
+     - copy of each bank
+   * - ``size_write``, ``size_row_address``
+     - in
+     - 1, 6
+     - size row write from ``lse_size_acct``
+   * - ``precinct_written``
+     - out
+     - 1
+     - pulse to the read side
+   * - ``precinct_released``, ``plane_read_*``, ``count_read_*``, ``size_read_*``
+     - in
+     -
+     - read side of the internal contract
+   * - ``plane_chip_enable``, ``plane_write_enable``, ``plane_address``
+     - out
+     - 16, 1, 8
+     - plane macros
+   * - ``count_chip_enable``, ``count_write_enable``, ``count_address``
+     - out
+     - 1, 1, 8
+     - count macro
+   * - ``size_chip_enable``, ``size_write_enable``, ``size_address``
+     - out
+     - 1, 1, 6
+     - size table
+
+lse_size_acct
+~~~~~~~~~~~~~
+
+The histogram counts the group counts of one precinct in 16 bins. A precinct has 128 groups, so a
+bin is 8 bits wide, and a beat adds 1 to at most two bins or 2 to one bin. No carry chain of the
+beat path is therefore wider than 8 bits. The histogram has two banks, selected by bit 0 of the
+precinct index, so that one fills while the other is summed. The first beat of a precinct loads its
+bank instead of adding, so a bank never needs clearing.
+
+When the last beat of a precinct has updated its bank, the sequence below forms the row with one
+adder, counting in significant groups (4 bits). Coding plane j has the groups with count above
+M - j, which are bins M - j + 1 to M. The adder is 12 bits wide, for at most 2,048 groups (16
+planes of 128). It takes registered operands only, and each step loads the operands of the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Work
+   * - PEAK
+     - 1
+     - M = highest nonempty bin from 1 to 15, operands 129 and the inverted bin 0
+   * - BASE
+     - 1
+     - C(0) = 128 minus bin 0 (low 8 bits of the sum), written to all 16 entries
+   * - GROUP_STEP, SIZE_STEP
+     - 2 per coding plane j = 1 to M
+     - groups of plane j = groups of plane j - 1 plus bin M - j + 1, then C(j) = C(j - 1) plus
+       those groups, written to entries j to 15
+   * - WRITE
+     - 1
+     - ``size_write`` high, the row is written at {0, bank, precinct}
+
+The sequence takes 3 + 2M cycles, 33 at most, while the next precinct needs at least 64 cycles to
+fill the other bank. Entries past M keep C(M) because every size step also writes the entries above
+its own. Entry j of the row is {2'b00, C(j)/4, 2'b00}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst``, ``scan_en``
+     - in
+     - 1
+     -
+   * - ``count_valid``, ``group_counts``, ``count_index``, ``count_bank``
+     - in
+     - 1, 8, 10, 1
+     - the splitter's registered counts and beat position
+   * - ``size_write``
+     - out
+     - 1
+     - registered, the row is written in this cycle
+   * - ``size_row_address``, ``size_row_data``
+     - out
+     - 6, 256
+     - {0, bank, precinct} and C(0) to C(15)
+
+lse_ahb_regs
+~~~~~~~~~~~~
+
+The slave decodes the address phase of every transfer taken with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]``. It answers OKAY with zero wait states unless the word address is not one of
+the eleven registers from 0x000 to 0x028, ``ahb_hsize`` is above 2, the address is not aligned to
+the size, or ``fabric_rst`` is high. Those transfers get the two-cycle ERROR response from two flops
+without reset, so a transfer taken during a fabric reset is still answered. ``error_first`` drives
+``ahb_hreadyout`` low in the first cycle, and ``ahb_hresp`` is high while either flop is set. Any
+start state of the two flops clears within two cycles.
+
+An OKAY transfer sets ``read_phase`` or ``write_phase`` for its data phase and keeps the register
+index and byte lanes. A write updates its register at the end of the data phase, and a read returns
+the register through a mux in the data phase. A read right after a write to the same register
+therefore sees the new value. ``ahb_hrdata`` is forced to zero outside ``read_phase``. A write to
+BASE_SIZE or LAYER_EN pulses ``config_write`` in its data phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst``, ``scan_en``
+     - in
+     - 1
+     - ``fabric_clk``, ``fabric_rst``, test enable
+   * - ``ahb_*``
+     -
+     -
+     - AHB-Lite slave, as at the top
+   * - ``base_size``, ``layer_enable``
+     - out
+     - 6, 3
+     - BASE_SIZE and LAYER_EN bits 3:1
+   * - ``config_write``
+     - out
+     - 1
+     - a write to either register ends in this cycle
+   * - ``config_pending``
+     - in
+     - 1
+     - STATUS bit 0
+   * - ``counter_copy``
+     - in
+     - [6:0][31:0]
+     - fabric copy of the counters, SLICES_IN first
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Both crossings are four-phase handshakes. Only the request and acknowledge levels cross through
+``lse_sync``, and the data word is qualified: the sender holds it in a register without reset from
+raising the request until the acknowledge comes back. The receiver loads it at the edge that ends a
+cycle in which its synchronized request is high and its own acknowledge is still low, and raises the
+acknowledge at the same edge. A sender starts a transfer only when its request and the synchronized
+acknowledge are both low, so the word changes only when the receiver has seen the previous request
+fall. Either reset alone drops its own side's line, and the other side, which follows only the
+synchronized lines, finishes or abandons the transfer in flight and returns to idle.
+
+A receiver acts on a new level of a line within four of its own cycles: up to one cycle to the first
+sampling edge, one more if that flop resolves late, one through the second flop and one to the edge
+that acts. It can still act on the old level for less than three of its own cycles after the
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Worst case
+   * - request rises, receiver captures and acknowledges
+     - 4 receiver cycles
+   * - acknowledge rises, sender drops the request
+     - 4 sender cycles
+   * - request falls, receiver drops the acknowledge
+     - 4 receiver cycles
+   * - acknowledge falls, sender may start the next transfer
+     - 4 sender cycles
+   * - round trip
+     - 8 core and 8 fabric cycles, 40 ns
+
+Configuration (lse_cfg_cdc)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The fabric is the sender of the 9-bit word {LAYER_EN[3:1], BASE_SIZE}. It starts a transfer when
+``resend`` is set (by its reset and by every ``config_write``) or when the synchronized
+``config_needed`` from the core is high. A write in the cycle that a transfer starts keeps
+``resend`` set, because the held word was taken before the write landed. CONFIG_PENDING is set by a
+write, by the fabric reset and by a transfer that the core asked for, and it clears when an
+acknowledge arrives for a word taken after the last write.
+
+The core captures the word into ``core_base_size`` and ``core_layer_enable``. ``config_needed`` is
+set by the core reset and cleared by the first capture.
+
+After a core reset the first capture can be a word that a fabric reset has just made stale, because
+the core sees the dropped request for up to three of its cycles. We therefore keep a second level in
+the fabric, ``send_pending``, which is set by the fabric reset and by every send, and cleared one
+fabric cycle after ``done`` unless a write is waiting to be sent. Clearing it a cycle late means a
+fabric reset that starts around the acknowledge keeps it high, and the fabric then resends the reset
+values. Keeping it high for a waiting write means that a word sent before a write made during a
+long core reset is never taken as the first configuration. The level crosses through its own
+synchronizer bit. ``config_present`` is a core flop, cleared by the core reset and set once
+``config_needed`` is low and the synchronized ``send_pending`` is low. It stays set until the next
+core reset, so the level only gates the first slice after a core reset. Only writes that follow
+each other faster than one transfer can hold it off.
+
+Counters (lse_stat_cdc)
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The seven 32-bit counters live in the core and count one event per cycle at most. The carry into
+each byte comes from registered all-ones flags of the bytes below it, so no carry chain is longer
+than a byte. The core copies all seven counters into the snapshot in the cycle that a transfer
+starts, and it starts the next one as soon as the handshake is idle. A new snapshot therefore
+reaches the fabric at least every 40 ns (10 fabric cycles), far inside the 64 fabric cycles that
+Interface, Registers allows for the age of a read. The fabric loads the snapshot into
+``counter_copy``, which resets to zero with the fabric domain. An increment in the cycle of the copy
+is in the next snapshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Port
+     - Dir
+     - Width
+     - Description
+   * - both
+     - ``scan_en``, ``core_clk``, ``core_rst``, ``fabric_clk``, ``fabric_rst``
+     - in
+     - 1
+     -
+   * - ``lse_cfg_cdc``
+     - ``fabric_base_size``, ``fabric_layer_enable``, ``config_write``
+     - in
+     - 6, 3, 1
+     - registers and their write pulse
+   * - ``lse_cfg_cdc``
+     - ``config_pending``
+     - out
+     - 1
+     - STATUS bit 0
+   * - ``lse_cfg_cdc``
+     - ``config_present``, ``core_base_size``, ``core_layer_enable``
+     - out
+     - 1, 6, 3
+     - core configuration
+   * - ``lse_stat_cdc``
+     - ``slice_written``, ``frame_error``, ``rate_taken``, ``packet_sent``
+     - in
+     - 1, 1, 1, 4
+     - counter events
+   * - ``lse_stat_cdc``
+     - ``counter_copy``
+     - out
+     - [6:0][31:0]
+     - fabric copy, in register order from SLICES_IN
+
+Configuration latency
+^^^^^^^^^^^^^^^^^^^^^
+
+In the worst case a write lands at the edge at which the fabric has just taken the old word. That
+transfer must finish before the new word can go, so the new word reaches the core after one round
+trip and one more request phase, 40 ns + 4 ns, which is 11 fabric cycles. The core copies it for
+the next slice whose beat 0 is accepted after that. A write whose data phase ends 32 fabric cycles
+before beat 0 is accepted therefore applies to that slice, with 21 fabric cycles to spare.
+
+Clock gates
+~~~~~~~~~~~
+
+The write side gates these register banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Enable
+   * - ``lse_coef_in``
+     - beat counter, input register
+     - a beat enters
+   * - ``lse_splitter``
+     - output register
+     - ``beat_valid``
+   * - ``lse_plane_lane`` (x17)
+     - word
+     - ``lane_valid``
+   * - ``lse_bank_ctrl``
+     - write address, configuration copy of each bank
+     - eighth beat of a word, beat 0 of a slice in that bank
+   * - ``lse_size_acct``
+     - histogram bank (x2), row address, sequence registers, row entry (x16)
+     - a count in that bank, last beat, sequence running, entry written
+   * - ``lse_stat_cdc``
+     - counter (x7), snapshot, fabric copy
+     - event, transfer start, capture
+   * - ``lse_cfg_cdc``
+     - held word, core configuration
+     - transfer start, capture
+   * - ``lse_ahb_regs``
+     - data-phase index and lanes, BASE_SIZE, LAYER_EN
+     - transfer taken, register written
+
+The gates of the held configuration word and of the counter snapshot leave the domain's reset out
+of their enables, because a reset of the sender must not move a word that the receiver may still
+be capturing. Neither register has a reset value to load.
+
+Resets
+~~~~~~
+
+A reset drops its own side's request or acknowledge at edge 3 of the assertion, and its side can
+start the next transfer, or capture again, from edge 3 of the release. The time between those two
+edges is the pin's low time. By then the other side must have stopped acting on the old line, and
+any word that moved in between must be stable again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Binding case
+     - Needed
+     - Minimum
+   * - ``core_rst_n``
+     - The fabric can still capture the snapshot on the request that the reset dropped, for less
+       than 3 fabric cycles. The core may load a new snapshot from edge 3 of the release.
+     - 12 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles
+   * - ``fabric_rst_n``
+     - The core sees the snapshot acknowledge fall within 4 core cycles and loads a new snapshot
+       one cycle later. The fabric may capture from edge 3 of the release, so the word must be
+       stable by then.
+     - 2 ``fabric_clk`` cycles
+     - 4 ``fabric_clk`` cycles
+
+We keep ``fabric_rst_n`` at four fabric cycles, the same 16 ns as the core reset, so that both pins
+have one minimum time.
+
+The other two cases need less. After a fabric reset the core can capture the old configuration
+request for less than 3 core cycles, well inside one fabric cycle, and ``send_pending`` keeps that
+word from opening the input. After a core reset the fabric can drop its configuration request late,
+on an acknowledge that the reset cleared, and the core can then capture the old word once more. That
+word is still held, because the fabric moves it one fabric edge after dropping the request at the
+earliest, and the core sees the next request as well.
+
+First accesses after a reset:
+
+* Core reset: the configuration is captured at edge 3 of the release at the earliest. Whatever the
+  fabric is doing at the release, the core holds a configuration within one round trip and one
+  request phase after edge 2 (11 fabric cycles). ``s_coef_tready`` then waits for the confirmation:
+  the acknowledge reaches the fabric and ``send_pending`` falls within 5 fabric cycles, and the
+  level crosses back and opens the input within 5 core cycles. The input therefore opens within
+  16 fabric and 5 core cycles of edge 2 (69 ns), and Interface, Core reset allows 64 core and 16
+  fabric cycles (128 ns).
+* Both resets: the fabric sends the reset values at edge 3 of its release, and the core captures
+  them within 4 core cycles once its own reset has ended. The input opens within 6 fabric and 9
+  core cycles (33 ns) of the later of the two edge-2 releases.
+* Fabric reset: the first AHB transfer served is the one taken at edge 3 of the release. A transfer
+  taken at edge 3 of the assertion or later, up to edge 2 of the release, gets the ERROR response.
+  The reset values of BASE_SIZE and LAYER_EN then reach the core under the rule for writes.
 
 Read side
-~~~~~~~~~
+---------
 
-The top instantiates ``lse_read`` only. It holds the other read-side units and carries the read side
-of the internal contract, the rate port and the four layer streams. Every read-side unit runs on
-``core_clk`` and resets synchronously from ``core_rst``. For each precinct the read side loads the
-eight count words, reads the size row, cuts the four layers once the rate word has arrived, and then
-reads the coding planes of every layer in lockstep into the packers. Each packer compacts the
-significant groups of the words it reads and writes whole beats into the output FIFO of its layer.
+The top instantiates ``lse_read`` only. It contains the other read-side units and carries the read
+half of the internal contract between the write and read sides, together with the rate port and
+the four layer streams.
 
-Multi-dimensional ports are packed arrays, the first index being the layer, bank or plane.
+Ports
+~~~~~
 
 lse_read
 ^^^^^^^^
 
-Parameter ``OUT_FIFO_DEPTH`` (default 8, 4 to 16).
+Parameter ``OUT_FIFO_DEPTH`` (see Packer, FIFO depth).
 
 .. list-table::
    :header-rows: 1
@@ -263,15 +834,15 @@ Parameter ``OUT_FIFO_DEPTH`` (default 8, 4 to 16).
    * - ``precinct_written``
      - in
      - 1
-     - pulse, one more precinct is stored and readable from the next cycle
+     - internal contract
    * - ``write_slot``
      - in
      - 1
-     - plane and count macros are written in this cycle and serve no read
+     - internal contract
    * - ``size_write``
      - in
      - 1
-     - size table is written in this cycle and serves no read
+     - internal contract
    * - ``bank_base_size``
      - in
      - [1:0][5:0]
@@ -295,7 +866,7 @@ Parameter ``OUT_FIFO_DEPTH`` (default 8, 4 to 16).
    * - ``plane_read_request``
      - out
      - 1
-     - registered, plane read in this cycle unless ``write_slot``
+     - internal contract
    * - ``plane_read_address``
      - out
      - 8
@@ -307,7 +878,7 @@ Parameter ``OUT_FIFO_DEPTH`` (default 8, 4 to 16).
    * - ``count_read_request``
      - out
      - 1
-     - registered, count read in this cycle unless ``write_slot``
+     - internal contract
    * - ``count_read_address``
      - out
      - 8
@@ -315,7 +886,7 @@ Parameter ``OUT_FIFO_DEPTH`` (default 8, 4 to 16).
    * - ``size_read_request``
      - out
      - 1
-     - registered, size row read in this cycle unless ``size_write``
+     - internal contract
    * - ``size_read_address``
      - out
      - 5
@@ -323,7 +894,7 @@ Parameter ``OUT_FIFO_DEPTH`` (default 8, 4 to 16).
    * - ``precinct_released``
      - out
      - 1
-     - pulse, every read of one more precinct is done
+     - internal contract
    * - ``rate_taken``
      - out
      - 1
@@ -632,59 +1203,163 @@ Parameter ``DEPTH``.
      - 1
      - registered pulse per TLAST beat taken
 
-Writing
--------
+Precinct flow
+~~~~~~~~~~~~~
 
-Each accepted beat sends bit p of its eight coefficients to lane p, which shifts them into a 64-bit
-word. The splitter also forms the two group counts of the beat and shifts them into the count word.
-In the cycle after the eighth beat of a word, ``lse_bank_ctrl`` makes a write slot. It writes the 16
-lanes and the count word at {bank, word} and takes the shared address bus and every chip enable, so
-no plane or count read is served in that cycle. A slice has 128 words, so at full input rate one
-cycle in eight is a write slot and the reads lose one cycle in eight.
+We number precincts in order from the core reset. Precinct 0 of slice 0 is in bank 0, and the
+bank of a slice is bit 0 of its number. Each unit keeps its own copy of this numbering and
+advances it once per precinct, so no precinct number crosses between the units.
 
-The beat counter delimits the slices (see Interface, Input framing). A slice that ends early is
-filled with zero beats through the same lanes and slots while ``s_coef_tready`` is low. When the
-writer accepts beat 0 of a slice, it copies the configuration it holds into the copy of that slice's
-bank.
+#. ``precinct_written`` adds one to the count buffer's credit. When a set is free, the count
+   buffer reads the precinct's eight count words (address {bank, precinct, word}) and pulses
+   ``counts_loaded``.
+#. The cutter reads the size row, finds M and the base cut, and forms the differences for
+   layer 1. It raises ``rate_ready`` once every packer has read the current precinct.
+#. After the rate word the cutter cuts layers 1 to 3 and hands each packer its descriptor. A
+   refinement packer writes its header into its FIFO as soon as its previous packet is complete.
+   The base packer queues the descriptor for its packet sequencer.
+#. When every packer is ready, the read sequencer pulses ``read_start`` and the packers read their
+   planes. Each packer pushes its payload beats into its FIFO (refinement) or into the payload
+   buffer (base).
+#. When every packer has read all its words, the sequencer pulses ``precinct_released``. The
+   same pulse frees the count set for the reads. The base packet frees it for sending once its
+   eight count words are out.
 
-Size accounting
----------------
+Cutter
+~~~~~~
 
-The splitter sends the two 4-bit group counts of every beat (8 bits) east to ``lse_size_acct``. It
-keeps a 16-bin histogram of the counts of one precinct. A precinct has 128 groups, so each bin is an
-8-bit counter, and a beat adds one to at most two bins or two to one bin. The beat path therefore
-holds no carry chain wider than 8 bits. The histogram has two banks selected by the precinct's
-parity, one filling while the other is summed, and the first beat of a precinct loads its bank
-instead of adding, so a bank never needs clearing.
+The cutter works through one precinct at a time in the states below. The counts of the precinct
+are already loaded when it starts, and the size row is captured into a register, so the size
+table is read once per precinct.
 
-Once the last beat of a precinct is in, the accountant finds M (the highest nonempty bin) and forms
-the sizes with one adder, counting in units of one significant group (4 bits):
+.. list-table::
+   :header-rows: 1
 
-* The sign plane has 128 minus the number of groups with count 0.
-* Coding plane j (1 to M) has the groups with count above M - j. Going from plane j to j + 1 adds
-  bin M - j to that number.
-* C(j) is C(j - 1) plus the groups of plane j, and the entries from M + 1 to 15 repeat C(M).
+   * - State
+     - Cycle
+     - Work
+   * - ``SIZE_REQUEST``
+     -
+     - registered size row request, repeated while ``size_write`` is high
+   * - ``SIZE_CAPTURE``
+     -
+     - C(0) to C(15) captured in nibbles (bits 13:2 of each entry)
+   * - ``BASE_CUT``
+     -
+     - M from the row, base fits for planes 0 to 4, base end plane
+   * - ``BASE_DIFFERENCE``
+     -
+     - base payload C(e0), differences C(j) - C(e0) and window for layer 1
+   * - ``BASE_BEATS``, ``BASE_PADDING``
+     -
+     - base payload beats and padding beats
+   * - ``WAIT_RATE``
+     - to t
+     - ``rate_ready`` high, budget register loaded while it is
+   * - ``CUT_1``
+     - t to t+1
+     - layer 1 fits
+   * - ``FINISH_1``
+     - t+1 to t+2
+     - base and layer 1 descriptors, differences and window for layer 2
+   * - ``CUT_2``, ``FINISH_2``
+     - t+2 to t+4
+     - the same for layer 2
+   * - ``CUT_3``, ``FINISH_3``
+     - t+4 to t+6
+     - the same for layer 3, without differences
 
-Each plane takes two additions, one for the group number and one for C(j), so a dense precinct needs
-about 33 cycles, well inside the 64 cycles that the next precinct takes to arrive. The adder is 12
-bits wide (2,048 groups at most). The row is then written in one ``size_write`` cycle, and
-``precinct_written`` pulses once the precinct's last write slot and its size row are both in.
+Here t is the edge at which the rate word transfers. M is the number of planes j below 15 whose
+C(j) differs from C(15), because C(j) rises strictly up to M and stays flat after it. The same
+compares give the mask ``in_range`` of planes j <= M. The base cut gives e0 (Interface, Cut
+rule), the payload length P = ceil(C(e0) / 64) beats and the padding BASE_SIZE - 9 - P beats.
 
-Reading
--------
+A cut cycle compares all sixteen differences with the room at once. A plane fits when it lies in
+the window (s <= j <= s + 4 and j <= M) and its difference in nibbles is at most 16 x (K - 1),
+where K is the budget in beats (bits 15:3 of the layer's budget). Since C is monotonic, the fits
+form a run that starts at s, so the deepest fit is the one fit whose upper neighbour does not fit.
+This one-hot end plane picks the payload length and the reference C(e) for the next layer in the
+finish cycle, where the sixteen 10-bit differences C(j) - C(e) are formed. Ten bits hold five
+planes of 128 nibbles, which is all the window can span, so the differences are exact where they
+are used. A disabled layer, or a budget under 8 bytes (K = 0), gives no fits and no packet. An
+enabled layer with no fit gives a header-only packet. In both cases the last plane, the
+differences and the window stay as they are.
 
-Packing of a precinct starts once it is written, its count words are loaded and its cut is made.
-The four packers run in lockstep on one precinct. In each read cycle every packer that takes part
-reads the same word index of the precinct from its own current plane, so the 16 plane macros share
-one address {bank, precinct, word} and differ only in chip enable. Packer L reads coding plane j from
-macro 15 when j is 0 and from macro M - j otherwise. The layers of a precinct take disjoint coding
-planes, so no two packers ever select the same macro.
+Configuration. When the cutter starts precinct 0 of a slice, it copies ``bank_base_size`` and
+``bank_layer_enable`` of that slice's bank into a working copy (stored as BASE_SIZE - 9) and uses
+it for all 16 precincts. The writer may reload the bank copy as soon as precinct 0 is released,
+which can be long before the slice is cut to the end.
 
-A read request comes from a register and is served in the same cycle unless that cycle is a write
-slot, in which case it is repeated. In the next cycle the macro's clock to output, the crossbar and
-the first packer register share one clock period. The crossbar's AND stage sits in the channel of
-each macro pair and gates the pair's read buses with every packer's registered one-hot select. Its
-OR chain runs east through the central band to the packers.
+Rate handshake
+^^^^^^^^^^^^^^
+
+``rate_ready`` is registered and falls in the cycle after the handshake. It is high while the cutter
+is in ``WAIT_RATE`` and every packer asserts ``descriptor_free``. A packer does so when all of these
+hold:
+
+* its pending slot is empty, and for the base packer the sequencer's next slot as well;
+* it has had the last read of its current packet (``reads_done``);
+* for a refinement packer, the header of the current packet is in the FIFO.
+
+The rate word of the next precinct is therefore taken only after the current precinct has been
+read. Taking it at ``read_start``, while the reads still run, would let a held port stop the reads
+of the current precinct after the base sequencer had already sent the header, count words and
+padding of the next one, and that base packet would then wait for reads that cannot start. The
+header condition is needed for a header-only packet whose FIFO was full at ``read_start``,
+because the next ``read_start`` waits for that header as well.
+
+The 7-cycle bound follows from the table above. Each descriptor is combinational in its finish
+cycle, and a refinement packer writes the header into its FIFO at the end of that same cycle,
+provided its previous packet is complete and its FIFO has a free entry. Both hold when the
+previous packet has left the port. The layer 3 header is therefore written at edge t+6 and is
+valid on the port until it transfers at t+7. Layer 1 is written at t+2, layer 2 at t+4 and the
+base header at t+3. There is no spare cycle, so no register may be added between the cut and the
+FIFO.
+
+Read sequencing
+~~~~~~~~~~~~~~~
+
+All packers read the same word index w of the precinct in a cycle, each from its own current plane
+macro. The sequencer drives one registered request: ``plane_read_address`` = {bank, precinct, w}
+and ``plane_read_enable`` with one bit per packer that takes part. For coding plane j a packer
+reads macro 15 when j = 0 and macro M - j otherwise. The layers take disjoint planes, so the
+enables never collide.
+
+A write slot blocks the request in its cycle. The sequencer then repeats the same word in the next
+cycle, and a packer advances only on a served read. In every other cycle w moves on by one,
+whether or not a packer read.
+
+Sit-out rule. In each cycle, for the request of the next cycle, a packer takes part when all of
+these hold:
+
+* it has words left in its current packet;
+* for a refinement packer, the packet's header is in the FIFO;
+* the free space of its FIFO (refinement) or payload buffer (base) is at least the reads in flight
+  plus two. The reads in flight are the request of this cycle and the three stages behind it,
+  plus a pending flush. One beat is for the new read and one for the flush of a packet's last
+  read;
+* the word it needs next equals the next w.
+
+A packer that fails the space test sits out and rejoins when w comes round to its word, at most
+eight cycles after it has room again. The other packers go on, so a stalled refinement port never
+holds the base packet of the precinct, and the reverse. Strict lockstep would deadlock. With dense
+planes, BASE_SIZE 48 and a MAC that takes the whole base packet before it raises
+``m_layer1_tready``, the base reads stop once layer 1's FIFO is full, and both sides wait for ever.
+
+Start and release. A precinct ends in the cycle after every packer has had its last read served.
+``precinct_released`` is registered and pulses one cycle later. The sequencer starts the next
+precinct, and pulses ``read_start``, when every packer holds a descriptor, has drained its
+pipeline, and (refinement) has written the next header or has a full FIFO. A packer with a full
+FIFO starts with its header still waiting and sits out until it has written it. At the start w is
+set so that the first request, two cycles later, reads word 0.
+
+Crossbar
+~~~~~~~~
+
+The crossbar's AND stage sits in the channel of each macro pair and gates the pair's read buses
+with every packer's registered one-hot select. Its OR chain runs east through the central band to
+the packers. In the cycle after a served read, the macro's clock to output, the crossbar and the
+first packer register share one clock period, and nothing else is placed in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -700,140 +1375,211 @@ OR chain runs east through the central band to the packers.
    * - Left for the AND stage, the OR chain across about 200 um and the register setup
      - 730
 
-``lse_count_buf`` holds the count words of two precincts. It loads the next precinct's eight words
-(eight count reads, which also yield to write slots) while the current precinct is read. A packer
-forms the significance mask of each word from its count word, so the counts never pass through the
-crossbar.
+Count buffer
+~~~~~~~~~~~~
 
-A packer that cannot take its next word (its output FIFO, or the base payload buffer, has no room)
-sits out the read and keeps its position. The shared word index runs round from 0 to 7 for as long
-as any packer has words left, and the packer rejoins when the index next reaches the word it needs.
-The other packers are never held, so a stalled refinement port never stops the base packet, and the
-reverse. A worked case showed why. With dense planes, BASE_SIZE 48 and a MAC that takes the whole
-base packet before it raises ``m_layer1_tready``, strict lockstep stopped the base reads once layer
-1's FIFO was full, and both sides waited for ever. When every packer has read its last word,
-``lse_read_seq`` pulses ``precinct_released``, which frees the precinct's rows and its count words.
+The count buffer holds two sets of eight count words. A set is loaded when a precinct is written
+and the set is free, and it is free once the reads of its precinct are released and the base
+packet has sent its count words. The reads take the count word of w from the set of the precinct
+being read, and the base packet takes count word i from the set of the packet it sends. A set is
+therefore never reloaded while either still needs it. Its eight count reads per precinct yield to
+write slots like the plane reads and run while the previous precinct is read. A packer forms the
+significance mask of each word from its count word, so the counts never pass through the crossbar.
 
-Base payload buffer
-~~~~~~~~~~~~~~~~~~~
+Packer
+~~~~~~
 
-The base packet sends its header, the eight count words and the padding before its payload (see
-Interface, Base packet). The base packer writes its payload beats into a buffer of 32 beats of its
-own, and its port sends the front of the packet meanwhile, so the base reads never wait for the
-padding to leave. A worked case showed the need. With BASE_SIZE 48 and an 8-beat FIFO, a precinct
-with 26 padding beats before a 13-beat payload filled the FIFO with padding, the reads stopped, and 16
-precincts took over 1,100 cycles.
-
-Let P be the payload in beats. The port reaches the payload after BASE_SIZE - P beats, and the packer
-completes at most one payload beat per read. The buffer therefore holds at most min(P, BASE_SIZE - P)
-beats plus the few still in the packer's pipeline. With BASE_SIZE at most 48, the worst case is P =
-24, which gives 24 beats plus at most 5 in the pipeline, or 29 of 32. The payload itself can reach
-BASE_SIZE - 9 = 39 beats, which the buffer need not hold at once. When the base port is stalled, a
-full buffer only makes the base packer sit out reads. The buffer costs 2,048 flops.
-
-Cutting
--------
-
-``lse_cutter`` reads the size row of the next precinct once it is written. The base cut needs only
-that row and BASE_SIZE, so it is made before the rate word arrives. It gives e0 (see Interface, Cut
-rule), the payload length P = ceil(C(e0) / 64) beats and the padding BASE_SIZE - 9 - P beats. At
-precinct 0 of every slice the cutter loads the bank's configuration copy into a working copy and
-uses it for all 16 precincts. A worked case showed why. Under a long MAC stall, the writer started
-slice s + 2 in the same bank and overwrote the bank's copy while slice s was still being cut.
-
-The three refinement cuts follow the rate word's handshake. Each cut compares the layer's room with
-the sixteen differences C(j) - C(s - 1) and picks the deepest fit within the five-plane cap, in one
-cycle. Layer L + 1's differences depend on layer L's cut, so they are formed in the cycle after it.
-The cutter keeps the sizes in units of 4 bits (12 bits wide) and the room as floor(B / 8) - 1 beats
-of 16 units each. It recovers M from the size row, as the first j from which C(j) equals C(15).
+Each packer has a pending descriptor slot, loaded by the cutter, and a current packet, loaded from
+it at ``read_start``. The packer pipeline from the read request to the FIFO is four cycles:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Cutter
-   * - before t
-     - base cut, and the differences relative to e0
-   * - t
-     - rate word taken
-   * - t + 1
-     - layer 1 cut
-   * - t + 2
-     - differences relative to layer 1's last plane
-   * - t + 3
-     - layer 2 cut
-   * - t + 4
-     - differences relative to layer 2's last plane
-   * - t + 5
-     - layer 3 cut, all descriptors out
-   * - t + 6
-     - headers pushed into the FIFOs
-   * - t + 7
-     - headers transferred at the latest (7-cycle bound)
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - request
+     - read presented, significance mask from the count word of w (count above the threshold:
+       0 for the sign plane, bit b = M - j for a magnitude plane), macro select registered
+   * - 1
+     - plane word
+     - macro output through the crossbar into the first register, and in parallel the position
+       of each significant group (the number of significant groups below it, summed over blocks
+       of 2, 4 and 8 groups)
+   * - 2
+     - compaction
+     - each of the 16 output nibbles selects the input nibble whose position matches
+   * - 3
+     - append
+     - the packed word shifted by the accumulator fill (in nibbles) and merged, and a beat
+       written into the FIFO or payload buffer when 16 nibbles are complete
+   * - 4
+     - flush
+     - after the packet's last read only, the partial last beat is written and the accumulator
+       cleared
 
-``rate_ready`` is high when the cutter holds the next precinct's size row and base cut, the count
-buffer has loaded its count words, and every packer can take a descriptor, which a packer can once
-it has read the last word of its current packet and, on a refinement layer, written that packet's
-header. A held port therefore never stops the reads of a precinct whose base packet has started.
-The packer pipeline is at most five stages, so the last beats of the current packets reach the
-FIFOs by edge t + 6, ahead of the new headers, and the 7-cycle bound holds whenever those packets
-have left the ports. A disabled layer and a budget under 8 bytes give a descriptor that sends
-nothing.
+The stages are short because the cell list has no full adder, half adder or majority gate, and four
+stages and the flush are the most that the cycle account allows. All offsets are in nibbles, so the
+only adders in the data path are 5-bit. A compacted word is four bits per significant group long, 0
+to 64 bits. A refinement packer counts down the payload beats of its packet, ceil(payload bits /
+64), and sets TLAST on the last one. A header-only packet carries TLAST on its header.
 
-Packing
--------
+FIFO depth
+^^^^^^^^^^
 
-A packer holds the descriptor of its current packet (first plane, plane count, payload bits, M,
-precinct and slice numbers) and one pending descriptor. It pushes the header beat first and then
-turns each plane word into payload:
+The top's parameter ``OUT_FIFO_DEPTH`` passes through ``lse_read`` to every packer and defaults to
+16 (see Planned size and RTL freeze). The default of 8 in ``lse_read`` and ``lse_packer`` is never
+used by the block.
 
-#. Read. The crossbar delivers the word, and the mask is formed from its count word. Group k is
-   significant when its count is above M - j, or above 0 in the sign plane.
-#. Compact. The nibbles of the significant groups move to the low end. Four times the number of
-   significant groups gives the word's length, 0 to 64 bits.
-#. Append. The compacted bits shift to the packet's running bit offset (6 bits) and merge with the
-   bits left over from earlier words.
-#. Emit. A full 64-bit beat goes to the FIFO, or for the base layer to its payload buffer, and the
-   remainder stays.
+At one beat per read the space test sees four reads in flight and one beat at the head of the FIFO,
+and it needs two more entries, so a packer reads without a break only when the FIFO has at least
+seven entries. We give each refinement FIFO OUT_FIFO_DEPTH + 4 entries. The smallest, 8 entries at
+OUT_FIFO_DEPTH = 4, keeps the full read rate, and OUT_FIFO_DEPTH stays the stall that is absorbed
+beyond the pipeline. The base FIFO has OUT_FIFO_DEPTH entries, because the base packet sequencer
+writes it one beat at a time with no beats in flight. At depth 16 the four FIFOs hold 76 entries of
+65 bits, or 4,940 bits.
 
-The path and the offset adders are pipelined over four or five stages, because no full adder, half
-adder or majority cell may be used. Five is the limit that the cycle account allows. The base
-packer also sends the count words from the count buffer and the padding before its payload, and
-TLAST marks the last beat of every packet as Interface, Packets defines it.
+Base packet and payload buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Output FIFO depth
-~~~~~~~~~~~~~~~~~
+The base packer writes its payload beats into a 32-beat payload buffer of its own. A separate
+sequencer writes the base FIFO: header, count words 0 to 7, padding and then the payload from the
+buffer, exactly BASE_SIZE beats, one per cycle while the FIFO has a free entry. TLAST is on the
+last payload beat, or on the last padding beat when the payload is empty. The sequencer has its
+own next slot, so it can finish one packet while the reads of the next precinct have started.
 
-Each packer ends in ``lse_out_fifo``, whose entries hold 64 data bits and TLAST. The base FIFO has
-OUT_FIFO_DEPTH entries, and each refinement FIFO four more for the beats still in its packer's
-pipeline. The depth is accepted from 4 to 16 after trial synthesis, and the default is 16. It sets
-only how long a low ``m_layerN_tready`` is absorbed before the packer sits out reads, never the
-throughput. At depth 16 the four FIFOs hold 76 entries, or 4,940 bits.
+The plane reads therefore never wait for the padding. Before the buffer was added, a precinct with
+26 padding beats ahead of a 13-beat payload, at BASE_SIZE 48 and with an 8-beat FIFO, filled the
+FIFO with padding. The reads stopped, and 16 precincts took over 1,100 cycles.
 
-The oldest beat of a FIFO sits in a head register, and the other entries form a storage ring
-behind it. The head drives ``m_layerN_tdata``, ``m_layerN_tlast`` and ``m_layerN_tvalid``
-directly, so the ring's read mux feeds only the head and the 500 ps output budget is left to the
-clock-to-output and the wire. A beat written into an empty FIFO, or into one whose last beat
-transfers at the same edge, is loaded straight into the head and is valid after the edge that
-writes it. The head thus adds no cycle to the 7-cycle bound. ``m_layerN_tready`` only selects
-between next values of the head and the pointers, and never reaches a clock gate enable.
+Payload beats collect in the buffer only while the header, count words and padding of their packet
+go out, that is for BASE_SIZE - P cycles of a P-beat payload. With TREADY high the buffer thus
+holds at most min(P, BASE_SIZE - P) stored beats, 24 at most, and at most five more arrive from the
+packer's pipeline. The space test stops reads only above 25 stored beats, so the base packer sits
+out only when its port is stalled.
+
+Output FIFO
+~~~~~~~~~~~
+
+``lse_out_fifo`` holds DEPTH beats of 64 data bits and TLAST. The oldest beat sits in a head
+register that drives ``m_tdata``, ``m_tlast`` and ``m_tvalid``, and the other DEPTH - 1 beats wait
+in a storage ring behind it. The ring has one-hot read and write pointers, and its read mux feeds
+only the head register. Every port output therefore comes from a flop, and the output budget (Port
+budgets) is left to the clock-to-output and the wire. The only gate on a port path is the AND that
+forces ``m_tvalid`` low during ``core_rst``. The TLAST bit of the head register is reset to zero, so
+``m_tlast`` is known from the first reset edge. Its data bits have no reset.
+
+At each edge the head and the pushed beat move as follows. A transfer is ``m_tvalid`` and
+``m_tready`` high together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head
+     - Storage
+     - Transfer
+     - Push
+     - Next head
+     - Pushed beat
+   * - empty
+     - empty
+     - no
+     - yes
+     - pushed beat
+     - in the head
+   * - valid
+     - any
+     - no
+     - yes
+     - unchanged
+     - into storage
+   * - valid
+     - empty
+     - yes
+     - yes
+     - pushed beat
+     - in the head
+   * - valid
+     - empty
+     - yes
+     - no
+     - empty
+     -
+   * - valid
+     - not empty
+     - yes
+     - any
+     - oldest stored beat
+     - into storage, if pushed
+
+A beat pushed into an empty FIFO, or into one whose last beat transfers at the same edge, is
+therefore valid on the port right after the edge that pushes it. The head adds no cycle to the
+header path, so the 7-cycle bound holds as derived under Rate handshake.
+
+``space`` counts the free entries of head and storage together. It starts at DEPTH, drops by one
+per push and rises by one per transfer, so the space test of the packer counts the head as one
+entry. The packer pushes only when ``space`` is not zero.
+
+``m_tready`` leaves only half the cycle inside the block. It selects between next values of the
+head, the pointers, ``space`` and the flags, which are all formed without it. Every push writes
+the storage entry at the write pointer, also when the beat goes to the head instead, because that
+entry is free in both cases. The write pointer advances only when the beat stays in storage. This
+keeps ``m_tready`` out of the clock gate enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reset
+     - Clock
+   * - ``head``
+     - 65
+     - none
+     - gated, enable is push, storage not empty or ``rst``
+   * - ``head_valid``
+     - 1
+     - 0
+     - ``clk``
+   * - ``store``
+     - (DEPTH - 1) x 65
+     - none
+     - gated per entry, enable is push at the write pointer or ``rst``
+   * - ``write_pointer``, ``read_pointer``
+     - DEPTH - 1
+     - entry 0
+     - ``clk``
+   * - ``store_empty``
+     - 1
+     - 1
+     - ``clk``
+   * - ``space``
+     - 5
+     - DEPTH
+     - ``clk``
+   * - ``packet_sent``
+     - 1
+     - 0
+     - ``clk``
 
 Cycle account
--------------
+~~~~~~~~~~~~~
 
 At one slice per 1,024 cycles a precinct has 64 cycles on average. The packers read in lockstep, so
 the layer with the most coding planes sets the read window. One coding plane costs eight reads, one
-per word, and the cap of five planes per layer bounds the window at 40 reads. Write slots come every
-eight cycles and take the address bus. Reads that start on a slot meet slots at window cycles 0, 8,
-16, 24, 32 and 40, so the window has at most six stalls and lasts at most 46 cycles.
+per word, and the cap of five planes per layer bounds the window at 40 reads. Write slots take the
+address bus every eight cycles. Reads that start on a slot meet slots at window cycles 0, 8, 16,
+24, 32 and 40, so the window has at most six stalls and lasts at most 46 cycles.
 
 The cut of the next precinct overlaps the drain of the current one, because ``rate_ready`` rises as
-soon as the packers have read their last words. From a handshake at edge t the last header is
-pushed at t + 6, ``read_start`` follows, and the first read cycle starts at t + 8. The last of at
-most 46 read cycles ends at t + 54. ``reads_done`` and the registered ``rate_ready`` take one cycle
-each, so the next handshake is at t + 56. One precinct takes 56 cycles from one rate handshake to
-the next, which leaves 8 of its 64 cycles spare. The size row and count loads of the next precinct
-run during the reads.
+soon as the packers have read their last words. From a handshake at edge t the cut of layers 1 to 3
+(``CUT_1`` to ``FINISH_3``) ends at t + 6, ``read_start`` and the first request follow, and the
+first read cycle starts at t + 8. The last of at most 46 read cycles ends at t + 54. ``reads_done``
+and the registered ``rate_ready`` take one cycle each, so the next handshake is at t + 56. The
+pipeline drain (three stages and a flush) and the header write of the next packet fit within the
+cut. The size row read, the base cut and the count loads of the next precinct run during the reads,
+so they are not in the account either.
 
 .. list-table::
    :header-rows: 1
@@ -859,6 +1605,9 @@ run during the reads.
    * - Handshake to handshake
      - 56 cycles
      - 8 to the first read, 46 of reads, 2 to the next handshake
+   * - Per slice
+     - 896 cycles, 128 spare
+     - 16 x 56
    * - Refinement packet
      - at most 41 beats
      - 1 header + 5 x 512 / 64
@@ -873,9 +1622,16 @@ run during the reads.
      - min(P, 48 - P) + 5
 
 Both packet bounds sit inside the 64-cycle share of each output, so with ``m_layerN_tready`` high
-every port keeps up at one beat per cycle. The size accountant's 33 cycles and the eight count reads
-per precinct fit in the same share. The sustained rate is one slice per 1,024 cycles whenever every
-TREADY stays high and a rate word is offered when ``rate_ready`` rises.
+every port keeps up at one beat per cycle. The size accountant's sequence and the eight count
+reads per precinct fit in the same share.
+
+Clock gates and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The read side gates the FIFO entries and heads, the payload buffer entries, the count words, the
+size row, the differences, the budget, the descriptor slots and the packer stage registers. While
+``core_rst`` is asserted, ``rate_ready`` and every ``m_layerN_tvalid`` are forced low, and
+everything in flight is dropped.
 
 Clocks, resets and modes
 ------------------------
@@ -919,58 +1675,11 @@ assertion must be synchronous as well. An asynchronously asserted reset drives `
 ``rate_ready`` and ``m_layerN_tvalid`` low at an arbitrary point of the neighbour's cycle, and the
 neighbour's flops that sample them can then disagree.
 
-Every other register resets synchronously from the synchronizer's output or, where it holds only
-data, has no reset. Every clock gate's enable includes the domain's reset, so gated registers see
-it too. A domain in reset for one cycle is therefore fully reset, and the minimum lengths come from
-the crossings. A sender whose reset drops its request may start a new transfer, and change its held
-word, as soon as its reset ends. By then the receiver must have seen the request low, or it could
-capture the held word while it changes. A receiver sees a level within four of its own cycles, which
-are up to one cycle until the first sampling edge, one more if the first flop resolves late, and the
-two synchronizer flops.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Receiver that must see it
-     - Needed
-     - Minimum (Interface, Resets)
-   * - ``core_rst_n``
-     - fabric, counter snapshot
-     - 4 fabric cycles, 16 ns
-     - 16 ``core_clk`` cycles
-   * - ``fabric_rst_n``
-     - core, configuration
-     - 4 core cycles, 4 ns
-     - 4 ``fabric_clk`` cycles
-
-The fabric reset needs less than one fabric cycle for the core to see it. We keep it at four fabric
-cycles, the same 16 ns as the core reset, so that both pins have one minimum time.
-
-Configuration and counters
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Both transfers between the clocks are four-phase request and acknowledge handshakes with qualified
-data. The sender holds its data word stable, with no reset on it, from raising the request until it
-sees the acknowledge. It starts a transfer only when both lines are low. The receiver captures the
-word when its synchronized request is high and it has not yet acknowledged, and drops the
-acknowledge when the request falls. Either reset alone drops its own side's line, and the other side,
-which follows only the synchronized lines, finishes or abandons the transfer in flight and returns to
-idle.
-
-* Configuration (``lse_cfg_cdc``, the 9 bits of BASE_SIZE[5:0] and LAYER_EN[3:1]). The fabric
-  sends after its reset, after a write to either register, and while the core's synchronized
-  ``config_needed`` is high. The core sets ``config_needed`` in reset and clears it on the first
-  capture. After a core reset, ``s_coef_tready`` stays low until the core holds a word and the
-  fabric has confirmed it. The fabric shows this on a second level, set by its reset and by every
-  send and cleared one fabric cycle after the acknowledge, so a word captured around a fabric reset
-  is always followed by the reset values before slice 0 starts. The input opens within 16 fabric
-  and 5 core cycles of edge 2 of a core release.
-* Counters (``lse_stat_cdc``, 7 counters of 32 bits). The counters live in the core. The core copies
-  all seven into the snapshot in one cycle and sends it, and starts the next snapshot as soon as the
-  handshake is idle again. Each of the four phases passes a synchronizer and one more edge, so a
-  round trip takes about eight cycles of each clock, near 40 ns or ten fabric cycles. That is far
-  inside the 64 fabric cycles that Interface, Registers allows for the age of a read.
+Every other register resets synchronously from the synchronizer's output or, where it only holds
+data, has no reset. The two ERROR flops of the AHB slave are the one other exception (Write side,
+lse_ahb_regs). Every clock gate's enable includes the domain's reset, so gated registers see it
+too, apart from the two gates named under Write side, Clock gates. A domain in reset for one cycle
+is therefore fully reset, and the minimum lengths come from the crossings (Write side, Resets).
 
 Cell list, threshold voltages and scan
 --------------------------------------
@@ -998,29 +1707,33 @@ Scan
 
 Scan uses 16 muxed-D chains balanced within 2%. The flow swaps every flop for its SDFH twin and
 stitches the chains by location after global placement, because ``scan_replace`` does not work on
-ASAP7. SDFH has only a QN output, so the chains invert. The reset and crossing synchronizers stay out
-of the chains. ``scan_en`` is the test enable of every ICG, and the SRAM wrappers hold every chip
-enable low with it, so shifting writes nothing. Clock gating covers every register bank with an
-enable, and at least 80% of the flops must sit behind a gate.
+ASAP7. SDFH has only a QN output, so the chains invert. The reset and crossing synchronizers stay
+out of the chains. ``scan_en`` is the test enable of every ICG. Clock gating covers every register
+bank with an enable, and at least 80% of the flops must sit behind a gate.
 
 A chain may cross from one domain to the other, because the approved list has no lockup latch and
-both clocks are one in ``shift``. Every chain has a core segment first and a fabric segment last,
-with one falling-edge flop on ``core_clk`` (DFFLQN, LVT, which is not banned) between the two
-segments. The chip need not balance the two clock pins in ``shift``. A worked case with 300 ps
-of core latency, 100 ps of fabric latency and ``fabric_clk`` arriving 400 ps after ``core_clk`` showed
-the first fabric flop taking the new bit in the same edge. The falling-edge flop launches half a
-period after the rising edge, which gives about 5 ns of margin either way.
+both clocks are one in ``shift``. The stitch order takes the core flops first and the fabric flops
+last, so only the last chain (15) holds both. Its core segment leads, and one falling-edge flop on
+``core_clk`` (DFFLQN, LVT, which is not banned) sits between the two segments. ``scan_out[15]`` is
+therefore driven from ``fabric_clk`` in every mode, and the other scan outputs from ``core_clk``.
+
+The chip need not balance the two clock pins in ``shift``. Without the lockup flop, a worked case
+with 300 ps of core latency, 100 ps of fabric latency and ``fabric_clk`` arriving 400 ps after
+``core_clk`` showed the first fabric flop taking the new bit in the same edge. The falling-edge flop
+launches half a period after the rising edge, which gives about 5 ns of margin either way.
 
 Let d be the arrival of ``fabric_clk`` at its pin minus that of ``core_clk``, and Lc and Lf the two
-trees' insertion delays. The first fabric flop captures correctly while d + Lf - Lc stays within
-5 ns less the flops' clock to output, setup and hold. With Lc up to 350 ps, Lf about 100 ps and about
-150 ps for the flops and uncertainty, the chip must keep the two clock pins within 4.5 ns of each
-other in ``shift``. In ``func`` the flop's output reaches only the scan input of a fabric flop, and
-that path is bounded like any other crossing.
+trees' insertion delays. The first fabric flop captures correctly while d + Lf - Lc stays within 5
+ns less the flops' clock to output, setup and hold. With Lc at its insertion target (Clock tree and
+power), Lf about 100 ps and about 150 ps for the flops and uncertainty, the chip must keep the two
+clock pins within 4.5 ns of each other in ``shift``. Only the scan paths bind this limit. The
+functional crossings into D pins are timed in ``shift`` as well and lose hold once the pins are a
+few tens of ps apart, which does no harm because shift captures SI. In ``func`` the lockup flop's
+output reaches only the scan input of a fabric flop, and that path is bounded like any other
+crossing.
 
-Because every chain ends in a fabric segment, ``scan_out`` is driven from ``fabric_clk`` in every
-mode. The fabric flops sit in the south-west corner next to ``scan_out``, so each chain starts at
-``scan_in`` in the south-west, runs through the core and ends there again.
+The scan ports and the fabric flops sit in the south-west corner, so each chain starts at
+``scan_in`` there, runs through the core and ends there again.
 
 Floorplan
 ---------
@@ -1194,35 +1907,39 @@ BUFx4_ASAP7_75t_R, and every output drives 5 fF. The last column is what is left
      - 1.8 ns
      - 2.1 ns
    * - ``scan_*``
-     - core at ``scan_in``, fabric at ``scan_out``
+     - core at ``scan_in`` and ``scan_out[14:0]``, fabric at ``scan_out[15]``
      - 0.5 ns in ``func``, 2.0 ns in ``shift``
-     - 470 ps at ``scan_in``, 3.4 ns at ``scan_out``
+     - 470 ps on ``core_clk``, 3.4 ns at ``scan_out[15]``
 
 ``s_coef_tready``, ``rate_ready`` and the stream outputs are driven from registers. The first flop of
 every chain must sit near the south-west pins, because ``scan_in`` is timed at 1 GHz in ``func``.
 ``scan_en`` is timed the same way, so its fan-out to every scan flop, ICG and SRAM wrapper must also
 fit in 470 ps.
 
-RTL freeze
-----------
+Planned size and RTL freeze
+---------------------------
 
-The RTL was frozen at commit 75ff3d8. At OUT_FIFO_DEPTH 16 it synthesizes to 45,794 cells
-(7,055 um2), and the routed design of run r3 has 56,298 standard cells with 9,232.6 um2 of
-standard-cell area, about 15% over synthesis and scan because of the clock tree and the hold
-buffers. The cell count stays under the estimate of about 50,000 at synthesis and passes it
-only through the back end's buffers. A later change to the RTL needs a reason from a report, a
-review or a failing test.
+The plan estimated the block at about 50,000 cells. The corrected planned size is 45,794 cells
+(7,055 um2), the synthesis of the freeze commit at OUT_FIFO_DEPTH 16, which is the top of the
+parameter's range and its default since run s1. The estimate was high. Every function of this
+specification is in that netlist, and no logic was added or left out to approach the estimate.
+
+The RTL was frozen at commit 75ff3d8. The routed design of run r3 has 56,298 standard cells with
+9,232.6 um2 of standard-cell area, about 15% over synthesis and scan because of the clock tree and
+the hold buffers. A later change to the RTL needs a reason from a report, a review or a failing
+test.
 
 Deviations from the requirements
 --------------------------------
 
 * Five-plane cap. Every layer takes at most five coding planes, not simply the deepest plane that
-  fits, because the reads of five planes and their stalls (46 cycles) fit a precinct's 64-cycle
-  share with margin. The cap binds only when a budget would hold more than five nonempty planes.
+  fits, because the reads of five planes and their stalls fit a precinct's share with margin
+  (Cycle account). The cap binds only when a budget would hold more than five nonempty planes.
   With BASE_SIZE at least 17 the sign plane always fits the base, so 1 + 3 x 5 = 16 planes still
   cover a dense precinct.
-* Base payload buffer. The base packer has a 32-beat buffer besides its output FIFO. Its 2,048 flops
-  take about 750 um2 as SDFH cells, which the first estimate of 8,000 um2 did not include.
+* Base payload buffer. The base packer has a payload buffer besides its output FIFO (Base packet
+  and payload buffer). Its 2,048 flops take about 750 um2 as SDFH cells, which the first estimate
+  of the standard-cell area did not include.
 * Sit-out reads. A packer whose port is stalled skips reads and takes them on a later round of the
   word index, so the packers are not strictly in lockstep. A stall on one port still delays the next
   precinct on every port, because a precinct is released only when every packer has read it.
