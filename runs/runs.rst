@@ -128,3 +128,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 868,466 at 30% of iteration 0, stopped
      - 
      - ``e1_routed_repair.rst``
+   * - k1
+     - 0aabdad
+     - shift timing across the clock boundary at the allowed skew, on r3
+     - +156.4 (shift, ``fabric_clk`` early)
+     - 
+     - +576.8 (``fabric_clk`` late)
+     - 
+     - 
+     - 
+     - ``k1_scan_skew.rst``
