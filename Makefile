@@ -62,6 +62,7 @@ synth: $(NETLIST)
 -include flow/scan_shift.mk
 -include flow/scan_skew.mk
 -include flow/ir.mk
+-include flow/views.mk
 
 # CELL AUDIT
 # The physical stages add their checkpoints to AUDIT_FILES in flow/pnr.mk, as
@@ -115,7 +116,7 @@ test: test-audit test-reset-xcheck test-function ci-flow test-early test-checks
 SIGNOFF_RUN := $(SIGNOFF_OUT)/lse
 .PHONY: signoff signoff-run own-checks check-floorplan-final
 
-signoff: signoff-run own-checks
+signoff: signoff-run own-checks views
 
 signoff-run: final
 	signoff run signoff/lse.toml --out $(SIGNOFF_RUN) -j $(THREADS)

@@ -299,22 +299,9 @@ foreach row [list $north_row $south_row] edge {north south} {
 }
 
 # PINS
-# Each edge lists its pins in order: west and east from south to north,
-# south from west to east. Buses run from bit 0 upward.
-set pin_order(west) {s_coef_tready s_coef_tvalid s_coef_tlast s_coef_tdata}
-set pin_order(east) {
-    m_layer0_tready m_layer0_tvalid m_layer0_tlast m_layer0_tdata
-    m_layer1_tready m_layer1_tvalid m_layer1_tlast m_layer1_tdata
-    m_layer2_tready m_layer2_tvalid m_layer2_tlast m_layer2_tdata
-    m_layer3_tready m_layer3_tvalid m_layer3_tlast m_layer3_tdata
-    rate_ready rate_valid rate_data
-}
-set pin_order(south) {
-    core_clk core_rst_n fabric_clk fabric_rst_n
-    ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_hready ahb_hwdata
-    ahb_hreadyout ahb_hresp ahb_hrdata
-    scan_en scan_in scan_out
-}
+# The order and layer of every edge's pins come from the pin file, which
+# the chip floorplan shares.
+source [file dirname [info script]]/../constraints/lse_pins.tcl
 
 proc expand_pins {names} {
     global block
@@ -349,9 +336,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# West and east pins are spread over the band between the macro rows, on M4
-# at up to four tracks apart. South pins start at the south-west corner on
-# M5, with core_clk first and a gap of one micron after it.
+# West and east pins are spread over the band between the macro rows, at up
+# to four tracks apart. South pins start at the south-west corner, with
+# core_clk first and a gap of one micron after it.
 proc place_edge {pins layer edge first last} {
     global die_width die_height
     set track 0.048
@@ -382,10 +369,10 @@ proc place_edge {pins layer edge first last} {
 
 set band_bottom [expr {$south_top / double($dbu) + 2.0}]
 set band_top [expr {$north_bottom / double($dbu) - 2.0}]
-place_edge $pins(west) M4 west $band_bottom $band_top
-place_edge $pins(east) M4 east $band_bottom $band_top
+place_edge $pins(west) $pin_layer(west) west $band_bottom $band_top
+place_edge $pins(east) $pin_layer(east) east $band_bottom $band_top
 set south_row_start [lindex [lsort -integer [lmap item $south_row {[[lindex $item 0] getBBox] xMin}]] 0]
-place_edge $pins(south) M5 south [expr {$core_llx + 0.5}] [expr {$south_row_start / double($dbu) - 2.0}]
+place_edge $pins(south) $pin_layer(south) south [expr {$core_llx + 0.5}] [expr {$south_row_start / double($dbu) - 2.0}]
 
 # REPORT
 set row_count [llength [$block getRows]]

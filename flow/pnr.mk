@@ -62,7 +62,7 @@ run_openroad = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -log $(1) -ex
 
 # FLOORPLAN
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
-	$(call fingerprint,$(FLOORPLAN_DIR),flow/common.tcl flow/floorplan.tcl flow/scan.tcl $(NETLIST),$(FLOORPLAN_SETTINGS))
+	$(call fingerprint,$(FLOORPLAN_DIR),flow/common.tcl flow/floorplan.tcl constraints/lse_pins.tcl flow/scan.tcl $(NETLIST),$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DIR)/lse.odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(call run_openroad,$(FLOORPLAN_DIR)/floorplan.log) flow/floorplan.tcl
