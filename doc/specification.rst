@@ -1868,7 +1868,7 @@ register tree after CTS rather than on a tree of their own. ``fabric_clk`` gets 
 south-west corner.
 
 The power grid has M1 and M2 rails, M5 and M6 straps with macro grids over the SRAMs, M7 straps, and
-the chip's M8 and M9 straps. Signals and clocks route on M1 to M7 only. Static IR drop must stay at
+the chip's M8 and M9 straps. Signals and clocks route on M2 to M7 only, M1 carrying only the cells' own pins. Static IR drop must stay at
 or below 3% per rail, with 1.8 mW per SRAM macro (32.4 mW for all 18). A plane pair with its channel
 draws 3.6 mW over 47.44 x 42 um, about 1.8 W/mm2 before the channel's own cells, which is the
 densest part of the block.

@@ -138,3 +138,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 
      - 
      - ``k1_scan_skew.rst``
+   * - v1
+     - 6b44f6d, on the r3 database
+     - chip-integration views and abstract check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``v1_views.rst``

@@ -120,4 +120,5 @@ count, so results repeat exactly.
 - `doc/interface.rst`: everything visible at the ports and registers
 - `doc/design_review.rst`: review findings, fixes and the tests that cover them
 - `doc/verification.rst`: the testbench, its runs and the own checks
+- `doc/integration.rst`: what the chip top needs: views, pins, clocks, resets, power, scan and the timing abstract
 - `doc/flow_synthesis.rst`, `doc/flow_physical.rst`, `doc/flow_backend.rst`: the flow
