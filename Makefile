@@ -93,7 +93,7 @@ test-audit: $(BANNED_FILE)
 # PROJECT TESTS
 # The test command of the README and of CI. signoff exits 0 when every check
 # that it ran passed or is listed in signoff/pending.
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT ?= build/signoff
 .PHONY: test test-function test-early test-reset-xcheck
 
 test-reset-xcheck:
@@ -119,7 +119,7 @@ SIGNOFF_RUN := $(SIGNOFF_OUT)/lse
 signoff: signoff-run own-checks views
 
 signoff-run: final
-	signoff run signoff/lse.toml --out $(SIGNOFF_RUN) -j $(THREADS)
+	signoff run signoff/lse.toml -D build=$(BUILD) --out $(SIGNOFF_RUN) -j $(THREADS)
 
 check-floorplan-final: $(FINAL_DIR)/lse.odb
 	CHECK_ODB=$(FINAL_DIR)/lse.odb UTILIZATION_BELOW=1 $(OPENROAD) -no_init -no_splash -exit \
