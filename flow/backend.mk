@@ -27,7 +27,10 @@ HOLD_MARGIN ?= 5
 HOLD_BUFFER_PERCENT ?= 50
 
 # Routing
-ROUTE_ADJUSTMENT ?= M2-M7 0.25
+# M2 and M3 carry most of the pin access, and with the stock 0.25 the first
+# detailed-route iteration left about 20,500 markers there (r3, r4). Their
+# capacity is derated more, which moves wiring up to M4 to M6.
+ROUTE_ADJUSTMENT ?= M2 0.5 M3 0.35 M4-M7 0.2
 ROUTE_END_ITERATION ?= 64
 MAX_OVERFLOW ?= 0
 ROUTE_STOP_WNS ?= -100
@@ -49,7 +52,8 @@ export ROUTE_ADJUSTMENT ROUTE_END_ITERATION MAX_OVERFLOW ROUTE_STOP_WNS FILL_CEL
 
 CTS_SETTINGS := $(TREE_BUFFERS) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(TRUNK_BUFFER) $(TRUNK_STAGE) $(CTS_OPTIONS) \
 	$(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_BUFFER) $(FABRIC_DELAY_BUFFER) $(FABRIC_DELAY_STEP) \
-	$(TRIM_BUFFER) $(TRIM_WINDOW) $(TRIM_STEP) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(THREADS)
+	$(TRIM_BUFFER) $(TRIM_WINDOW) $(TRIM_STEP) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) \
+	$(SCAN_CHAINS) $(SYNC_PATTERN) $(THREADS)
 GROUTE_SETTINGS := $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) \
 	$(MAX_OVERFLOW) $(ROUTE_STOP_WNS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(THREADS)
 ROUTE_SETTINGS := $(ROUTE_END_ITERATION) $(THREADS)
@@ -58,10 +62,12 @@ FINAL_SETTINGS := $(FILL_CELLS)
 
 # CLOCK TREE
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/lse.odb $(DONT_USE_FILE) FORCE
-	$(call fingerprint,$(CTS_DIR),flow/common.tcl flow/backend.tcl flow/cts.tcl \
+	$(call fingerprint,$(CTS_DIR),flow/common.tcl flow/backend.tcl flow/cts.tcl flow/scan.tcl flow/restitch.tcl \
 		$(PLACE_DIR)/lse.odb $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE_FILE),$(CTS_SETTINGS))
 
-$(CTS_DIR)/lse.odb: $(CTS_DIR)/inputs.sha
+# The tree stage restitches the scan chains and writes the chain file that
+# the scan shift simulation reads.
+$(CTS_DIR)/lse.odb $(CTS_DIR)/scan_chains.txt &: $(CTS_DIR)/inputs.sha
 	$(call run_openroad,$(CTS_DIR)/cts.log) flow/cts.tcl
 	! grep -E 'STA-[0-9]+\].* not found' $(CTS_DIR)/cts.log
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/restitch.tcl
 
 set out_dir $::env(CTS_DIR)
 file mkdir $out_dir
@@ -477,6 +478,9 @@ estimate_parasitics -placement
 puts "cts: $lifted clock gates fed from higher in the tree after the trim"
 report_clock_latency -clock core_clk
 report_cts
+
+# SCAN RESTITCH
+restitch_chains $block $::env(SCAN_CHAINS) $out_dir/scan_chains.txt
 
 # TIMING REPAIR
 repair_both_modes -placement

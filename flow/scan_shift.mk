@@ -2,7 +2,7 @@
 FINAL_DIR ?= $(BUILD)/final
 SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
 SCAN_SHIFT_ODB ?= $(FINAL_DIR)/lse.odb
-SCAN_SHIFT_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_SHIFT_CHAINS ?= $(CTS_DIR)/scan_chains.txt
 SCAN_SHIFT_SEED ?= 1
 SCAN_SHIFT = $(PYTHON_EXE) scripts/scan_shift.py --openroad $(OPENROAD) --threads $(THREADS) --seed $(SCAN_SHIFT_SEED)
 

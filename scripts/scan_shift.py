@@ -166,7 +166,7 @@ def shift_cycles(edges):
 def main():
     parser = argparse.ArgumentParser(description="Flush a random pattern through every scan chain of a netlist.")
     parser.add_argument("design", help="database (.odb) or netlist (.v)")
-    parser.add_argument("chains", help="scan_chains.txt of the placement stage")
+    parser.add_argument("chains", help="scan_chains.txt of the clock-tree stage")
     parser.add_argument("out_dir", help="folder for the netlist, models, logs and trace")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR") or
                         os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
