@@ -48,7 +48,7 @@ FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(v
 export TREE_BUFFERS CTS_DIR GROUTE_DIR ROUTE_DIR ECO_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
 export SRAM_CLOCK_BUFFER FABRIC_DELAY_BUFFER FABRIC_DELAY_STEP TRIM_BUFFER TRIM_WINDOW TRIM_STEP
 export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-export ROUTE_ADJUSTMENT ROUTE_END_ITERATION MAX_OVERFLOW ROUTE_STOP_WNS FILL_CELLS
+export ROUTE_ADJUSTMENT ROUTE_END_ITERATION MAX_OVERFLOW ROUTE_STOP_WNS FINAL_FROM FILL_CELLS
 
 CTS_SETTINGS := $(TREE_BUFFERS) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(TRUNK_BUFFER) $(TRUNK_STAGE) $(CTS_OPTIONS) \
 	$(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_BUFFER) $(FABRIC_DELAY_BUFFER) $(FABRIC_DELAY_STEP) \
@@ -140,7 +140,9 @@ $(FINAL_DIR)/audit.txt: $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds $(BANNED_FILE)
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/lse.odb flow/layout_image.py
 	$(KLAYOUT) -zz -rd box_file=$(FINAL_DIR)/layout_boxes.txt -rd png_file=$@ -r flow/layout_image.py
 
-AUDIT_FILES += $(CTS_DIR)/lse.odb $(GROUTE_DIR)/lse.odb $(ROUTE_DIR)/lse.odb $(ECO_DIR)/lse.odb $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds
+# The routed repair's database is audited when the final stage reads it.
+AUDIT_FILES += $(CTS_DIR)/lse.odb $(GROUTE_DIR)/lse.odb $(ROUTE_DIR)/lse.odb $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds
+AUDIT_FILES += $(if $(filter $(ECO_DIR),$(FINAL_FROM)),$(ECO_DIR)/lse.odb)
 
 .PHONY: cts groute route eco final signoff-timing
 cts: $(CTS_DIR)/lse.odb $(CTS_DIR)/clock.rpt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
