@@ -50,7 +50,18 @@ global_route -start_incremental
 repair_design
 repair_both_modes -global_routing
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+# The incremental update can stop on an edge whose usage underflowed
+# (GRT-0229, usage 65535, seen in r5). The whole design is then routed
+# again from the repaired placement.
+if {[catch {global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt} message]} {
+    puts "groute: incremental route after repair failed ($message), routing again in full"
+    global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion_repair.rpt -allow_congestion
+    if {[file exists $out_dir/congestion_repair.rpt]} {
+        set channel [open $out_dir/congestion_repair.rpt]
+        incr overflow_markers [regexp -all -line {^\s*violation type} [read $channel]]
+        close $channel
+    }
+}
 
 estimate_parasitics -global_routing
 set after {}
