@@ -91,19 +91,45 @@ arrives 500 ps after the mean clock edge and must reach every clock gate's SE pi
 gate's early clock, which gave over 10,000 false setup misses.
 
 The hold margin is 5 ps, and hold repair may add up to ``HOLD_BUFFER_PERCENT`` (50%) of the
-instance count. Most hold buffers sit on scan paths, where a flop's QN drives its neighbour's
-SI directly.
+instance count.
+
+Scan restitch
+~~~~~~~~~~~~~
+
+Placement stitches the chains by location, before any tree exists, so many hops in a chain join
+flops on two different leaves, and in shift mode such a hop needs hold buffers for the skew
+between the leaves. In run r4 the tree stage added 6,954 hold buffers, 3,884 of them on SI
+paths. The tree stage therefore restitches the chains (``flow/restitch.tcl``) once the tree is
+balanced and before timing repair:
+
+- Scan flops are grouped by the clock net on their CLK pin, the leaf.
+- Core leaves come first and fabric leaves last, each group in a serpentine over the leaf
+  centres from the south-west corner. Within a leaf the flops follow a nearest-neighbour walk.
+- The order is cut into 16 chains exactly as at placement. The fabric segment must fit behind
+  the core flops of chain 15, and ``scan_lockup_15`` stays between the segments.
+- Every SI pin is reconnected, nets left without loads are removed with their buffers, and the
+  chain file ``scan_chains.txt`` is written to the tree stage's folder. The scan shift
+  simulation reads that file.
+
+On r4's placement this took the tree stage's hold buffers from 6,954 to 3,758 (474 of them on SI
+paths) and the cells after the tree from 54,706 to 51,483. The flop-to-flop scan wire doubled,
+from 27.3 mm to 53.7 mm, about 3.4% more wire at global route.
 
 Routing
 -------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7, with the platform's layer adjustment of
-0.25 on every layer (``ROUTE_ADJUSTMENT`` takes pairs of layer range and value). M8 and M9
-carry only the chip grid.
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the chip grid.
+``ROUTE_ADJUSTMENT`` takes pairs of layer range and capacity adjustment. With the platform's
+0.25 on every layer the first detailed-route iteration left about 20,500 markers, mostly on M2
+and M3 (runs r3 and r4), while the global route used only 17% of the capacity and under 1% of
+M7. From run r5 on, M2 is derated by 0.5, M3 by 0.35 and M4 to M7 by 0.2, which moved about a
+fifth of the M2 demand up to M4 to M6 at global route.
 
 The global route is a stage of its own (``flow/groute.tcl``). It may finish with overflow, so
 that ``congestion.rpt`` shows where it fails. Timing is then repaired on global-route
-parasitics in both modes, with incremental rerouting of the changed nets. The stage fails,
+parasitics in both modes, with incremental rerouting of the changed nets. In run r5 the
+incremental update stopped on an edge whose usage had underflowed (GRT-0229, usage 65535), so
+the stage then routes the whole design again from the repaired placement. The stage fails,
 and keeps ``gate_failed.odb`` for inspection, when the global route leaves overflow
 (``MAX_OVERFLOW``, 0) or when core_clk setup is worse than ``ROUTE_STOP_WNS`` (-100 ps).
 

@@ -243,7 +243,9 @@ The chains are stitched after global placement:
 - Each stage inverts, because SDFH has only QN.
 
 ``build/lse/place/scan_chains.txt`` lists one flop a line: chain, position from ``scan_in``,
-instance name as in the database (brackets escaped with a backslash) and clock.
+instance name as in the database (brackets escaped with a backslash) and clock. The clock-tree
+stage restitches the chains leaf by leaf and writes its own ``scan_chains.txt`` in the same
+format (see the back-end flow notes, Scan restitch).
 
 Floorplan check
 ---------------

@@ -320,8 +320,8 @@ every flop output, without which bits were lost behind the zero-delay clock tree
 pins, ``scan_en`` is high, both resets are held released and the other inputs are quiet. Each
 chain gets a random pattern of 2 x 815 + 64 cycles, and ``scan_out`` must equal ``scan_in``
 delayed by the chain's length, inverted when the chain has an odd number of elements, with no
-unknown bit once the chain has been flushed. The lengths and elements come from the placement
-stage's ``scan_chains.txt``. The polarity is read from each element's clock-to-output line in
+unknown bit once the chain has been flushed. The lengths and elements come from the clock-tree
+stage's ``scan_chains.txt``, written when the chains are restitched. The polarity is read from each element's clock-to-output line in
 the kit's models: SDFH gives QN equal to the inverse of SI on the rising edge, and the DFFLQN
 lockup flop the inverse of D on the falling edge, where it adds no cycle.
 
@@ -329,6 +329,10 @@ lockup flop the inverse of D on the falling edge, where it adds no cycle.
 element (``tests/cases/scan_shift_break.tcl``), where it must report ``FAIL chain 5`` and
 ``FAIL 1 of 16 chains``, and then on the real database. A run takes about 3.5 minutes. It shows
 neither shift timing nor the SRAM chip enables, which no chain observes, nor capture mode.
+It also does not show that the chain file lists the flops in the order the netlist connects
+them: it checks only lengths, polarity and that each named flop exists, and a stale chain file
+from the placement stage passed it on a restitched netlist. Only a trace of the netlist from
+each ``scan_in``, made once by hand for the restitch, has compared the order.
 
 Own target checks
 -----------------
