@@ -339,7 +339,8 @@ Own target checks
 
 These targets are not measured by the sign-off command. Each check has a case in
 ``tests/cases`` on which it must fail, run by ``make test-checks``, ``make test-audit``,
-``make test-check-floorplan``, ``make test-scan-shift`` and ``make test-ir-drop``. On the routed
+``make test-check-floorplan``, ``make test-scan-shift``, ``make test-scan-skew`` and
+``make test-ir-drop``. On the routed
 database of run r3 the audit, SLVT, floorplan, scan shift and IR-drop checks pass, and the clock
 check fails (insertion 460.2 ps, skew 96.3 ps).
 
@@ -374,6 +375,11 @@ check fails (insertion 460.2 ps, skew 96.3 ps).
      - static IR drop at most 3% per rail at TT, with 1.8 mW per SRAM and the bump feed points
        of ``signoff/lse.power.toml``, while the sign-off command's own drop check cannot run
      - one feed point per rail in the south-west corner (``tests/cases/ir_corner_feed.toml``)
+   * - ``scripts/scan_skew.tcl``
+     - shift setup and hold from ``core_clk`` to ``fabric_clk`` SI pins and back stay positive
+       with ``fabric_clk`` moved by the specification's allowed skew each way, and a crossing
+       is found
+     - a skew of 6 ns, over the allowed one (``make test-scan-skew``)
 
 Not covered
 -----------
