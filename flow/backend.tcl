@@ -55,8 +55,9 @@ proc repair_both_modes {parasitics} {
     read_sdc $::env(SDC_SHIFT)
     estimate_parasitics $parasitics
     # scan_en is a constant in functional mode, so only here does repair see
-    # the slew of its tree at the SE pins.
-    repair_design
+    # the slew of its tree at the SE pins. Routed, those pins came out up to
+    # 13% over the estimate (r4), hence the margin.
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
     set ::free_scan_enable 0
     read_sdc $::env(SDC_FUNC)

@@ -47,7 +47,7 @@ foreach clock {core_clk fabric_clk} {
 # REPAIR AFTER GLOBAL ROUTE
 # The moved and added cells are rerouted incrementally.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_both_modes -global_routing
 detailed_placement
 # The incremental update can stop on an edge whose usage underflowed
