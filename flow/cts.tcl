@@ -476,6 +476,74 @@ lift_late_gates
 detailed_placement
 estimate_parasitics -placement
 puts "cts: $lifted clock gates fed from higher in the tree after the trim"
+
+# CLOCK PIN SLEW
+# A leaf whose registers stand far from its driver, such as the beat
+# counter's, or a gate at the end of a long lift wire, gets more clock-pin
+# slew than the specification allows. Pins over CLOCK_SLEW_TARGET ps move
+# to a buffer at their centroid.
+proc repair_clock_slew {} {
+    global dbu
+    set pins [get_pins -of_objects [all_registers] -filter "is_clock==1"]
+    foreach gate $::gates {
+        lappend pins [get_pins [$gate getName]/CLK]
+    }
+    set groups [dict create]
+    foreach pin $pins {
+        if {[get_property $pin slew_max_rise] > $::env(CLOCK_SLEW_TARGET)} {
+            dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    set repaired 0
+    set master [[ord::get_db] findMaster $::env(CLOCK_SLEW_BUFFER)]
+    dict for {net group} $groups {
+        set x 0.0
+        set y 0.0
+        foreach pin $group {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+            set x [expr {$x + $pin_x / [llength $group]}]
+            set y [expr {$y + $pin_y / [llength $group]}]
+        }
+        set net [get_nets $net]
+        set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]]
+        set feed [sta::sta_to_db_net $net]
+
+        # A lift buffer that feeds one gate from far away moves halfway
+        # towards it instead, which keeps the gate's arrival.
+        if {[regexp {^clock_lift_} [$driver getName]] && [llength [$feed getITerms]] == 2} {
+            lassign [[clock_driver [[$driver findITerm A] getNet]] getLocation] source_x source_y
+            $driver setLocation [expr {round(($source_x + $x) / 2)}] [expr {round(($source_y + $y) / 2)}]
+            incr repaired [llength $group]
+            continue
+        }
+
+        # A tree buffer's own input feeds the new buffer, which stands in
+        # for it near the far pins. Trim buffers keep their delay.
+        if {[regexp {^clkbuf_} [$driver getName]]} {
+            set feed [[$driver findITerm A] getNet]
+        }
+        set buffer [odb::dbInst_create $::block $master clock_slew_$::slew_buffers]
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set output [odb::dbNet_create $::block clock_slew_${::slew_buffers}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        foreach pin $group {
+            set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr ::slew_buffers
+        incr repaired [llength $group]
+    }
+    estimate_parasitics -placement
+    return $repaired
+}
+set slew_buffers 0
+puts "cts: [repair_clock_slew] clock pins over $::env(CLOCK_SLEW_TARGET) ps of slew moved to $slew_buffers buffers"
+detailed_placement
+estimate_parasitics -placement
 report_clock_latency -clock core_clk
 report_cts
 
