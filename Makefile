@@ -112,14 +112,15 @@ test: test-audit test-reset-xcheck test-function ci-flow test-early test-checks
 # Rebuilds the block to GDS, runs the full sign-off and every own check.
 # Run it as 'make -k signoff', so that one failing check does not hide the
 # others. The clock check reads the slow-corner extraction of the sign-off
-# run.
+# run. The sign-off run writes its figures to runs/signoff.csv, which is
+# committed with the run's record.
 SIGNOFF_RUN := $(SIGNOFF_OUT)/lse
 .PHONY: signoff signoff-run own-checks check-floorplan-final
 
 signoff: signoff-run own-checks views
 
 signoff-run: final
-	signoff run signoff/lse.toml -D build=$(BUILD) --out $(SIGNOFF_RUN) -j $(THREADS)
+	signoff run signoff/lse.toml -D build=$(BUILD) --record --out $(SIGNOFF_RUN) -j $(THREADS)
 
 check-floorplan-final: $(FINAL_DIR)/lse.odb
 	CHECK_ODB=$(FINAL_DIR)/lse.odb UTILIZATION_BELOW=1 $(OPENROAD) -no_init -no_splash -exit \
