@@ -130,4 +130,4 @@ check-floorplan-final: $(FINAL_DIR)/lse.odb
 own-checks: IR_SPEF = $(SIGNOFF_RUN)/parasitics/TT.spef
 own-checks: IR_ACTIVITY = $(SIGNOFF_RUN)/activity/activity.tcl
 own-checks: CLOCK_SPEF = $(SIGNOFF_RUN)/parasitics/SS.spef
-own-checks: audit check-floorplan-final check-slvt check-clock test-checks test-scan-shift test-scan-skew test-ir-drop test-reset-xcheck
+own-checks: audit check-floorplan-final check-slvt check-clock test-checks test-scan-shift test-chain-order test-scan-skew test-ir-drop test-reset-xcheck

@@ -330,9 +330,13 @@ element (``tests/cases/scan_shift_break.tcl``), where it must report ``FAIL chai
 ``FAIL 1 of 16 chains``, and then on the real database. A run takes about 3.5 minutes. It shows
 neither shift timing nor the SRAM chip enables, which no chain observes, nor capture mode.
 It also does not show that the chain file lists the flops in the order the netlist connects
-them: it checks only lengths, polarity and that each named flop exists, and a stale chain file
-from the placement stage passed it on a restitched netlist. Only a trace of the netlist from
-each ``scan_in``, made once by hand for the restitch, has compared the order.
+them, because it checks only lengths, polarity and that each named flop exists. A stale chain
+file from the placement stage passed it on a restitched netlist. ``scripts/check_chain_order.tcl``
+therefore traces every chain from its ``scan_in`` port through buffers to the next SI pin (or
+the lockup latch's D pin) and compares the order with the file. ``make test-chain-order`` first
+runs it on a copy of the file in which the first two flops of chain 3 trade places, where it
+must report ``FAIL 1 of 16 chains``, and then on the real file. The placement stage's file
+fails it on every chain of a restitched database (checked once on r5's tree stage).
 
 Own target checks
 -----------------
@@ -375,6 +379,9 @@ check fails (insertion 460.2 ps, skew 96.3 ps).
      - static IR drop at most 3% per rail at TT, with 1.8 mW per SRAM and the bump feed points
        of ``signoff/lse.power.toml``, while the sign-off command's own drop check cannot run
      - one feed point per rail in the south-west corner (``tests/cases/ir_corner_feed.toml``)
+   * - ``scripts/check_chain_order.tcl``
+     - every chain's elements, traced from ``scan_in``, are those of the chain file in its order
+     - the first two flops of chain 3 swapped in a copy of the file (``make test-chain-order``)
    * - ``scripts/scan_skew.tcl``
      - shift setup and hold from ``core_clk`` to ``fabric_clk`` SI pins and back stay positive
        with ``fabric_clk`` moved by the specification's allowed skew each way, and a crossing
