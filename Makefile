@@ -1,5 +1,9 @@
 include flow/settings.mk
 
+# Sign-off runs, which the views and own checks read
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_RUN := $(SIGNOFF_OUT)/lse
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -93,7 +97,6 @@ test-audit: $(BANNED_FILE)
 # PROJECT TESTS
 # The test command of the README and of CI. signoff exits 0 when every check
 # that it ran passed or is listed in signoff/pending.
-SIGNOFF_OUT ?= build/signoff
 .PHONY: test test-function test-early test-reset-xcheck
 
 test-reset-xcheck:
@@ -114,7 +117,6 @@ test: test-audit test-reset-xcheck test-function ci-flow test-early test-checks
 # others. The clock check reads the slow-corner extraction of the sign-off
 # run. The sign-off run writes its figures to runs/signoff.csv, which is
 # committed with the run's record.
-SIGNOFF_RUN := $(SIGNOFF_OUT)/lse
 .PHONY: signoff signoff-run own-checks check-floorplan-final
 
 signoff: signoff-run own-checks views
