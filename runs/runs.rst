@@ -148,3 +148,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 
      - 
      - ``v1_views.rst``
+   * - r4
+     - 07cd95b to the detailed route, fd3f195 after
+     - sign-off and own checks, c2 tree routed
+     - -0.13 (sign-off), -0.82 (flow)
+     - -1.0 (flow, 2 endpoints)
+     - -8.8 at FF (95 endpoints, SRAM inputs); -10.1 in shift (306)
+     - 0
+     - 0 router, 1 DRC (V1.S.2)
+     - 9,191 (routed)
+     - ``r4_release_baseline.rst``
