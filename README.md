@@ -88,9 +88,12 @@ It runs the cell-audit self-test, the four-state reset check in Icarus
 the flow through placement and scan with the floorplan checks (`make ci-flow`),
 `signoff run --early` on the placed database, and the self-tests of the own target checks
 (`make test-checks`). The release run rebuilds everything from a clean checkout and runs the full
-sign-off and every own check:
+sign-off, every own check and the views:
 
     make -k signoff
+
+`BUILD` and `SIGNOFF_OUT` move a run to other folders (`make -k signoff BUILD=build/lse5
+SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 
 | Target | Result |
 |---|---|
@@ -101,8 +104,11 @@ sign-off and every own check:
 | `make audit` | banned-cell count on every checkpoint and the GDS |
 | `make check-slvt`, `make check-clock` | SLVT share and core clock insertion and skew on the final database |
 | `make test-scan-shift` | scan shift simulation through every chain, after a case that must fail |
+| `make check-chain-order`, `make test-chain-order` | every scan chain traced through the netlist against the chain file |
+| `make scan-skew`, `make test-scan-skew` | shift timing across the clock boundary with `fabric_clk` moved by the allowed skew |
 | `make ir-drop`, `make test-ir-drop` | static IR drop at the bump feed points, on the final database |
-| `make signoff-run` | `signoff run signoff/lse.toml` on the final database and GDS |
+| `make signoff-run` | `signoff run signoff/lse.toml --record` on the final database and GDS |
+| `make views` | under `build/lse/views`: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty model per corner, pin table `lse_pins.csv` and the abstract check `abstract_check.rst` |
 
 A stage reruns only when the content of its inputs changes. `THREADS` (default 8) pins the thread
 count, so results repeat exactly.
