@@ -8,39 +8,40 @@ has a fixed size set over AHB-Lite, and three refinement layers follow byte budg
 sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block is one flat level,
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list.
 
-![Routed block, run r3](runs/routed_layout.png)
+![Routed block, run r4](runs/routed_layout.png)
 
-The picture shows the routed block of run r3: plane macros 15 to 8 along the north edge and 7 to
+The picture shows the routed block of run r4: plane macros 15 to 8 along the north edge and 7 to
 0 along the south edge in facing pairs, the size table and the count memory at the east ends, and
-the packers and FIFOs by the east-edge pins.
+the logic in the central band, densest by the east-edge pins.
 
 ## Targets and results
 
-The block is **not signed off**. The first full `signoff run` (run r3) gives SIGNOFF FAIL: 20 checks pass and 8 fail (routing, drc, parasitics, power, ir, slack, clocks, electrical), every miss listed in `signoff/pending`. Figures come from the run named, whose commit the
-runs table gives (`runs/runs.rst`). Run r3 is the first routed database: its clock tree is the
-older one, so its insertion delay misses; run c2 has the current clock-tree stage, which is not
-routed yet.
+The block is **not signed off**. The latest full run, r4, gives SIGNOFF FAIL: 20 checks pass,
+routing, drc, clocks and record fail, and power, ir, parasitics, slack and electrical are open
+in `signoff/pending`. Each figure names its run; the runs table (`runs/runs.rst`) gives each
+run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r3 |
-| Cells | about 50,000 | 45,794 synthesized at OUT_FIFO_DEPTH 16; 56,298 routed, with the clock tree and hold buffers | s1, r3 |
-| Banned cell instances | 0 | 0 in every checkpoint netlist and database and in the GDS | audit, r3 |
-| SLVT share | at most 32% | 5.0% routed (r3); 3.7% with the current tree (c2) | `check_slvt.py`, r3 |
-| Setup, `core_clk`, func, SS | met | -40.7 ps, 73 endpoints, at the `m_layer*_tdata` port registers | signoff, r3 |
-| Setup, func, TT and FF | met | +115.6 ps and +164.9 ps | signoff, r3 |
-| Setup, shift, SS | met | +4,656 ps | signoff, r3 |
-| Hold, func and shift, FF | met | `core_clk` -11.7 ps, 23 endpoints on base-packer scan inputs; `fabric_clk` -0.3 ps, 2 endpoints | signoff and `make final`, r3 |
-| Setup, `fabric_clk`, SS | met | +1,456.6 ps func, +4,656.4 ps shift | `make final`, r3 |
-| Clock insertion delay | at most 350 ps | 460.2 ps extracted (r3); 347.7 ps on placement estimates (c2) | `check_clock.tcl` |
-| Clock skew | at most 80 ps | 96.3 ps extracted (r3); 59.2 ps on placement estimates (c2) | `check_clock.tcl` |
-| Outline, utilization | 3:2, long side east-west, 52% | core 257.58 x 171.72 um, 51.76% | `check_floorplan.tcl`, r3 |
-| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation | `check_floorplan.tcl`, `test-scan-shift`, r3 |
-| Routing and DRC | no marker | 3 router markers and 4 DRC markers, all from the trunk's former double-width rule | signoff, r3 |
-| Static IR drop | at most 3% per rail | VDD 1.68% (11.8 mV), VSS 1.45% (10.2 mV) with the own stand-in, 51.7 mW at TT; sign-off's own check stopped (see Open) | `ir_drop.tcl`, r3 |
-| Equivalence, gate simulation, LVS, crossings | pass | pass | signoff, r3 |
-| Coverage | 90% lines and branches | 100% and 100% | signoff, r3 |
-| Mutants | signoff's bars | 93.3% caught, 80.0% of control mutants, 5 survivors | signoff, r3 |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r4 |
+| Cells | about 50,000 | 45,794 synthesized at OUT_FIFO_DEPTH 16 (45,769 with the register names of e91707b); 55,382 routed, with the clock tree and hold buffers | r3, r4 |
+| Banned cell instances | 0 | 0 in 7 checkpoints and the GDS | `audit_cells.py`, r4 |
+| SLVT share | at most 32% | 3.7% | `check_slvt.py`, r4 |
+| Setup, `core_clk`, func, SS | met | -0.13 ps, 1 endpoint (`m_layer2_tready` to `m_layer2_tdata[41]`) | signoff, r4 |
+| Hold, func, FF | met | -8.8 ps, 95 endpoints at SRAM data inputs | signoff, r4 |
+| Hold, shift, FF | met | -10.1 ps, 306 endpoints, counter snapshot to `counter_copy` | signoff, r4 |
+| Clock insertion delay | at most 350 ps | 321.0 ps at SS, extracted | `check_clock.tcl`, r4 |
+| Clock skew | at most 80 ps | 66.2 ps at SS, extracted | `check_clock.tcl`, r4 |
+| Clock port skew, clock-pin slew | 50 ps, 60 ps | port skew met; clock-pin slew 69.0 ps at `beat_index[5]` | signoff, r4 |
+| SE and SI slew | 320 ps | up to 371 ps at FF, 56 to 74 pins | signoff, r4 |
+| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.67% | `check_floorplan.tcl`, r4 |
+| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation | `check_floorplan.tcl`, `test-scan-shift`, r4 |
+| Shift across the clock boundary | positive slack at the allowed skew | setup +235.0 ps, hold +531.7 ps | `test-scan-skew`, r4 |
+| Routing and DRC | no marker | 0 router markers; 1 V1.S.2 DRC marker in the sampled windows | signoff, r4 |
+| Power at TT | (reported) | 51.6 mW with 1.8 mW for each SRAM, from sign-off's activity of the sustained workload; sign-off's own power check has not run | `ir_drop.tcl`, r4 |
+| Static IR drop | at most 3% per rail | VDD 1.60% (11.2 mV), VSS 1.45% (10.2 mV) with the own stand-in; sign-off's check has not run | `ir_drop.tcl`, r4 |
+| Equivalence, RTL match, gate simulation, LVS, crossings | pass | pass | signoff, r4 |
+| Coverage, mutants | signoff's bars | pass | signoff, r4 |
 
 ## RTL freeze
 
@@ -56,24 +57,25 @@ failing test.
 
 Closed: the specification and interface, the RTL (frozen), the reference model and testbench with
 coverage and mutants, the four-state reset check, the cell list and its audit, constraints for
-both modes, the flow from synthesis to GDS,
-the own checks (cell audit, SLVT share, clock insertion and skew, floorplan and scan chains, scan
-shift simulation, static IR drop), each seen to fail on a bad input, and the first full sign-off run.
+both modes, the flow from synthesis to GDS, clock insertion and skew on the routed tree, the
+own checks (cell audit, SLVT share, clock insertion and skew, floorplan and scan chains, scan
+shift simulation, chain order, shift skew, static IR drop), each seen to fail on a bad input,
+and the chip-integration views (`make views`, `doc/integration.rst`).
 
-Open (each miss stands in `signoff/pending` with its figure):
-- Timing on r3: setup at the `m_layer*_tdata` port registers (-40.7 ps), hold at FF (-11.7 ps),
-  the slew of the `scan_en` tree at SE pins, clock-pin slew at the lockup flop and the reset
-  synchronizer's port skew. The routed repair stage (`make eco`) met setup and hold on r3's extraction
-  (run e1), but its incremental detailed route broke down (868,466 markers) and was stopped, so
-  it is not usable yet.
-- Clock insertion and skew on the routed r3 tree (460.2 ps, 96.3 ps). The clock-tree stage of
-  run c2 meets both on placement estimates with 2.3 ps to spare on insertion, but is not routed.
-- The trunk's former double-width rule left 3 router and 4 DRC markers. It is now spacing only.
-- The 256 `m_layer*_tdata` port nets lose their inner nodes when the extracted SPEF is read, so
-  sign-off's parasitics check fails and its power and IR-drop checks stop. The cause is not found.
+Open (each sign-off miss stands in `signoff/pending` with its figure):
+- Hold at FF on r4: SRAM data inputs (-8.8 ps) and, in shift, the counter snapshot into
+  `counter_copy` (-10.1 ps). Setup is 0.13 ps short at one endpoint. They are left to the routed
+  repair stage (`make eco`), which has not yet run on a routed database.
+- SE and SI slew up to 371 ps (limit 320): design-rule repair now keeps a 20% margin, not yet
+  routed.
+- Clock-pin slew at eleven beat-counter registers (69.0 ps, limit 60): the tree stage now moves
+  such pins to a buffer of their own, not yet routed.
+- The 256 `m_layer*_tdata` port nets lose their inner nodes when the SPEF is read, because their
+  registers were named exactly like the port bits. Synthesis names them apart since commit
+  e91707b; r4's netlist predates it, so sign-off's parasitics, power and IR checks have not run.
   `scripts/ir_drop.tcl` stands in for the drop.
-- A release run (`make -k signoff`) of the current commit has not been made: the figures above
-  are from r3, whose clock tree and global route predate this commit.
+- One V1.S.2 DRC marker and the long detailed route (2 h 2 min, 20,515 markers after the first
+  iteration in r4).
 
 There is one level, so no flat timing across a hierarchy is needed.
 
