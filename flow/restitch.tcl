@@ -231,19 +231,9 @@ proc restitch_chains {block chain_count out_file} {
         incr start $length
 
         # scan_in to the first SI through the port buffer. Repair buffers that
-        # led to the old first flop are left without loads and go below.
-        set port [port_bit $block scan_in $chain]
-        set net [$port getNet]
-        if {$net eq "NULL"} {
-            puts stderr "restitch: scan_in\[$chain\] is not connected"
-            exit 1
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                set net [[[$iterm getInst] findITerm Y] getNet]
-                break
-            }
-        }
+        # led to the old first flop are left without loads and go below, and
+        # the old first SI leaves the port net when a buffer is added.
+        set net [scan_in_net $block $chain]
 
         set position 0
         set previous ""

@@ -175,6 +175,40 @@ proc remove_dangling {block nets} {
     }
 }
 
+# The scan_in ports have no load when the port buffers go in, so each chain
+# gets its own port buffer here, beside the port. Without it a chain whose
+# first flop stands near the port met the port with no buffer (r5).
+proc scan_in_net {block chain} {
+    set port [port_bit $block scan_in $chain]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_in_$chain]
+        $port connect $net
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master scan_in_buffer_$chain]
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+        }
+    }
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block scan_in_buffer_${chain}_net]
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+
 proc stitch_chains {block flops chain_count out_file} {
     set dbu [$block getDefUnits]
     set core [$block getCoreArea]
@@ -223,18 +257,7 @@ proc stitch_chains {block flops chain_count out_file} {
         set members [lrange $order $start [expr {$start + $length - 1}]]
         incr start $length
 
-        # scan_in to the first SI, through a port buffer if one is there
-        set net [[port_bit $block scan_in $chain] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block scan_in_$chain]
-            [port_bit $block scan_in $chain] connect $net
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                set net [[[$iterm getInst] findITerm Y] getNet]
-                break
-            }
-        }
+        set net [scan_in_net $block $chain]
 
         set position 0
         set previous_clock core_clk
