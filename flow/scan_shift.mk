@@ -50,4 +50,6 @@ test-chain-order: $(SCAN_SHIFT_ODB) $(SCAN_SHIFT_CHAINS)
 	grep -E '^FAIL chain 3: .* first difference at 0' $(SCAN_SHIFT_DIR)/swapped/result.txt
 	grep -F 'check_chain_order: FAIL 1 of 16 chains' $(SCAN_SHIFT_DIR)/swapped/result.txt
 	echo "test-chain-order: the swapped file failed as expected"
-	$(MAKE) --no-print-directory check-chain-order
+	$(call CHAIN_ORDER,$(SCAN_SHIFT_CHAINS)) > $(SCAN_SHIFT_DIR)/chain_order.txt 2>&1 || \
+		{ tail -n 20 $(SCAN_SHIFT_DIR)/chain_order.txt; exit 1; }
+	tail -n 1 $(SCAN_SHIFT_DIR)/chain_order.txt
