@@ -158,3 +158,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 1 DRC (V1.S.2)
      - 9,191 (routed)
      - ``r4_release_baseline.rst``
+   * - r5
+     - 86b2d7e and cd7498c to the detailed route, df150c7 after
+     - sign-off and own checks, restitched chains, renamed port registers
+     - -27.8 (sign-off), -27.84 (flow)
+     - -57.5 (flow, 5 endpoints)
+     - -17.5 at FF (39 endpoints in func, 250 in shift)
+     - 0
+     - 0 router, 0 DRC
+     - 8,919 (routed)
+     - ``r5_restitch_and_names.rst``

@@ -8,40 +8,41 @@ has a fixed size set over AHB-Lite, and three refinement layers follow byte budg
 sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block is one flat level,
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list.
 
-![Routed block, run r4](runs/routed_layout.png)
+![Routed block, run r5](runs/routed_layout.png)
 
-The picture shows the routed block of run r4: plane macros 15 to 8 along the north edge and 7 to
+The picture shows the routed block of run r5: plane macros 15 to 8 along the north edge and 7 to
 0 along the south edge in facing pairs, the size table and the count memory at the east ends, and
 the logic in the central band, densest by the east-edge pins.
 
 ## Targets and results
 
-The block is **not signed off**. The latest full run, r4, gives SIGNOFF FAIL: 20 checks pass,
-routing, drc, clocks and record fail, and power, ir, parasitics, slack and electrical are open
-in `signoff/pending`. Each figure names its run; the runs table (`runs/runs.rst`) gives each
-run's commit.
+The block is **not signed off**. The latest full run, r5, gives SIGNOFF FAIL with 21 checks
+passing. Power, IR, DRC, parasitics, clocks and record failed only on pending rows that r5
+cleared, so what is left is slack (setup and hold) and two electrical items, each in
+`signoff/pending`. Each figure names its run; the runs table (`runs/runs.rst`) gives each run's
+commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r4 |
-| Cells | about 50,000 | 45,794 synthesized at OUT_FIFO_DEPTH 16 (45,769 with the register names of e91707b); 55,382 routed, with the clock tree and hold buffers | r3, r4 |
-| Banned cell instances | 0 | 0 in 7 checkpoints and the GDS | `audit_cells.py`, r4 |
-| SLVT share | at most 32% | 3.7% | `check_slvt.py`, r4 |
-| Setup, `core_clk`, func, SS | met | -0.13 ps, 1 endpoint (`m_layer2_tready` to `m_layer2_tdata[41]`) | signoff, r4 |
-| Hold, func, FF | met | -8.8 ps, 95 endpoints at SRAM data inputs | signoff, r4 |
-| Hold, shift, FF | met | -10.1 ps, 306 endpoints, counter snapshot to `counter_copy` | signoff, r4 |
-| Clock insertion delay | at most 350 ps | 321.0 ps at SS, extracted | `check_clock.tcl`, r4 |
-| Clock skew | at most 80 ps | 66.2 ps at SS, extracted | `check_clock.tcl`, r4 |
-| Clock port skew, clock-pin slew | 50 ps, 60 ps | port skew met; clock-pin slew 69.0 ps at `beat_index[5]` | signoff, r4 |
-| SE and SI slew | 320 ps | up to 371 ps at FF, 56 to 74 pins | signoff, r4 |
-| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.67% | `check_floorplan.tcl`, r4 |
-| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation | `check_floorplan.tcl`, `test-scan-shift`, r4 |
-| Shift across the clock boundary | positive slack at the allowed skew | setup +235.0 ps, hold +531.7 ps | `test-scan-skew`, r4 |
-| Routing and DRC | no marker | 0 router markers; 1 V1.S.2 DRC marker in the sampled windows | signoff, r4 |
-| Power at TT | (reported) | 51.6 mW with 1.8 mW for each SRAM, from sign-off's activity of the sustained workload; sign-off's own power check has not run | `ir_drop.tcl`, r4 |
-| Static IR drop | at most 3% per rail | VDD 1.60% (11.2 mV), VSS 1.45% (10.2 mV) with the own stand-in; sign-off's check has not run | `ir_drop.tcl`, r4 |
-| Equivalence, RTL match, gate simulation, LVS, crossings | pass | pass | signoff, r4 |
-| Coverage, mutants | signoff's bars | pass | signoff, r4 |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r5 |
+| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16 (45,794 before the register names of e91707b); 51,745 routed, with the clock tree and hold buffers | r5 |
+| Banned cell instances | 0 | 0 in 7 checkpoints and the GDS | `audit_cells.py`, r5 |
+| SLVT share | at most 32% | 3.9% | `check_slvt.py`, r5 |
+| Setup, `core_clk`, func, SS | met | -27.8 ps, 5 endpoints, base packer read pointer to `m_layer0_tdata` port registers | signoff, r5 |
+| Setup, func, TT and FF | met | +138.3 ps and +201.3 ps | signoff, r5 |
+| Hold, func and shift, FF | met | -17.5 ps; 39 endpoints in func, 250 in shift | signoff, r5 |
+| Clock insertion delay | at most 350 ps | 321.9 ps at SS, extracted | `check_clock.tcl`, r5 |
+| Clock skew | at most 80 ps | 76.0 ps at SS, extracted | `check_clock.tcl`, r5 |
+| Clock port skew, clock-pin slew | 50 ps, 60 ps | met; clock-pin slew 50.4 ps | signoff, r5 |
+| Slew of data pins | 320 ps | up to 364 ps, 21 to 39 pins on one placement buffer net | signoff, r5 |
+| Port buffers | every port | `scan_in[15]` unbuffered (fixed in df150c7, not yet routed) | signoff, r5 |
+| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.05% | `check_floorplan.tcl`, r5 |
+| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r5 |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r5 |
+| Power at TT | (reported) | 103.4 mW on the sustained workload (macros 83.8 mW) | signoff, r5 |
+| Static IR drop | at most 3% per rail | 1.61% (11.3 mV) | signoff, r5 |
+| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r5 |
+| Coverage, mutants | signoff's bars | pass | signoff, r5 |
 
 ## RTL freeze
 
@@ -57,25 +58,22 @@ failing test.
 
 Closed: the specification and interface, the RTL (frozen), the reference model and testbench with
 coverage and mutants, the four-state reset check, the cell list and its audit, constraints for
-both modes, the flow from synthesis to GDS, clock insertion and skew on the routed tree, the
+both modes, the flow from synthesis to GDS, clock insertion and skew on the routed tree,
+parasitics, power and static IR drop signed off by the command, DRC and routing markers, the
 own checks (cell audit, SLVT share, clock insertion and skew, floorplan and scan chains, scan
 shift simulation, chain order, shift skew, static IR drop), each seen to fail on a bad input,
 and the chip-integration views (`make views`, `doc/integration.rst`).
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- Hold at FF on r4: SRAM data inputs (-8.8 ps) and, in shift, the counter snapshot into
-  `counter_copy` (-10.1 ps). Setup is 0.13 ps short at one endpoint. They are left to the routed
-  repair stage (`make eco`), which has not yet run on a routed database.
-- SE and SI slew up to 371 ps (limit 320): design-rule repair now keeps a 20% margin, not yet
-  routed.
-- Clock-pin slew at eleven beat-counter registers (69.0 ps, limit 60): the tree stage now moves
-  such pins to a buffer of their own, not yet routed.
-- The 256 `m_layer*_tdata` port nets lose their inner nodes when the SPEF is read, because their
-  registers were named exactly like the port bits. Synthesis names them apart since commit
-  e91707b; r4's netlist predates it, so sign-off's parasitics, power and IR checks have not run.
-  `scripts/ir_drop.tcl` stands in for the drop.
-- One V1.S.2 DRC marker and the long detailed route (2 h 2 min, 20,515 markers after the first
-  iteration in r4).
+- Setup at SS (-27.8 ps, 5 endpoints) and hold at FF (-17.5 ps; 39 endpoints in func, 250 in
+  shift) on r5. They are left to the routed repair stage (`make eco`), which has not yet run on
+  a routed database, so the final stage still reads the detailed route.
+- Slew at the loads of one 87-pin placement buffer net (364 ps, limit 320): design-rule repair
+  now keeps a 20% margin, not yet routed.
+- `scan_in[15]` without a port buffer: fixed in the stitch, not yet routed.
+- The detailed route takes 1 h 47 min (18,435 markers after the first iteration), because the
+  logic is packed into the east half of the central band.
+- Release 1.0 has not been made: it waits for SIGNOFF PASS.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
