@@ -129,3 +129,25 @@ Own checks
      - PASS: 0 banned instances in 7 checkpoints
    * - ``check_floorplan.tcl`` on the final database
      - PASS: 51.05%, 16 chains of 814 to 815 flops
+   * - ``make test-scan-shift``
+     - PASS: the bypassed element fails, then all 16 chains shift 814 to 815 cycles
+   * - ``make test-chain-order``
+     - the swapped file fails as it must; the check on the real file did not run, because the
+       check's sub-make dropped ``make -o`` and rebuilt the stages before the route in the run's
+       folder, overwriting the tree stage's chain file (fixed in 69d0156). The routed and final
+       databases were not touched.
+   * - ``make test-scan-skew``
+     - PASS at 4.5 ns: setup +233.7 ps with ``fabric_clk`` early, hold +537.1 ps with it late;
+       6 ns fails as it must
+   * - ``ir_drop.tcl`` with sign-off's TT extraction and activity
+     - PASS: VDD 10.57 mV (1.51%), VSS 10.15 mV (1.45%), 51.9 mW analysed with 1.8 mW for each
+       SRAM; the corner-feed case fails as it must (56.1%)
+   * - ``reset_xcheck.sh``
+     - PASS
+
+These checks after the interruption ran as ``make -k test-scan-skew test-ir-drop
+test-reset-xcheck views`` with the same ``-o`` list at df150c7.
+
+Open after r5: setup at SS, hold at FF in both modes, slew at one placement buffer net's loads
+and the unbuffered ``scan_in[15]``. The last two are fixed in the flow since, and the first two
+are for the routed repair stage, whose detailed route has not been run on a routed database.
