@@ -145,6 +145,13 @@ Own checks
    * - ``reset_xcheck.sh``
      - PASS
 
+``make views`` built every view on r5's final database and sign-off's extraction, and the
+abstract check passed (every port and clock within 5 ps at SS and FF; the swapped corners fail
+as they must). The model carries a ``core_clk`` latency of 296.8 ps latest and 212.5 ps earliest
+at SS, 245.1 / 173.6 ps at TT and 220.9 / 152.9 ps at FF (the block with sign-off derates: 311.6 /
+201.8 ps at SS, 231.9 / 145.3 ps at FF). The integration notes still give the figures of the r3
+trial (v1).
+
 These checks after the interruption ran as ``make -k test-scan-skew test-ir-drop
 test-reset-xcheck views`` with the same ``-o`` list at df150c7.
 
