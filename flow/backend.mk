@@ -44,9 +44,8 @@ ECO_SETUP_MARGIN ?= 2
 ECO_HOLD_MARGIN ?= 2
 
 # Finishing. FINAL_FROM names the stage whose database is filled and
-# streamed. It stays on the detailed route until the routed repair's own
-# reroute works (run e1).
-FINAL_FROM ?= $(ROUTE_DIR)
+# streamed.
+FINAL_FROM ?= $(ECO_DIR)
 FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 export TREE_BUFFERS CTS_DIR GROUTE_DIR ROUTE_DIR ECO_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
@@ -161,6 +160,7 @@ route: $(ROUTE_DIR)/lse.odb
 	grep -qE '^drc +0 ' $(ROUTE_DIR)/summary.txt
 eco: $(ECO_DIR)/lse.odb
 	cat $(ECO_DIR)/summary.txt
+	grep -qE '^drc +0 ' $(ECO_DIR)/summary.txt
 final: $(FINAL_DIR)/lse.odb $(FINAL_DIR)/lse.gds $(FINAL_DIR)/audit.txt $(FINAL_DIR)/layout.png \
 	$(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_shift.rpt
 	cat $(FINAL_DIR)/summary.txt $(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_shift.rpt
