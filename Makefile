@@ -67,6 +67,7 @@ synth: $(NETLIST)
 -include flow/scan_skew.mk
 -include flow/ir.mk
 -include flow/views.mk
+-include flow/integration.mk
 
 # CELL AUDIT
 # The physical stages add their checkpoints to AUDIT_FILES in flow/pnr.mk, as
@@ -108,8 +109,8 @@ test-function:
 test-early: $(PLACE_DIR)/lse.odb
 	signoff run signoff/lse.toml --early $(PLACE_DIR)/lse.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
 
-test: test-audit test-reset-xcheck test-function ci-flow test-early test-checks
-	@echo "test: 6 passed, 0 failed"
+test: test-audit test-reset-xcheck test-function ci-flow test-early test-checks test-integration-tables
+	@echo "test: 7 passed, 0 failed"
 
 # RELEASE RUN
 # Rebuilds the block to GDS, runs the full sign-off and every own check.

@@ -8,16 +8,18 @@ block with ``core_clk`` at 1.0 GHz and ``fabric_clk`` at 250 MHz, balances the q
 MAC to the block's clock insertion delay, and is assumed to feed it through bumps over the block.
 The ports and their protocols are defined in Ruddy-LSE interface.
 
-The figures on this page come from the views of the r3 database (run v1). That database has the
-older clock tree, so its clock and timing figures will be replaced by those of the release
-database.
+The pins, the grid and the layers are design inputs and are given here by hand. The figures that
+come from a build (clock insertion, IR drop, routing on M1, scan chains, the cell audit and the
+timing abstract) are in tables that ``make integration-tables RUN_NAME=NAME`` generates from the
+build folder, and the title of each table names the run it comes from.
 
 Views
 -----
 
 ``make views`` builds the views under ``build/lse/views`` from the final database and from the
 extraction of the sign-off run that judged it, so ``make signoff-run`` comes first. The target
-stops when that extraction is missing or older than the database. No view is committed.
+stops when that extraction is missing or older than the database, and when a session reads a
+SPEF node that the database lacks. No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -154,29 +156,19 @@ Drop
 ~~~~
 
 The limit of 3% per rail (specification, Clock tree and power) covers the whole path from the
-chip's supply to the cells, so the block's drop and the chip's add up. The block's own drop was
-measured on r3 with ``scripts/ir_drop.tcl``, which stands in for sign-off's IR check because that
-check has not run yet. It used sign-off's TT extraction and activity, 51.7 mW for the whole block
-at TT and 1.8 mW for each of the 18 SRAM macros (32.4 mW).
+chip's supply to the cells, so the block's drop and the chip's add up. The block's drop per rail
+is measured with ``scripts/ir_drop.tcl`` (``make ir-drop``) at the feed points above. It uses
+sign-off's TT extraction and activity, and it puts 1.8 mW on each of the 18 SRAM macros in place
+of their power from STA.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Block drop at TT
-     - Worst point
-     - Left for the chip
-   * - VDD
-     - 11.8 mV, 1.68%
-     - near the north edge, (190.3, 155.3) um
-     - 1.32% (9.2 mV)
-   * - VSS
-     - 10.2 mV, 1.45%
-     - at plane macro 4
-     - 1.55% (10.8 mV)
+.. include:: integration_tables.rst
+   :start-after: .. ir-drop start
+   :end-before: .. ir-drop end
 
 The chip's grid, bumps and package, up to the feed points above, must stay within the last
-column.
+column of the drop table. Sign-off's own IR check judges the same limit at the same feed points
+with the power of its sustained workload, and each run record gives its figure. The chip should
+budget from the larger of the two.
 
 Floorplan and layers
 --------------------
@@ -206,8 +198,12 @@ needs no keep-out of its own around the block for them.
      - grid and supply pins
      - between the straps
 
-The routed r3 block has no signal wire on M1. Its M1 shapes in the route are the landings of
-V1 vias on the cells' pins.
+No signal or clock net of the routed block may have a wire or a patch on M1, so its M1 shapes
+are the landings of V1 vias on the cells' pins. The table counts them in the final DEF.
+
+.. include:: integration_tables.rst
+   :start-after: .. m1-routing start
+   :end-before: .. m1-routing end
 
 Clocks
 ------
@@ -217,56 +213,21 @@ model, so the chip's clock tree can balance the quantizer and the MAC to it. The
 figures include the 18 SRAM clock pins. All figures count from the pin, without the delay of the
 chip's driver.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.rst
+   :start-after: .. clock-latency start
+   :end-before: .. clock-latency end
 
-   * - Clock
-     - Corner
-     - Latest, model
-     - Earliest, model
-     - Latest, block with derates
-     - Earliest, block with derates
-   * - ``core_clk``
-     - SS
-     - 428.4 ps
-     - 285.3 ps
-     - 449.8 ps
-     - 271.0 ps
-   * - ``core_clk``
-     - TT
-     - 350.6 ps
-     - 227.0 ps
-     -
-     -
-   * - ``core_clk``
-     - FF
-     - 310.6 ps
-     - 196.1 ps
-     - 326.1 ps
-     - 186.3 ps
-   * - ``fabric_clk``
-     - SS
-     - 365.3 ps
-     - 337.1 ps
-     - 383.6 ps
-     - 320.2 ps
-   * - ``fabric_clk``
-     - TT
-     - 280.0 ps
-     - 259.7 ps
-     -
-     -
-   * - ``fabric_clk``
-     - FF
-     - 236.2 ps
-     - 217.0 ps
-     - 248.0 ps
-     - 206.2 ps
+The limit for the tree is the specification's 350 ps of insertion delay and 80 ps of skew at SS
+(Clock tree and power). ``scripts/check_clock.tcl`` judges both on the final database with
+sign-off's SS extraction, over the core registers and without the SRAM clock pins.
 
-These figures are from r3's older clock tree. The limit for the tree is the specification's 350 ps
-at SS (Clock tree and power), which r3 misses, and the release database's figures will replace
-them. The port budgets count from the mean clock arrival at the registers (specification, Port
-budgets), which sign-off measured on r3 at 369, 290 and 249 ps at SS, TT and FF.
+.. include:: integration_tables.rst
+   :start-after: .. clock-tree start
+   :end-before: .. clock-tree end
+
+The port budgets count from the mean clock arrival at the registers (specification, Port
+budgets). The view's SDC names a reference register for each budget (``-reference_pin``), and
+sign-off reports the mean arrival at each corner.
 
 ``fabric_clk`` is asynchronous to ``core_clk`` in ``func``. Every crossing between them is inside
 the block (specification, Clocks, resets and modes), so the chip needs no phase relation between
@@ -275,10 +236,15 @@ the two pins.
 In ``shift`` both clock pins carry one 100 MHz tester clock. The skew allowed between the two pins
 is set by the lockup flop ``scan_lockup_15``, a DFFLQN on the falling edge of ``core_clk`` between
 the core and fabric segments of chain 15. Its value and derivation are in the specification
-(Cell list, threshold voltages and scan, Scan). Run k1 timed that path on r3 with ``fabric_clk``
-moved by the allowed skew both ways. Setup held by +156.4 ps with ``fabric_clk`` early and hold by
-+576.8 ps with it late. The setup margin is small because the lockup flop's clock arrives at
-452.8 ps on r3's tree.
+(Cell list, threshold voltages and scan, Scan). ``make test-scan-skew`` times that path on the
+final database with sign-off's extraction and ``fabric_clk`` moved by the allowed skew both ways,
+setup at SS and hold at FF. The margins that matter are setup with ``fabric_clk`` early and hold
+with it late. The setup margin shrinks as the lockup flop's clock arrives later, so the table
+gives that arrival as well.
+
+.. include:: integration_tables.rst
+   :start-after: .. scan-skew start
+   :end-before: .. scan-skew end
 
 Resets
 ------
@@ -323,32 +289,14 @@ ASAP7's SDFH flop has only a QN output, so every flop inverts, and a chain inver
 odd number of elements. The lockup flop of chain 15 inverts too, but it takes its bit on the
 falling edge of the same cycle and adds no cycle (Ruddy-LSE verification, Scan shift simulation).
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.rst
+   :start-after: .. scan-chains start
+   :end-before: .. scan-chains end
 
-   * - Chains
-     - Elements
-     - Shift cycles
-     - ``scan_out`` against ``scan_in``
-     - ``scan_out`` clock
-   * - 0 to 13
-     - 815 flops
-     - 815
-     - inverted
-     - ``core_clk``
-   * - 14
-     - 814 flops
-     - 814
-     - not inverted
-     - ``core_clk``
-   * - 15
-     - 554 flops on ``core_clk``, the lockup flop, 260 flops on ``fabric_clk``
-     - 814
-     - inverted
-     - ``fabric_clk``
-
-Every chain of r3 shifted with these lengths and polarities in the gate-level simulation. The
-scan ports' budgets in both modes are in the specification (Port budgets).
+The table is traced through the final netlist from each ``scan_out`` back to its ``scan_in``.
+``make integration-tables`` stops unless every chain shifted with the same length and polarity in
+the gate-level simulation of that netlist (``make test-scan-shift``). The scan ports' budgets in
+both modes are in the specification (Port budgets).
 
 The MAC
 -------
@@ -369,9 +317,15 @@ time, and ``make cells`` writes them to ``build/lse/cells``:
   gate cell file, multi-bit flops, scan flops outside the scan swap, and flops with a Q output);
 - ``cells.tsv``, every cell with its threshold voltage, status and reason.
 
-``scripts/audit_cells.py`` counts banned instances in netlists, DEF, databases and GDS. On r3 it
-found 0 in every checkpoint from synthesis to the final netlist and in the GDS. The ban holds
-for the product, so the chip's own logic can be audited with the same lists.
+``scripts/audit_cells.py`` counts banned instances in netlists, DEF, databases and GDS, and
+``make audit`` runs it on every checkpoint from synthesis to the final netlist and on the GDS.
+The synthesis and final stages keep their counts in the build folder, and the table gives them.
+
+.. include:: integration_tables.rst
+   :start-after: .. cell-audit start
+   :end-before: .. cell-audit end
+
+The ban holds for the product, so the chip's own logic can be audited with the same lists.
 
 Timing abstract
 ---------------
@@ -388,11 +342,11 @@ shows what the block needs at each port, counted from the clock edge at the bloc
   T less it for the path to its capturing register, and the earliest is what the chip's hold
   check sees.
 
-For ``s_coef`` at SS, for example, the block needs 129.0 ps of setup and 272.4 ps of hold. The
-quantizer's data may therefore reach the pins up to 871.0 ps after a ``core_clk`` edge at the
-block's pin, less the chip's uncertainty, and must not change for 272.4 ps after it. Because the
-quantizer's clock is balanced to the block's registers, it launches about the insertion delay
-after that edge. That delay covers the hold and is taken from the 871.0 ps.
+For ``s_coef`` at SS, for example, the quantizer's data may reach the pins up to 1000 ps less the
+block's setup after a ``core_clk`` edge at the block's pin, less the chip's uncertainty, and must
+not change for the block's hold after it. Both are in the table below. Because the quantizer's
+clock is balanced to the block's registers, it launches about the insertion delay after that
+edge. That delay covers the hold and is taken from the window left by the setup.
 
 Abstract check
 ~~~~~~~~~~~~~~
@@ -402,135 +356,41 @@ database and the extraction, at SS and FF. In the table, "Block" is the block ti
 sign-off derates and zero port budgets and "Abstract" is the model. Each figure is the worst port
 of its group, in ps, given as block / abstract.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Timed, in / out
-     - SS setup
-     - SS hold
-     - SS out, latest
-     - SS out, earliest
-     - FF setup
-     - FF hold
-     - FF out, latest
-     - FF out, earliest
-   * - ``s_coef``
-     - 130 / 1
-     - 129.0 / 106.1
-     - 272.4 / 249.7
-     - 932.4 / 887.7
-     - 528.9 / 873.4
-     - 51.2 / 36.6
-     - 210.3 / 195.7
-     - 630.1 / 599.7
-     - 345.9 / 590.9
-   * - ``m_layer0``
-     - 1 / 66
-     - 73.9 / 39.9
-     - 271.9 / 247.3
-     - 831.6 / 791.7
-     - 417.8 / 464.1
-     - 13.3 / -8.7
-     - 207.7 / 191.6
-     - 568.0 / 540.7
-     - 271.1 / 299.0
-   * - ``m_layer1``
-     - 1 / 66
-     - 64.7 / 30.6
-     - 267.9 / 243.0
-     - 807.3 / 765.7
-     - 435.2 / 483.2
-     - -10.2 / -31.7
-     - 209.6 / 193.5
-     - 548.8 / 519.5
-     - 280.9 / 309.4
-   * - ``m_layer2``
-     - 1 / 66
-     - 46.6 / 11.5
-     - 273.4 / 249.5
-     - 823.6 / 784.1
-     - 423.3 / 469.6
-     - 3.0 / -19.1
-     - 208.6 / 192.9
-     - 566.2 / 538.9
-     - 272.6 / 300.1
-   * - ``m_layer3``
-     - 1 / 66
-     - 62.1 / 25.8
-     - 272.3 / 247.4
-     - 798.7 / 757.9
-     - 446.9 / 495.9
-     - -4.3 / -27.0
-     - 214.3 / 198.1
-     - 554.1 / 524.0
-     - 288.4 / 317.8
-   * - ``rate``
-     - 40 / 1
-     - 2.2 / -30.9
-     - 269.4 / 244.4
-     - 809.3 / 769.4
-     - 522.7 / 740.4
-     - -66.4 / -86.5
-     - 213.2 / 197.1
-     - 556.6 / 528.4
-     - 334.3 / 512.5
-   * - ``ahb``
-     - 51 / 34
-     - 70.1 / 34.9
-     - 292.0 / 268.8
-     - 1011.6 / 962.6
-     - 434.7 / 472.9
-     - -14.1 / -34.1
-     - 199.1 / 184.8
-     - 564.7 / 537.5
-     - 270.3 / 292.2
-   * - ``scan``
-     - 16 / 16
-     - -42.6 / -72.5
-     - 322.5 / 297.6
-     - 763.3 / 726.6
-     - 476.5 / 520.0
-     - -42.2 / -62.3
-     - 222.7 / 207.4
-     - 491.8 / 468.1
-     - 290.4 / 312.9
+.. include:: integration_tables.rst
+   :start-after: .. abstract-check start
+   :end-before: .. abstract-check end
 
 ``ahb`` and ``scan_out[15]`` are timed against ``fabric_clk`` and the other ports against
 ``core_clk``. The nine ``rate_data`` bits that the block does not read, ``ahb_htrans[0]`` and
 ``scan_en`` have no timed path. The two resets are bounded inside the block by ``set_max_delay``,
 which the model cannot carry, and are left out.
 
-The model carries no derates, so the check compares it with the block timed without them. The
-difference is 0.0 ps on every input and at most 3.7 ps on the outputs, against a tolerance of
-5 ps, and the check passes at both corners. The fast block timed against the slow model fails
-with 797 problems, the first of them on the ``core_clk`` latency (428.4 against 310.6 ps), which
-shows that the check can fail.
+The model carries no derates, so the check compares it port by port with the block timed without
+them, within the tolerance of the second table. That table gives the largest difference on the
+inputs and on the outputs and the result at both corners. It also gives the fast block timed
+against the slow model, which must fail to show that the check can fail.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
 - ``write_timing_model`` leaves the SDC's derates out, and the chip applies its own. With them
   the clock-to-output arcs reproduce the block's derated figures, but the setup and hold arcs are
-  checks, which take no derate, and they stay 14 to 36 ps short of the block's derated setup and
-  hold in the table above.
+  checks, which take no derate, and they stay short of the block's derated setup and hold by
+  the amount in the table below.
 - The model has one clock-to-output arc per pin, from the latest path. Its earliest clock to
   output is therefore too late, and hold at the chip on paths from block outputs is optimistic by
-  up to 245.0 ps at FF (``s_coef_tready``). Those paths must be timed with the netlist and the
-  SPEF.
-- The data inputs keep the BUFx2 driving cell of the block's SDC, so each input arc holds 2 to 7 ps
-  of that driver, and up to 43 ps on ``scan_in[12]`` and 42 ps on ``m_layer1_tready``. The chip's
-  own driver is then counted on top, which is pessimistic for setup and optimistic for hold by
-  the same amount.
+  up to the figure in the table below. Those paths must be timed with the netlist and the SPEF.
+- The data inputs keep the BUFx2 driving cell of the block's SDC, so each input arc holds the
+  delay of that driver into the pin's load. The chip's own driver is then counted on top, which
+  is pessimistic for setup and optimistic for hold by the same amount.
 - There is no model of ``shift``. ``lse_shift.sdc`` leaves ``scan_en`` free, as the flow's timing
   does, because OpenSTA passes no clock edge through a clock gate whose SE is held at 1. Sign-off
   holds it at 1.
-- The LEF's obstruction ends at y = 173.987 um, which leaves a strip of 0.97 um along the north
-  edge open on M1 to M8. The chip should place a routing blockage over it, or check any wire it
-  puts there against the block's GDS.
-- The r3 SPEF loses the inner nodes of the 256 ``m_layer*_tdata`` port nets when it is read, so
-  the ``m_layer*_tdata`` output arcs of v1, and any chip timing of those nets with these SPEF
-  files, rest on incomplete parasitics. Synthesis now names the registers behind those port bits
-  apart from the bits, which should remove the loss in the release database. No routed database
-  has shown it yet.
+- The LEF's obstruction stops short of the north edge (table below), which leaves a strip open
+  on M1 to M8. The chip should place a routing blockage over it, or check any wire it puts there
+  against the block's GDS.
 - The TT model is written but not checked against the block.
+
+.. include:: integration_tables.rst
+   :start-after: .. view-limits start
+   :end-before: .. view-limits end
