@@ -153,16 +153,18 @@ foreach inst [$block getInsts] {
 # both modes, on extracted parasitics for the nets that stay as they are.
 # The routed database's guides do not join every pin of each net, and the
 # resizer stops on such a net once they are loaded (RSZ-0074 on an 81-pin
-# placement buffer net in run r5). A fresh global route gives every net
-# whole guides first, and the nets that the repair changes are then timed on
-# global-route estimates. The SPEF read next replaces the estimates of every
-# other net.
+# placement buffer net in run r5). A fresh global route replaces them, and
+# the nets that the repair changes are timed on its estimates, while the
+# SPEF read next stands for every other net. Even the fresh routes miss a
+# pin of a few nets, and rebuffering and design-rule repair build trees from
+# them (RSZ-0074 again when repair_design was tried on r5), so setup is
+# repaired by sizing alone.
 remove_fillers
 global_route -congestion_report_file $out_dir/congestion_before.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 load_mode func $out_dir/before.spef
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 unset_path_exceptions -from [get_clocks fabric_clk] -to [get_clocks core_clk]
