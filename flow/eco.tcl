@@ -6,10 +6,12 @@ set start_time [clock seconds]
 set flow_dir [file normalize [file dirname [info script]]]
 
 # GUIDES
-# The detailed router routes every net that has guides, wired or not, and
-# the routed database still holds the guides of the whole global route. The
-# wired nets' guides are therefore set aside while the route runs, or every
-# net is routed again over the wires of the others.
+# The router keeps the wires that a net brings from the database and rips
+# them up only where it must mend a violation, which it can do only on a net
+# with guides. The fresh global route below replaces every net's guides, so
+# the wired nets get their own guides back before the route. Without guides
+# their wires stood fixed, and 984 spacing markers on M1 and M2 beside the
+# new cells stayed through the second iteration (run r6).
 proc guide_list {net} {
     set guides {}
     foreach guide [$net getGuides] {
@@ -37,21 +39,10 @@ if {[info exists ::env(ECO_ROUTE_INPUT)]} {
     read_db $::env(ECO_ROUTE_INPUT)
     set block [ord::get_db_block]
     set_thread_count $::env(THREADS)
-    set kept_guides [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-            dict set kept_guides [$net getName] [guide_list $net]
-            $net clearGuides
-        }
-    }
-    puts "eco: guides of [dict size $kept_guides] wired nets set aside"
     detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
     set channel [open $out_dir/route_result.txt w]
     puts $channel "[detailed_route_num_drvs] [peak_memory_gb]"
     close $channel
-    dict for {name guides} $kept_guides {
-        restore_guides [$block findNet $name] $guides
-    }
     write_db $out_dir/lse.odb
     exit
 }
@@ -59,6 +50,12 @@ if {[info exists ::env(ECO_ROUTE_INPUT)]} {
 read_db $::env(ROUTE_DIR)/lse.odb
 read_corner_views
 set block [ord::get_db_block]
+set routed_guides [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set routed_guides [$net getName] [guide_list $net]
+    }
+}
 set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
 puts "eco: [apply_dont_use $::env(DONT_USE_FILE)] cells set dont_use"
@@ -238,6 +235,17 @@ global_route -end_incremental -verbose -congestion_report_file $out_dir/congesti
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+set restored 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getWire] ne "NULL" && [dict exists $routed_guides $name]} {
+        $net clearGuides
+        restore_guides $net [dict get $routed_guides $name]
+        incr restored
+    }
+}
+puts "eco: $restored wired nets get their routed guides back"
 
 # NETS WITHOUT WIRES
 # The repair itself strips the wires of some nets whose pins stay as they
