@@ -44,8 +44,10 @@ ECO_SETUP_MARGIN ?= 2
 ECO_HOLD_MARGIN ?= 2
 
 # Finishing. FINAL_FROM names the stage whose database is filled and
-# streamed.
-FINAL_FROM ?= $(ECO_DIR)
+# streamed. It stays on the detailed route, because the routed repair's own
+# route leaves about a thousand spacing markers on M1 and M2 beside the new
+# cells that its later iterations do not mend (run e2).
+FINAL_FROM ?= $(ROUTE_DIR)
 FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 export TREE_BUFFERS CTS_DIR GROUTE_DIR ROUTE_DIR ECO_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
