@@ -142,19 +142,36 @@ remain, and ``make route`` then fails.
 Repair on the routed database
 -----------------------------
 
-The last setup and hold misses are repaired by a scripted ECO stage (``flow/eco.tcl``). It
-extracts the routed database with the platform's rules, reads the SPEF at both corners, repairs
-setup at SS in functional mode and hold at FF in both modes with margins of
-``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (2 ps), and legalizes. Every net whose pins or
-cells changed loses its wires, and an incremental global route and a detailed route connect
-them again. The stage extracts once more and reports both modes. On the database of run r3 the
-repair met setup and hold, but the incremental detailed route reported 868,466 markers early in
-its first iteration and was stopped (run e1), so the stage is not usable yet.
+The last setup and hold misses are repaired by a scripted ECO stage (``flow/eco.tcl``). Its
+steps are:
+
+- The routed database is extracted with the platform's rules in a session of its own, because
+  extraction reorders the wires of every net in the database it runs on, and the router then
+  reported 868,466 markers (run e1).
+- A fresh global route replaces the routed database's guides, which do not join every pin of
+  some nets. The resizer stops on such a net with RSZ-0074 (run e2).
+- With the SPEF read at both corners, setup at SS in functional mode is repaired by sizing and
+  threshold-voltage swaps alone, and hold at FF in both modes by buffers, with margins of
+  ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (2 ps). Rebuffering and design-rule repair are
+  left out, because they build their trees from the global routes and stop on the same nets.
+- Every cell that keeps its size is locked while the new cells are legalized.
+- An incremental global route gives the changed nets their guides, and every other wired net
+  gets its routed guides back, so that the router can rip it up to mend a marker beside a new
+  cell.
+- The detailed route runs in a session of its own. A net whose pin loses its access point
+  (DRT-1231) loses its wires and the route is run again, up to three times.
+- The repaired database is extracted again, and ``summary.txt`` gives both modes before and
+  after.
+
+With nothing to repair the stage passes the routed database on. On r6 the repair met setup and
+hold, but its detailed route left about a thousand spacing markers on M1 and M2 beside the new
+cells through its second iteration (run e2), so the stage is not yet usable and the final stage
+reads the detailed route.
 
 Fill and stream
 ---------------
 
-The final stage reads the database of ``FINAL_FROM`` (the detailed route's, until the repair stage works) and fills every row with FILLERxp5 and FILLER cells of all three threshold
+The final stage reads the database of ``FINAL_FROM`` (the detailed route's) and fills every row with FILLERxp5 and FILLER cells of all three threshold
 voltages. The filler placer needs a filler of each implant type that occurs in a row, so a
 single flavour is not enough. It then runs ``global_connect`` and writes ``lse.odb``,
 ``lse.def`` and the netlist ``lse.v``.

@@ -6,12 +6,11 @@ set start_time [clock seconds]
 set flow_dir [file normalize [file dirname [info script]]]
 
 # GUIDES
-# The router keeps the wires that a net brings from the database and rips
-# them up only where it must mend a violation, which it can do only on a net
-# with guides. The fresh global route below replaces every net's guides, so
-# the wired nets get their own guides back before the route. Without guides
-# their wires stood fixed, and 984 spacing markers on M1 and M2 beside the
-# new cells stayed through the second iteration (run r6).
+# The fresh global route below replaces every net's guides, so the wired
+# nets get their routed guides back before the detailed route, which can
+# then rip them up where it must. With or without them, about a thousand
+# spacing markers on M1 and M2 beside the new cells stayed through the
+# second iteration on r6 (run e2).
 proc guide_list {net} {
     set guides {}
     foreach guide [$net getGuides] {

@@ -168,3 +168,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 8,919 (routed)
      - ``r5_restitch_and_names.rst``
+   * - p5
+     - 82f9c6f, with the r6 netlist, at 4 threads
+     - placement density and padding variants, to global route
+     - -1.4 (global route, baseline and 0.45)
+     - 
+     - -10.1 (baseline), -0.3 (0.45)
+     - 0
+     - not run
+     - 8,960 (global route, baseline)
+     - ``p5_placement_spread.rst``
