@@ -52,8 +52,9 @@ raise is pin density, at 13.3 signal pins per um2 in the 90th-percentile tile.
 Variants
 --------
 
-The flow has a new setting ``GLOBAL_PLACEMENT_OPTIONS`` (empty by default), which is appended to
-``global_placement`` and is part of the placement fingerprint. The variants were:
+For the padding variant, a setting ``GLOBAL_PLACEMENT_OPTIONS`` was appended to
+``global_placement`` for this experiment only. It is not kept, since padding was not adopted.
+The variants were:
 
 * ``PLACE_DENSITY=0.45``
 * ``PLACE_DENSITY=0.40``, which uses about 78% of the free area

@@ -169,7 +169,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 8,919 (routed)
      - ``r5_restitch_and_names.rst``
    * - p5
-     - 82f9c6f, with the r6 netlist, at 4 threads
+     - bc87df6 with a padding setting not kept, the r6 netlist, 4 threads
      - placement density and padding variants, to global route
      - -1.4 (global route, baseline and 0.45)
      - 
