@@ -178,3 +178,23 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - not run
      - 8,960 (global route, baseline)
      - ``p5_placement_spread.rst``
+   * - e2
+     - 2b6b45e to 7d2a72c, on the r5 and r6 databases
+     - routed repair: repair met setup and hold; its detailed route stopped at about 1,000 markers
+     - +2.0 (flow, after repair, not routed)
+     - 0 (flow, after repair)
+     - +2.0 at FF (flow, after repair, not routed)
+     - 0
+     - 1,060 router markers at 80% of the second iteration
+     - not recorded
+     - ``e2_routed_repair.rst``
+   * - r6
+     - bc87df6 to the detailed route, 1f7ee79 after
+     - release run: sign-off OPEN (slack only) and own checks
+     - -20.9 (sign-off), -20.86 (flow)
+     - -48.7 (sign-off, 4 endpoints)
+     - -8.3 at FF (62 endpoints in each mode)
+     - 0
+     - 0 router, 0 DRC
+     - 8,961 (routed)
+     - ``r6_release_run.rst``

@@ -8,41 +8,43 @@ has a fixed size set over AHB-Lite, and three refinement layers follow byte budg
 sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block is one flat level,
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list.
 
-![Routed block, run r5](runs/routed_layout.png)
+![Routed block, run r6](runs/routed_layout.png)
 
-The picture shows the routed block of run r5: plane macros 15 to 8 along the north edge and 7 to
+The picture shows the routed block of run r6: plane macros 15 to 8 along the north edge and 7 to
 0 along the south edge in facing pairs, the size table and the count memory at the east ends, and
 the logic in the central band, densest by the east-edge pins.
 
 ## Targets and results
 
-The block is **not signed off**. The latest full run, r5, gives SIGNOFF FAIL with 21 checks
-passing. Power, IR, DRC, parasitics, clocks and record failed only on pending rows that r5
-cleared, so what is left is slack (setup and hold) and two electrical items, each in
-`signoff/pending`. Each figure names its run; the runs table (`runs/runs.rst`) gives each run's
-commits.
+The block is **not signed off**. The release run r6 gives SIGNOFF OPEN: 27 checks pass, and the
+only check left open is slack, with setup at SS (-20.9 ps) and hold at FF (-8.3 ps) under their
+rows in `signoff/pending`. Of the own checks, clock skew misses (86.3 ps against 80 ps). r6 was
+built with `make -k signoff` from a clean build at bc87df6 up to the detailed route, and
+continued at 1f7ee79 from the final stage on; the inputs of every stage up to the detailed route
+are the same at both commits, so make kept them. The runs table (`runs/runs.rst`) gives each
+run's commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r5 |
-| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16 (45,794 before the register names of e91707b); 51,745 routed, with the clock tree and hold buffers | r5 |
-| Banned cell instances | 0 | 0 in 7 checkpoints and the GDS | `audit_cells.py`, r5 |
-| SLVT share | at most 32% | 3.9% | `check_slvt.py`, r5 |
-| Setup, `core_clk`, func, SS | met | -27.8 ps, 5 endpoints, base packer read pointer to `m_layer0_tdata` port registers | signoff, r5 |
-| Setup, func, TT and FF | met | +138.3 ps and +201.3 ps | signoff, r5 |
-| Hold, func and shift, FF | met | -17.5 ps; 39 endpoints in func, 250 in shift | signoff, r5 |
-| Clock insertion delay | at most 350 ps | 321.9 ps at SS, extracted | `check_clock.tcl`, r5 |
-| Clock skew | at most 80 ps | 76.0 ps at SS, extracted | `check_clock.tcl`, r5 |
-| Clock port skew, clock-pin slew | 50 ps, 60 ps | met; clock-pin slew 50.4 ps | signoff, r5 |
-| Slew of data pins | 320 ps | up to 364 ps, 21 to 39 pins on one placement buffer net | signoff, r5 |
-| Port buffers | every port | `scan_in[15]` unbuffered (fixed in df150c7, not yet routed) | signoff, r5 |
-| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.05% | `check_floorplan.tcl`, r5 |
-| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r5 |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r5 |
-| Power at TT | (reported) | 103.4 mW on the sustained workload (macros 83.8 mW) | signoff, r5 |
-| Static IR drop | at most 3% per rail | 1.61% (11.3 mV) | signoff, r5 |
-| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r5 |
-| Coverage, mutants | signoff's bars | pass | signoff, r5 |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r6 |
+| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16; 52,248 routed, with the clock tree and hold buffers | r6 |
+| Banned cell instances | 0 | 0 in 7 checkpoints and the GDS | `audit_cells.py`, r6 |
+| SLVT share | at most 32% | 3.9% | `check_slvt.py`, r6 |
+| Setup, `core_clk`, func, SS | met | -20.9 ps, 4 endpoints, base packer read pointer to `m_layer0_tdata` port registers | signoff, r6 |
+| Setup, func, TT and FF | met | +140.3 ps and +202.0 ps | signoff, r6 |
+| Hold, func and shift, FF | met | -8.3 ps, 62 endpoints, `scan_in[1]` to a base packer SI pin; SS +16.5 ps, TT +4.4 ps | signoff, r6 |
+| Clock insertion delay | at most 350 ps | 327.9 ps at SS, extracted | `check_clock.tcl`, r6 |
+| Clock skew | at most 80 ps | **86.3 ps** at SS, extracted (r5: 76.0 ps) | `check_clock.tcl`, r6 |
+| Clock port skew, clock-pin slew | 50 ps, 60 ps | 44.4 ps, 48.0 ps | signoff, r6 |
+| Slew and capacitance of data pins | 320 ps, Liberty | worst 310.1 ps at FF, no pin over | signoff, r6 |
+| Port buffers | every port | every port | signoff, r6 |
+| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.15% | `check_floorplan.tcl`, r6 |
+| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r6 |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r6 |
+| Power at TT | (reported) | 103.7 mW on the sustained workload (macros 83.8 mW) | signoff, r6 |
+| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) on VDD, 1.58% on VSS | signoff, r6 |
+| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r6 |
+| Coverage, mutants | signoff's bars | pass | signoff, r6 |
 
 ## RTL freeze
 
@@ -58,24 +60,34 @@ failing test.
 
 Closed: the specification and interface, the RTL (frozen), the reference model and testbench with
 coverage and mutants, the four-state reset check, the cell list and its audit, constraints for
-both modes, the flow from synthesis to GDS, clock insertion and skew on the routed tree,
+both modes, the flow from synthesis to GDS, clock insertion, slew and capacitance, port buffers,
 parasitics, power and static IR drop signed off by the command, DRC and routing markers, the
-own checks (cell audit, SLVT share, clock insertion and skew, floorplan and scan chains, scan
-shift simulation, chain order, shift skew, static IR drop), each seen to fail on a bad input,
-and the chip-integration views (`make views`, `doc/integration.rst`).
+own checks (cell audit, SLVT share, clock insertion, floorplan and scan chains, scan shift
+simulation, chain order, shift skew, static IR drop), each seen to fail on a bad input, and the
+chip-integration views (`make views`, `doc/integration.rst`).
 
-Open (each sign-off miss stands in `signoff/pending` with its figure):
-- Setup at SS (-27.8 ps, 5 endpoints) and hold at FF (-17.5 ps; 39 endpoints in func, 250 in
-  shift) on r5. They are left to the routed repair stage (`make eco`), which has not yet run on
-  a routed database, so the final stage still reads the detailed route.
-- Slew at the loads of one 87-pin placement buffer net (364 ps, limit 320): design-rule repair
-  now keeps a 20% margin, not yet routed.
-- `scan_in[15]` without a port buffer: fixed in the stitch, not yet routed.
-- The detailed route takes 1 h 47 min (18,435 markers after the first iteration), because the
-  logic is packed into the east half of the central band.
+Open:
+- Setup at SS (-20.9 ps, 4 endpoints) and hold at FF (-8.3 ps, 62 endpoints) on r6, each in
+  `signoff/pending`. The routed repair stage (`make eco`) meets both on r6's extraction (three
+  resizes and 86 hold buffers), but its detailed route leaves about a thousand spacing markers on
+  M1 and M2 beside the new cells through its second iteration (run e2), so the final stage reads
+  the detailed route.
+- Clock skew at SS, 86.3 ps against the specification's 80 ps (own check, r6). r5 gave 76.0 ps;
+  r6 is the first routed tree with the clock-pin slew repair, whose buffers are the likely cause.
+  Not yet traced.
+- The detailed route takes 1 h 28 min (r6). At global route no spread of the placement beat the
+  current density (run p5); the M2 hot spot is the read crossbar.
 - Release 1.0 has not been made: it waits for SIGNOFF PASS.
 
 There is one level, so no flat timing across a hierarchy is needed.
+
+## Release
+
+Release 1.0 has not been made. The release run r6 (`make -k signoff`, clean build at bc87df6 to
+the detailed route, continued at 1f7ee79) gave SIGNOFF OPEN with only slack open, so
+`signoff run --release` was not run. Its record is `runs/r6_release_run.rst`. What stays open,
+with its reason, is in the status above: setup and hold, which the routed repair meets but cannot
+yet route, and the clock skew of the own check.
 
 ## Use
 
