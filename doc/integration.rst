@@ -225,6 +225,8 @@ sign-off's SS extraction, over the core registers and without the SRAM clock pin
    :start-after: .. clock-tree start
    :end-before: .. clock-tree end
 
+A figure over its limit in that table is an open miss of the block, and the README lists it.
+
 The port budgets count from the mean clock arrival at the registers (specification, Port
 budgets). The view's SDC names a reference register for each budget (``-reference_pin``), and
 sign-off reports the mean arrival at each corner.
