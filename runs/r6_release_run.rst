@@ -139,9 +139,13 @@ it needs one. The lines as printed::
     ir_drop: PASS VDD worst drop 11.03 mV (1.58% of 0.700 V, limit 3%) at PHY_EDGE_ROW_595_2_Left_1223 (19.1700, 162.2700)
     ir_drop: PASS VSS worst drop 10.19 mV (1.46% of 0.700 V, limit 3%) at FILLER_596_326 (19.2780, 162.5400)
     reset_xcheck: PASS no unknown control output after minimum-length resets and traffic
+    abstract_check: PASS every port and clock within 5 ps at SS, FF
 
-Each self-test case (bypassed chain element, swapped chain file, 6,000 ps shift skew, corner
-feed) failed as it must. The IR stand-in reports 75 nets without parasitics in sign-off's TT
+``make views`` built every view (LEF with 572 signal pins and VDD and VSS on M9, netlist, SPEF
+and Liberty at SS, TT and FF, SDC per mode, pin table), and the doc/integration.rst tables are
+generated from them (``make integration-tables RUN_NAME=r6``). Each self-test case (bypassed
+chain element, swapped chain file, 6,000 ps shift skew, corner feed, swapped abstract corners)
+failed as it must. The IR stand-in reports 75 nets without parasitics in sign-off's TT
 extraction, which was not followed up; sign-off's own IR check, which is the one that signs off,
 read 1.69% on VDD.
 
