@@ -79,9 +79,13 @@ Against r5
      - 1.69% / 1.58%
 
 The slew repair's 20% margin (a34c781) removed every slew miss, and the scan-in port buffers
-(df150c7) passed ``port_buffers``. Hold at TT now passes. The clock-pin slew repair (CLOCK_SLEW_TARGET
-55 ps) is routed for the first time, and the own skew check fails with it, at 86.3 ps between the
-latest register at 327.9 ps and ``plane_word[972]/CLK`` at 241.5 ps. That has not been traced.
+(df150c7) passed ``port_buffers``. Hold at TT now passes. The own skew check fails at 86.3 ps between the latest
+register (``u_read.u_base_packer.g_base.buffer[442]/CLK``, 327.9 ps) and ``plane_word[972]/CLK``
+(241.5 ps). Timing both clock paths on sign-off's SS extraction without derates shows why: the
+packer register hangs behind ``g_entry[6].u_gate`` on ``clkbuf_leaf_67`` (four stock levels below
+the trunk) with a buffer after the gate, 268.3 ps from the pin, while the plane-word register
+hangs behind ``u_plane_lane[15].u_lane_gate`` on ``clock_lift_18`` (second level) with a trim
+buffer, 202.1 ps. The clock-pin slew repair's buffers are on neither path. It was not repaired.
 
 Worst paths
 -----------
@@ -153,4 +157,4 @@ Not run or not checked
 ----------------------
 
 - The routed repair of setup and hold (run e2) is not in r6's final database.
-- The cause of the 86.3 ps skew was not traced.
+- The 86.3 ps skew was traced to the two branches above but not repaired.

@@ -72,9 +72,10 @@ Open:
   resizes and 86 hold buffers), but its detailed route leaves about a thousand spacing markers on
   M1 and M2 beside the new cells through its second iteration (run e2), so the final stage reads
   the detailed route.
-- Clock skew at SS, 86.3 ps against the specification's 80 ps (own check, r6). r5 gave 76.0 ps;
-  r6 is the first routed tree with the clock-pin slew repair, whose buffers are the likely cause.
-  Not yet traced.
+- Clock skew at SS, 86.3 ps against the specification's 80 ps (own check, r6; r5 gave 76.0 ps).
+  The latest registers sit behind the base packer's entry gates, which hang from a leaf buffer
+  with one more buffer after the gate, and the earliest behind the plane lanes' gates, which
+  hang from a lift buffer two levels higher. Not yet repaired.
 - The detailed route takes 1 h 28 min (r6). At global route no spread of the placement beat the
   current density (run p5); the M2 hot spot is the read crossbar.
 - Release 1.0 has not been made: it waits for SIGNOFF PASS.
