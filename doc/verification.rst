@@ -387,6 +387,11 @@ check fails (insertion 460.2 ps, skew 96.3 ps).
        with ``fabric_clk`` moved by the specification's allowed skew each way, and a crossing
        is found
      - a skew of 6 ns, over the allowed one (``make test-scan-skew``)
+   * - ``scripts/integration_tables.py``
+     - every run figure of the integration notes is read from the build folder, or the tables
+       are not written
+     - an empty folder, and an abstract check with its FF input table removed
+       (``make test-integration-tables``, part of ``make test``)
 
 Not covered
 -----------

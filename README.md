@@ -99,8 +99,8 @@ The test command, which CI runs:
 It runs the cell-audit self-test, the four-state reset check in Icarus
 (`scripts/reset_xcheck.sh`), `signoff run signoff/lse.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement and scan with the floorplan checks (`make ci-flow`),
-`signoff run --early` on the placed database, and the self-tests of the own target checks
-(`make test-checks`). The release run rebuilds everything from a clean checkout and runs the full
+`signoff run --early` on the placed database, the self-tests of the own target checks
+(`make test-checks`) and the bad-input cases of the integration tables (`make test-integration-tables`). The release run rebuilds everything from a clean checkout and runs the full
 sign-off, every own check and the views:
 
     make -k signoff
@@ -121,6 +121,7 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 | `make scan-skew`, `make test-scan-skew` | shift timing across the clock boundary with `fabric_clk` moved by the allowed skew |
 | `make ir-drop`, `make test-ir-drop` | static IR drop at the bump feed points, on the final database |
 | `make signoff-run` | `signoff run signoff/lse.toml --record` on the final database and GDS |
+| `make integration-tables RUN_NAME=NAME` | `doc/integration_tables.rst`, the run figures of the integration notes, from the build folder |
 | `make views` | under `build/lse/views`: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty model per corner, pin table `lse_pins.csv` and the abstract check `abstract_check.rst` |
 
 A stage reruns only when the content of its inputs changes. `THREADS` (default 8) pins the thread
