@@ -39,15 +39,15 @@ ROUTE_END_ITERATION ?= 64
 MAX_OVERFLOW ?= 0
 ROUTE_STOP_WNS ?= -100
 
-# Routed repair, in ps
-ECO_SETUP_MARGIN ?= 2
-ECO_HOLD_MARGIN ?= 2
+# Routed repair, in ps. The repair's detailed route runs again from the
+# guides and moves wires of nets that the repair did not touch, so each
+# margin leaves room for that drift.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 8
 
 # Finishing. FINAL_FROM names the stage whose database is filled and
-# streamed. It stays on the detailed route, because the routed repair's own
-# route leaves about a thousand spacing markers on M1 and M2 beside the new
-# cells that its later iterations do not mend (run e2).
-FINAL_FROM ?= $(ROUTE_DIR)
+# streamed: the routed repair.
+FINAL_FROM ?= $(ECO_DIR)
 FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 export TREE_BUFFERS CTS_DIR GROUTE_DIR ROUTE_DIR ECO_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS

@@ -6,11 +6,9 @@ set start_time [clock seconds]
 set flow_dir [file normalize [file dirname [info script]]]
 
 # GUIDES
-# The fresh global route below replaces every net's guides, so the wired
-# nets get their routed guides back before the detailed route, which can
-# then rip them up where it must. With or without them, about a thousand
-# spacing markers on M1 and M2 beside the new cells stayed through the
-# second iteration on r6 (run e2).
+# The fresh global route below replaces every net's guides, so the nets
+# whose pins stay as they were get their routed guides back before the
+# detailed route.
 proc guide_list {net} {
     set guides {}
     foreach guide [$net getGuides] {
@@ -38,7 +36,8 @@ if {[info exists ::env(ECO_ROUTE_INPUT)]} {
     read_db $::env(ECO_ROUTE_INPUT)
     set block [ord::get_db_block]
     set_thread_count $::env(THREADS)
-    detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 5 \
+        -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
     set channel [open $out_dir/route_result.txt w]
     puts $channel "[detailed_route_num_drvs] [peak_memory_gb]"
     close $channel
@@ -246,9 +245,25 @@ foreach net [$block getNets] {
 }
 puts "eco: $restored wired nets get their routed guides back"
 
+# FULL DETAILED ROUTE
+# Routed around the old wires, the repair's nets left about 1,200 spacing
+# markers on M1 and M2 after the first iteration and 1,060 most of the way
+# through the second, each iteration as long as a fresh route's (run e2).
+# Every signal net therefore loses its wires and keeps its guides, the
+# routed ones where its pins are unchanged, and the detailed route runs from
+# the guides as in the route stage, whose iterations converged on them.
+# Where no net changed, the wires stay.
+set unwired 0
+foreach net [$block getNets] {
+    if {$destroyed > 0 && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+}
+puts "eco: $unwired more nets lose their wires for the full detailed route"
+
 # NETS WITHOUT WIRES
-# The repair itself strips the wires of some nets whose pins stay as they
-# were, and those are routed too.
+# Every net with two pins or more needs guides for the detailed route.
 set rerouted {}
 set unguided {}
 foreach net [$block getNets] {
