@@ -252,15 +252,24 @@ puts "eco: $restored wired nets get their routed guides back"
 # Every signal net therefore loses its wires and keeps its guides, the
 # routed ones where its pins are unchanged, and the detailed route runs from
 # the guides as in the route stage, whose iterations converged on them.
-# Where no net changed, the wires stay.
+# The repair strips the wires of the nets it changes itself, so the signature
+# count above stays at zero; a net of two pins or more without wires is the
+# sign of a change. Where no net changed, the wires stay.
+set changed $destroyed
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr changed
+    }
+}
 set unwired 0
 foreach net [$block getNets] {
-    if {$destroyed > 0 && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {$changed > 0 && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr unwired
     }
 }
-puts "eco: $unwired more nets lose their wires for the full detailed route"
+puts "eco: $changed nets changed, $unwired more nets lose their wires for the full detailed route"
 
 # NETS WITHOUT WIRES
 # Every net with two pins or more needs guides for the detailed route.
