@@ -148,30 +148,44 @@ steps are:
 - The routed database is extracted with the platform's rules in a session of its own, because
   extraction reorders the wires of every net in the database it runs on, and the router then
   reported 868,466 markers (run e1).
+- Clock skew trim on the extracted parasitics at SS: every core register more than
+  ``ECO_SKEW_TARGET`` (70 ps, 10 ps inside the specification's 80 ps) ahead of the latest is
+  followed up the tree to the highest buffer, inverter or gate below which every register is
+  early, and that cell gets ``TRIM_BUFFER`` delay buffers ahead of its clock input, one per
+  whole ``TRIM_STEP`` (25 ps) of lead, at least one, never so many that the branch's latest
+  register would pass the latest. A branch that also clocks a macro is left alone; where a leaf
+  also clocks later registers the buffers go on the early registers' pins. The buffers are made
+  in the database, because ``insert_buffer`` legalizes with a detailed placer that is not set
+  up in this session and crashed (``pointOffMacro``). On r6 this found plane lane 15's gate
+  behind its lift buffer (64 registers at 241.5 to 244.6 ps) and one register behind a leaf
+  at 247.4 ps, against a latest of 327.9 ps.
 - A fresh global route replaces the routed database's guides, which do not join every pin of
   some nets. The resizer stops on such a net with RSZ-0074 (run e2).
 - With the SPEF read at both corners, setup at SS in functional mode is repaired by sizing and
   threshold-voltage swaps alone, and hold at FF in both modes by buffers, with margins of
-  ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (2 ps). Rebuffering and design-rule repair are
-  left out, because they build their trees from the global routes and stop on the same nets.
+  ``ECO_SETUP_MARGIN`` (10 ps) and ``ECO_HOLD_MARGIN`` (8 ps). The margins leave room for the
+  drift of the full detailed route below. Rebuffering and design-rule repair are left out,
+  because they build their trees from the global routes and stop on the same nets.
 - Every cell that keeps its size is locked while the new cells are legalized.
-- An incremental global route gives the changed nets their guides, and every other wired net
-  gets its routed guides back, so that the router can rip it up to mend a marker beside a new
-  cell.
+- An incremental global route gives the changed nets their guides, and every net whose pins
+  stay as they were gets its routed guides back.
+- If the repair changed any net (the repair strips the wires of the nets it changes, so a net
+  of two pins or more without wires is the sign), every signal net loses its wires and the
+  detailed route runs from the guides, as in the route stage. Routed around the old wires, the
+  repair's nets had left about 1,200 spacing markers on M1 and M2 after the first iteration and
+  1,060 most of the way through the second, each iteration as long as a fresh route's (run e2).
 - The detailed route runs in a session of its own. A net whose pin loses its access point
   (DRT-1231) loses its wires and the route is run again, up to three times.
 - The repaired database is extracted again, and ``summary.txt`` gives both modes before and
   after.
 
-With nothing to repair the stage passes the routed database on. On r6 the repair met setup and
-hold, but its detailed route left about a thousand spacing markers on M1 and M2 beside the new
-cells through its second iteration (run e2), so the stage is not yet usable and the final stage
-reads the detailed route.
+With nothing to repair the stage passes the routed database on. The final stage reads the
+routed repair's database (``FINAL_FROM``).
 
 Fill and stream
 ---------------
 
-The final stage reads the database of ``FINAL_FROM`` (the detailed route's) and fills every row with FILLERxp5 and FILLER cells of all three threshold
+The final stage reads the database of ``FINAL_FROM`` (the routed repair's) and fills every row with FILLERxp5 and FILLER cells of all three threshold
 voltages. The filler placer needs a filler of each implant type that occurs in a row, so a
 single flavour is not enough. It then runs ``global_connect`` and writes ``lse.odb``,
 ``lse.def`` and the netlist ``lse.v``.

@@ -143,22 +143,197 @@ foreach inst [$block getInsts] {
     dict set footprints [$inst getName] [list [$master getWidth] [$master getHeight]]
 }
 
+# CLOCK SKEW TRIM
+# On r6's extraction at SS the core registers' clock arrivals spread from
+# 241.5 to 327.9 ps, 86.3 ps against the specification's 80. The early end
+# was one branch: plane lane 15's gate, fed by a lift buffer, clocked its 64
+# registers at 241 to 245 ps, and the next was a single register behind a
+# trim buffer at 247.4 ps; every other register came at 260 ps or later.
+# Each early register (more than ECO_SKEW_TARGET ps ahead of the latest) is
+# followed up the tree to the highest cell below which every register is
+# early, and that cell gets delay buffers ahead of its clock input, enough
+# at ECO_TRIM_STEP ps each to cover its lead on the target, never so many
+# that its latest register would pass the latest. One TRIM_BUFFER ahead of
+# a single load moved plane lane 15 by 12.1 ps on r6 (global-route
+# estimates for the new nets). A branch that also clocks a macro is not
+# moved. Where a leaf also clocks later registers, the buffers go on the
+# early registers' own pins. The trim runs on the extracted parasitics,
+# before the global route, so that the new nets get estimates like every
+# net the repair changes, and setup and hold repair then time the moved
+# branches.
+proc clock_loads {cell} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+            lappend loads $load
+        }
+    }
+    return $loads
+}
+
+# Every register clock pin below a clock buffer, inverter or gate, and
+# whether a macro is among them.
+proc registers_below {cell} {
+    global below
+    set name [get_full_name $cell]
+    if {[info exists below($name)]} {
+        return $below($name)
+    }
+    set pins {}
+    set macro 0
+    foreach load [clock_loads $cell] {
+        set load_cell [get_cells -of_objects $load]
+        if {[get_property $load_cell ref_name] in $::macro_masters} {
+            set macro 1
+        } elseif {[dict exists $::clock_arrival [get_full_name $load]]} {
+            lappend pins [get_full_name $load]
+        } elseif {[clock_cell $load_cell]} {
+            lassign [registers_below $load_cell] load_pins load_macro
+            lappend pins {*}$load_pins
+            set macro [expr {$macro || $load_macro}]
+        }
+    }
+    set below($name) [list $pins $macro]
+    return $below($name)
+}
+
+proc core_arrival_range {} {
+    set values [lmap pin [get_pins -quiet -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
+        expr {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters ? [continue] : [get_property $pin arrival_max_rise]}
+    }]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc clock_cell {cell} {
+    set library_cell [get_lib_cells -of_objects $cell]
+    return [expr {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]
+        || [regexp {^ICG} [get_property $cell ref_name]]}]
+}
+
+proc clock_input {cell} {
+    return [get_pins -of_objects $cell -filter "direction==input && lib_pin_name==[expr {[regexp {^ICG} [get_property $cell ref_name]] ? "CLK" : "A"}]"]
+}
+
+proc trim_clock_skew {} {
+    global below clock_arrival
+    array unset below
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(TRIM_BUFFER)]
+    set arrival [dict create]
+    set object [dict create]
+    foreach pin [get_pins -quiet -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} {
+            dict set arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+            dict set object [get_full_name $pin] $pin
+        }
+    }
+    set clock_arrival $arrival
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
+    set threshold [expr {$latest - $::env(ECO_SKEW_TARGET)}]
+    puts [format "eco: core register clock arrivals %.1f to %.1f ps at SS, skew %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+    set early [dict filter $arrival value *]
+    dict for {name value} $arrival {
+        if {$value >= $threshold} {
+            dict unset early $name
+        }
+    }
+    # The highest branch of each early register.
+    set branches [dict create]
+    set done [dict create]
+    foreach name [dict keys $early] {
+        if {[dict exists $done $name]} {
+            continue
+        }
+        set pin [dict get $object $name]
+        set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        set top ""
+        while {$cell ne "" && [clock_cell $cell]} {
+            lassign [registers_below $cell] pins macro
+            if {$macro || [llength [lmap p $pins {expr {[dict exists $early $p] ? [continue] : $p}}]] > 0} {
+                break
+            }
+            set top $cell
+            set input [clock_input $cell]
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+            set cell [expr {[llength $driver] == 1 ? [get_cells -of_objects $driver] : ""}]
+        }
+        if {$top ne ""} {
+            set pins [lindex [registers_below $top] 0]
+            dict set branches [get_full_name $top] [list [clock_input $top] $pins]
+        } else {
+            # A leaf that also clocks later registers: the early pins of
+            # this net form one branch.
+            set net [get_nets -of_objects $pin]
+            set pins [lmap p [get_pins -of_objects $net -filter "direction==input"] {
+                expr {[dict exists $early [get_full_name $p]] ? [get_full_name $p] : [continue]}
+            }]
+            dict set branches "net [get_full_name $net]" [list [lmap p $pins {dict get $object $p}] $pins]
+        }
+        foreach p $pins {
+            dict set done $p 1
+        }
+    }
+    set trimmed 0
+    dict for {branch entry} $branches {
+        lassign $entry targets pins
+        set values [lmap p $pins {dict get $arrival $p}]
+        set lead [expr {$threshold - [tcl::mathfunc::min {*}$values]}]
+        set room [expr {$latest - [tcl::mathfunc::max {*}$values]}]
+        set count [expr {max(1, int(ceil($lead / $::env(ECO_TRIM_STEP))))}]
+        while {$count > 1 && $count * $::env(ECO_TRIM_STEP) > $room} {
+            incr count -1
+        }
+        # insert_buffer legalizes its buffer with the detailed placer, which
+        # is not set up in this session (a crash in pointOffMacro), so the
+        # buffers are made in the database, placed on the first target, and
+        # legalized with the other new cells below.
+        set iterms [lmap target $targets {sta::sta_to_db_pin $target}]
+        lassign [[[lindex $iterms 0] getInst] getLocation] x y
+        for {set step 0} {$step < $count} {incr step} {
+            set old_net [[lindex $iterms 0] getNet]
+            set buffer [odb::dbInst_create $block $master eco_clock_trim_$trimmed]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $old_net
+            set net [odb::dbNet_create $block eco_clock_trim_${trimmed}_net]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            set iterms [list [$buffer findITerm A]]
+            incr trimmed
+        }
+        puts [format "eco: %s, %d registers at %.1f to %.1f ps, %d trim buffers" $branch [llength $pins] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $count]
+    }
+    return $trimmed
+}
+load_mode func $out_dir/before.spef
+set clock_trims [trim_clock_skew]
+puts "eco: $clock_trims clock trim buffers"
+
 # REPAIR
 # Setup at the slow corner in functional mode, hold at the fast corner in
 # both modes, on extracted parasitics for the nets that stay as they are.
 # The routed database's guides do not join every pin of each net, and the
 # resizer stops on such a net once they are loaded (RSZ-0074 on an 81-pin
-# placement buffer net in run r5). A fresh global route replaces them, and
-# the nets that the repair changes are timed on its estimates, while the
-# SPEF read next stands for every other net. Even the fresh routes miss a
-# pin of a few nets, and rebuffering and design-rule repair build trees from
-# them (RSZ-0074 again when repair_design was tried on r5), so setup is
-# repaired by sizing alone.
+# placement buffer net in run r5). A fresh global route replaces them for
+# the incremental route below, but even the fresh routes miss a pin of a
+# few nets: sizing the driver of that 81-pin net stopped the repair with
+# RSZ-0074 again on r6 once the clock trim had moved its paths. The nets that
+# the repair changes are therefore timed on placement estimates, which need
+# no routes, while the SPEF read next stands for every other net.
+# Rebuffering and design-rule repair stopped on the same nets on r5, so
+# setup is repaired by sizing alone.
 remove_fillers
 global_route -congestion_report_file $out_dir/congestion_before.rpt
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 load_mode func $out_dir/before.spef
+puts [format "eco: core register clock arrivals %.1f to %.1f ps at SS after the trim, its nets on estimates" {*}[core_arrival_range]]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks fabric_clk]
