@@ -1,4 +1,5 @@
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/routed.tcl
 
 set out_dir $::env(ECO_DIR)
 file mkdir $out_dir
@@ -96,24 +97,6 @@ proc extract_database {database spef} {
 # open issue, so it is suppressed here to keep the stage's log check to
 # missing SDC objects.
 suppress_message STA 1652
-
-# A load set after the SPEF is only timed right once the SPEF is read again.
-proc load_mode {mode spef} {
-    set ::free_scan_enable [expr {$mode eq "shift"}]
-    read_sdc $::env(SDC_[string toupper $mode])
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-}
-
-proc mode_slack {mode spef} {
-    load_mode $mode $spef
-    set figures {}
-    foreach clock {core_clk fabric_clk} {
-        dict set figures $clock setup [clock_slack $clock max slow]
-        dict set figures $clock hold [clock_slack $clock min fast]
-    }
-    return $figures
-}
 
 extract_database $::env(ROUTE_DIR)/lse.odb $out_dir/before.spef
 set before [dict create func [mode_slack func $out_dir/before.spef] shift [mode_slack shift $out_dir/before.spef]]
@@ -518,15 +501,7 @@ set after [dict create func [mode_slack func $out_dir/after.spef] shift [mode_sl
 lassign [cell_figures $block] cells cell_area slvt
 set summary [open $out_dir/summary.txt w]
 puts $summary "stage eco, extracted parasitics, $added cells added, [llength $rerouted] nets rerouted"
-foreach mode {func shift} {
-    foreach clock {core_clk fabric_clk} {
-        foreach {check corner} {setup SS hold FF} {
-            puts $summary [format "%-6s %-11s %-5s %s  wns %s ps  tns %s ps  failing %s (before: wns %s, tns %s)" \
-                $mode $clock $check $corner {*}[dict get $after $mode $clock $check] \
-                {*}[lrange [dict get $before $mode $clock $check] 0 1]]
-        }
-    }
-}
+put_slack_summary $summary $before $after
 puts $summary "drc         $violations router violations"
 puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
 puts $summary "run time    [expr {[clock seconds] - $start_time}] s, peak memory [peak_memory_gb] GB, [format %.1f $route_memory] GB in the route session"
