@@ -179,13 +179,42 @@ steps are:
 - The repaired database is extracted again, and ``summary.txt`` gives both modes before and
   after.
 
-With nothing to repair the stage passes the routed database on. The final stage reads the
-routed repair's database (``FINAL_FROM``).
+With nothing to repair the stage passes the routed database on.
+
+On r7 (without the clock skew trim, which came later) the repair met setup at +10.6 ps and hold
+at +8.0 ps on its estimates, and the full detailed route converged (0 markers after the fifth
+iteration), but the routed paths moved by up to 13 ps: setup -2.55 ps (3 endpoints) and hold
+-3.73 ps (2 endpoints) on the repair's own extraction, the same figures as sign-off's. The
+margins above do not cover that; the swap stage below closes the rest.
+
+Threshold-voltage swaps
+-----------------------
+
+A cell's LVT, RVT and SLVT flavours share footprint and pins, so a swap keeps every wire and the
+routed repair's extraction (``after.spef``) still holds. ``flow/swap.tcl``:
+
+- runs a global route first, because a swap marks the cell's nets dirty for the global router,
+  which crashes in ``addDirtyNet`` when it holds no routes; no net is routed again;
+- tries each cell of a failing setup path (SS, functional mode, ``SWAP_SETUP_MARGIN``, 3 ps) in
+  a faster flavour, the one with the most hold slack first, and keeps it only where the
+  endpoint's setup slack rises and the cell's hold slack stays at ``SWAP_HOLD_MARGIN``. The
+  resizer's own ``vt_swap`` move was tried first and strips the wires of the swapped cell's
+  nets: on r7 its six swaps left 18 nets open at sign-off (LVS and parasitics failed);
+- tries each cell of a failing hold path (``SWAP_HOLD_MARGIN``, 2 ps) in a slower flavour, the
+  one with the most setup slack first, and keeps it only where the endpoint's hold slack rises
+  and the cell's setup slack in functional mode stays at ``SWAP_SETUP_MARGIN``; banned cells
+  are never chosen;
+- stops with an error if any cell changed footprint or is new, or any net lost its wires,
+  writes the database and reports both modes before and after on the same extraction.
+
+On r7 six cells went to faster flavours (setup -2.55 to +3.31 ps) and five registers went from
+LVT to RVT (hold -3.73 to +2.53 ps in both modes). The final stage reads this stage's database
+(``FINAL_FROM``).
 
 Fill and stream
 ---------------
 
-The final stage reads the database of ``FINAL_FROM`` (the routed repair's) and fills every row with FILLERxp5 and FILLER cells of all three threshold
+The final stage reads the database of ``FINAL_FROM`` (the swap stage's) and fills every row with FILLERxp5 and FILLER cells of all three threshold
 voltages. The filler placer needs a filler of each implant type that occurs in a row, so a
 single flavour is not enough. It then runs ``global_connect`` and writes ``lse.odb``,
 ``lse.def`` and the netlist ``lse.v``.
