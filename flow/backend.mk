@@ -3,6 +3,7 @@ CTS_DIR ?= $(BUILD)/cts
 GROUTE_DIR ?= $(BUILD)/groute
 ROUTE_DIR ?= $(BUILD)/route
 ECO_DIR ?= $(BUILD)/eco
+SWAP_DIR ?= $(BUILD)/swap
 FINAL_DIR ?= $(BUILD)/final
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
@@ -45,14 +46,21 @@ ROUTE_STOP_WNS ?= -100
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 8
 
+# Threshold-voltage swaps on the routed repair, in ps, and the most rounds
+# over the failing hold endpoints in each mode.
+SWAP_SETUP_MARGIN ?= 3
+SWAP_HOLD_MARGIN ?= 2
+SWAP_ROUNDS ?= 20
+
 # Finishing. FINAL_FROM names the stage whose database is filled and
-# streamed: the routed repair.
-FINAL_FROM ?= $(ECO_DIR)
+# streamed: the swaps on the routed repair.
+FINAL_FROM ?= $(SWAP_DIR)
 FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-export TREE_BUFFERS CTS_DIR GROUTE_DIR ROUTE_DIR ECO_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
+export TREE_BUFFERS CTS_DIR GROUTE_DIR ROUTE_DIR ECO_DIR SWAP_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
 export SRAM_CLOCK_BUFFER FABRIC_DELAY_BUFFER FABRIC_DELAY_STEP TRIM_BUFFER TRIM_WINDOW TRIM_STEP CLOCK_SLEW_TARGET CLOCK_SLEW_BUFFER
 export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export SWAP_SETUP_MARGIN SWAP_HOLD_MARGIN SWAP_ROUNDS BANNED_FILE
 export ROUTE_ADJUSTMENT ROUTE_END_ITERATION MAX_OVERFLOW ROUTE_STOP_WNS FINAL_FROM FILL_CELLS
 
 CTS_SETTINGS := $(TREE_BUFFERS) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(TRUNK_BUFFER) $(TRUNK_STAGE) $(CTS_OPTIONS) \
@@ -64,6 +72,8 @@ GROUTE_SETTINGS := $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) 
 ROUTE_SETTINGS := $(ROUTE_END_ITERATION) $(THREADS)
 ECO_SETTINGS := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
 	$(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_END_ITERATION) $(THREADS)
+SWAP_SETTINGS := $(SWAP_SETUP_MARGIN) $(SWAP_HOLD_MARGIN) $(SWAP_ROUNDS) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
+	$(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(THREADS)
 FINAL_SETTINGS := $(FILL_CELLS)
 
 # CLOCK TREE
@@ -119,6 +129,16 @@ $(ECO_DIR)/lse.odb: $(ECO_DIR)/inputs.sha
 	$(call run_openroad,$(ECO_DIR)/eco.log) flow/eco.tcl
 	! grep -E 'STA-[0-9]+\].* not found' $(ECO_DIR)/eco.log
 
+# THRESHOLD-VOLTAGE SWAPS ON THE ROUTED REPAIR
+# Footprint-preserving swaps only, on the routed repair's own extraction.
+$(SWAP_DIR)/inputs.sha: $(ECO_DIR)/lse.odb FORCE
+	$(call fingerprint,$(SWAP_DIR),flow/common.tcl flow/backend.tcl flow/routed.tcl flow/swap.tcl \
+		$(ECO_DIR)/lse.odb $(ECO_DIR)/after.spef $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE_FILE) $(BANNED_FILE),$(SWAP_SETTINGS))
+
+$(SWAP_DIR)/lse.odb: $(SWAP_DIR)/inputs.sha
+	$(call run_openroad,$(SWAP_DIR)/swap.log) flow/swap.tcl
+	! grep -E 'STA-[0-9]+\].* not found' $(SWAP_DIR)/swap.log
+
 # FILL, NETLIST AND STREAM
 $(FINAL_DIR)/inputs.sha: $(FINAL_FROM)/lse.odb FORCE
 	$(call fingerprint,$(FINAL_DIR),flow/common.tcl flow/backend.tcl flow/finish.tcl \
@@ -148,9 +168,10 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/lse.odb flow/layout_image.py
 
 # The routed repair's database is audited when the final stage reads it.
 AUDIT_FILES += $(CTS_DIR)/lse.odb $(GROUTE_DIR)/lse.odb $(ROUTE_DIR)/lse.odb $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds
-AUDIT_FILES += $(if $(filter $(ECO_DIR),$(FINAL_FROM)),$(ECO_DIR)/lse.odb)
+AUDIT_FILES += $(if $(filter $(ECO_DIR) $(SWAP_DIR),$(FINAL_FROM)),$(ECO_DIR)/lse.odb)
+AUDIT_FILES += $(if $(filter $(SWAP_DIR),$(FINAL_FROM)),$(SWAP_DIR)/lse.odb)
 
-.PHONY: cts groute route eco final signoff-timing
+.PHONY: cts groute route eco swap final signoff-timing
 cts: $(CTS_DIR)/lse.odb $(CTS_DIR)/clock.rpt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
 	cat $(CTS_DIR)/summary.txt $(CTS_DIR)/timing_func.rpt $(CTS_DIR)/timing_shift.rpt
 groute: $(GROUTE_DIR)/lse.odb
@@ -163,6 +184,8 @@ route: $(ROUTE_DIR)/lse.odb
 eco: $(ECO_DIR)/lse.odb
 	cat $(ECO_DIR)/summary.txt
 	grep -qE '^drc +0 ' $(ECO_DIR)/summary.txt
+swap: $(SWAP_DIR)/lse.odb
+	cat $(SWAP_DIR)/summary.txt
 final: $(FINAL_DIR)/lse.odb $(FINAL_DIR)/lse.gds $(FINAL_DIR)/audit.txt $(FINAL_DIR)/layout.png \
 	$(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_shift.rpt
 	cat $(FINAL_DIR)/summary.txt $(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_shift.rpt
