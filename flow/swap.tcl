@@ -25,6 +25,12 @@ set channel [open $::env(BANNED_FILE)]
 set banned [split [string trim [read $channel]] \n]
 close $channel
 
+set wired {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        lappend wired $net
+    }
+}
 set footprints [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -48,38 +54,30 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 global_route -allow_congestion
 global_route -start_incremental
 
-# SETUP
-# Swaps to faster flavours only, by the resizer, at the slow corner in
-# functional mode. The resizer wants estimates for the nets it touches; the
-# SPEF read after them stands for every net, since no wire changes.
-estimate_parasitics -placement
-load_mode func $spef
-repair_timing -setup -sequence vt_swap -setup_margin $::env(SWAP_SETUP_MARGIN) -repair_tns 100 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -skip_size_down \
-    -skip_last_gasp
-
-# HOLD
-# The resizer mends hold with buffers only. Here each cell on a failing
-# path is tried in a slower flavour, the one with the most setup slack
-# first, and kept only if the endpoint's hold slack rises and the cell's
-# worst setup slack at the slow corner stays at SWAP_SETUP_MARGIN or more.
-# Both modes are judged with the functional SDC for setup; shift mode's
-# hold paths are the functional ones plus the scan paths, which have
-# nanoseconds of setup slack in either mode.
-proc slower_master {inst} {
+# The next flavour in one direction, or "" where there is none or it is
+# banned.
+proc flavour_master {inst steps} {
     global banned
     set name [[$inst getMaster] getName]
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    foreach {from to} $steps {
         if {[string match *$from $name]} {
-            set slower [string range $name 0 end-[string length $from]]$to
-            set master [[ord::get_db] findMaster $slower]
-            if {$master eq "NULL" || $slower in $banned} {
+            set other [string range $name 0 end-[string length $from]]$to
+            set master [[ord::get_db] findMaster $other]
+            if {$master eq "NULL" || $other in $banned} {
                 return ""
             }
             return $master
         }
     }
     return ""
+}
+
+proc slower_master {inst} {
+    return [flavour_master $inst {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
+}
+
+proc faster_master {inst} {
+    return [flavour_master $inst {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
 }
 
 proc hold_slack {pin} {
@@ -90,8 +88,81 @@ proc setup_slack {pin} {
     return [get_property $pin slack_max]
 }
 
-set swaps 0
 set tried [dict create]
+# SETUP
+# The resizer's own swap (repair_timing -sequence vt_swap) strips the wires
+# of the nets on the cell it swaps (r7: 18 nets of six cells, opens at
+# sign-off), so setup is swapped here too: each cell of a failing path at
+# the slow corner in functional mode is tried in a faster flavour, the one
+# with the most hold slack first, and kept only if the endpoint's setup
+# slack rises and the cell's hold slack stays at SWAP_HOLD_MARGIN or more.
+load_mode func $spef
+set setup_swaps 0
+for {set round 0} {$round < $::env(SWAP_ROUNDS)} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::env(SWAP_SETUP_MARGIN)]
+    if {[llength $ends] == 0} {
+        break
+    }
+    set failing {}
+    foreach end $ends {
+        set path [$end path]
+        set pins {}
+        foreach pin [$path pins] {
+            if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+                lappend pins $pin
+            }
+        }
+        lappend failing [list [$path pin] $pins]
+    }
+    set changed 0
+    foreach item $failing {
+        lassign $item endpoint pins
+        set start_slack [setup_slack $endpoint]
+        if {$start_slack >= $::env(SWAP_SETUP_MARGIN)} {
+            continue
+        }
+        set ranked {}
+        foreach pin $pins {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {![dict exists $tried [$inst getName]] && [faster_master $inst] ne ""} {
+                lappend ranked [list $inst $pin [hold_slack $pin]]
+            }
+        }
+        foreach candidate [lsort -real -decreasing -index 2 $ranked] {
+            lassign $candidate inst pin slack
+            dict set tried [$inst getName] 1
+            if {$slack < $::env(SWAP_HOLD_MARGIN)} {
+                continue
+            }
+            set old [$inst getMaster]
+            $inst swapMaster [faster_master $inst]
+            if {[hold_slack $pin] >= $::env(SWAP_HOLD_MARGIN) && [setup_slack $endpoint] > $start_slack} {
+                puts [format "swap: %s %s -> %s, setup at %s %.1f -> %.1f ps" [$inst getName] \
+                    [$old getName] [[$inst getMaster] getName] [get_full_name $endpoint] \
+                    $start_slack [setup_slack $endpoint]]
+                incr setup_swaps
+                set changed 1
+                break
+            }
+            $inst swapMaster $old
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+
+
+# HOLD
+# The resizer mends hold with buffers only. Here each cell on a failing
+# path is tried in a slower flavour, the one with the most setup slack
+# first, and kept only if the endpoint's hold slack rises and the cell's
+# worst setup slack at the slow corner stays at SWAP_SETUP_MARGIN or more.
+# Both modes are judged with the functional SDC for setup; shift mode's
+# hold paths are the functional ones plus the scan paths, which have
+# nanoseconds of setup slack in either mode.
+set swaps 0
 foreach mode {func shift} {
     load_mode $mode $spef
     for {set round 0} {$round < $::env(SWAP_ROUNDS)} {incr round} {
@@ -117,6 +188,9 @@ foreach mode {func shift} {
         foreach item $failing {
             lassign $item endpoint pins
             set start_slack [hold_slack $endpoint]
+            if {$start_slack >= $::env(SWAP_HOLD_MARGIN)} {
+                continue
+            }
             set candidates {}
             foreach pin $pins {
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -172,7 +246,8 @@ foreach mode {func shift} {
     }
 }
 
-# Every cell keeps its footprint, so every wire still fits.
+# Every cell keeps its footprint, so every wire still fits, and every
+# wire is still there.
 set moved 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -184,13 +259,17 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
     error "swap: $moved cells changed footprint or are new"
 }
+set unwired [lmap net $wired {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+if {[llength $unwired] > 0} {
+    error "swap: [llength $unwired] nets lost their wires, first [lindex $unwired 0]"
+}
 write_db $out_dir/lse.odb
 
 # REPORT
 set after [dict create func [mode_slack func $spef] shift [mode_slack shift $spef]]
 lassign [cell_figures $block] cells cell_area slvt
 set summary [open $out_dir/summary.txt w]
-puts $summary "stage swap, the routed repair's extracted parasitics, $swaps hold swaps to slower flavours"
+puts $summary "stage swap, the routed repair's extracted parasitics, $setup_swaps setup swaps to faster flavours, $swaps hold swaps to slower flavours"
 put_slack_summary $summary $before $after
 puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
 puts $summary "run time    [expr {[clock seconds] - $start_time}] s, peak memory [peak_memory_gb] GB"
