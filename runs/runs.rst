@@ -198,3 +198,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 8,961 (routed)
      - ``r6_release_run.rst``
+   * - r7
+     - bb4db58 to the routed repair, a68c8a2 after
+     - release run: routed repair and swaps, sign-off PASS and own checks
+     - +5.3 (sign-off)
+     - 0
+     - +2.5 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,010 (routed)
+     - ``r7_release_run.rst``

@@ -8,43 +8,43 @@ has a fixed size set over AHB-Lite, and three refinement layers follow byte budg
 sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block is one flat level,
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list.
 
-![Routed block, run r6](runs/routed_layout.png)
+![Routed block, run r7](runs/routed_layout.png)
 
-The picture shows the routed block of run r6: plane macros 15 to 8 along the north edge and 7 to
+The picture shows the routed block of run r7: plane macros 15 to 8 along the north edge and 7 to
 0 along the south edge in facing pairs, the size table and the count memory at the east ends, and
 the logic in the central band, densest by the east-edge pins.
 
 ## Targets and results
 
-The block is **not signed off**. The release run r6 gives SIGNOFF OPEN: 27 checks pass, and the
-only check left open is slack, with setup at SS (-20.9 ps) and hold at FF (-8.3 ps) under their
-rows in `signoff/pending`. Of the own checks, clock skew misses (86.3 ps against 80 ps). r6 was
-built with `make -k signoff` from a clean build at bc87df6 up to the detailed route, and
-continued at 1f7ee79 from the final stage on; the inputs of every stage up to the detailed route
-are the same at both commits, so make kept them. The runs table (`runs/runs.rst`) gives each
+The block is **signed off: SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels,
+faults and record not applicable) on run r7, with `signoff/pending` empty. r7 was built with
+`make -k signoff` from an empty build folder at bb4db58 through the routed repair, and continued
+at a68c8a2 (bb4db58 with the threshold-voltage swap stage and the pending rows removed) from the
+swap stage on; `runs/r7_release_run.rst` gives every part. Of the own checks, clock skew still
+misses: 82.4 ps against the specification's 80 ps. The runs table (`runs/runs.rst`) gives each
 run's commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r6 |
-| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16; 52,248 routed, with the clock tree and hold buffers | r6 |
-| Banned cell instances | 0 | 0 in 7 checkpoints and the GDS | `audit_cells.py`, r6 |
-| SLVT share | at most 32% | 3.9% | `check_slvt.py`, r6 |
-| Setup, `core_clk`, func, SS | met | -20.9 ps, 4 endpoints, base packer read pointer to `m_layer0_tdata` port registers | signoff, r6 |
-| Setup, func, TT and FF | met | +140.3 ps and +202.0 ps | signoff, r6 |
-| Hold, func and shift, FF | met | -8.3 ps, 62 endpoints, `scan_in[1]` to a base packer SI pin; SS +16.5 ps, TT +4.4 ps | signoff, r6 |
-| Clock insertion delay | at most 350 ps | 327.9 ps at SS, extracted | `check_clock.tcl`, r6 |
-| Clock skew | at most 80 ps | **86.3 ps** at SS, extracted (r5: 76.0 ps) | `check_clock.tcl`, r6 |
-| Clock port skew, clock-pin slew | 50 ps, 60 ps | 44.4 ps, 48.0 ps | signoff, r6 |
-| Slew and capacitance of data pins | 320 ps, Liberty | worst 310.1 ps at FF, no pin over | signoff, r6 |
-| Port buffers | every port | every port | signoff, r6 |
-| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.15% | `check_floorplan.tcl`, r6 |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r7 |
+| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16; 52,925 routed, with the clock tree and hold buffers | r7 |
+| Banned cell instances | 0 | 0 in 9 checkpoints and the GDS | `audit_cells.py`, r7 |
+| SLVT share | at most 32% | 3.8% | `check_slvt.py`, r7 |
+| Setup, `core_clk`, func, SS | met | +5.3 ps | signoff, r7 |
+| Setup, func, TT and FF | met | +130.2 ps and +192.7 ps | signoff, r7 |
+| Hold, func and shift, FF | met | +2.5 ps; SS +24.6 ps, TT +12.5 ps | signoff, r7 |
+| Clock insertion delay | at most 350 ps | 332.6 ps at SS, extracted | `check_clock.tcl`, r7 |
+| Clock skew | at most 80 ps | **82.4 ps** at SS, extracted (r6: 86.3 ps) | `check_clock.tcl`, r7 |
+| Clock port skew, clock-pin slew | 50 ps, 60 ps | 44.5 ps, 47.4 ps | signoff, r7 |
+| Slew and capacitance of data pins | 320 ps, Liberty | worst 319.3 ps at FF (a scan-enable pin), no pin over | signoff, r7 |
+| Port buffers | every port | every port | signoff, r7 |
+| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.26% | `check_floorplan.tcl`, r7 |
 | Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r6 |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r6 |
-| Power at TT | (reported) | 103.7 mW on the sustained workload (macros 83.8 mW) | signoff, r6 |
-| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) on VDD, 1.58% on VSS | signoff, r6 |
-| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r6 |
-| Coverage, mutants | signoff's bars | pass | signoff, r6 |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r7 |
+| Power at TT | (reported) | 103.8 mW on the sustained workload (macros 83.8 mW) | signoff, r7 |
+| Static IR drop | at most 3% per rail | 1.65% (11.5 mV) | signoff, r7 |
+| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r7 |
+| Coverage, mutants | signoff's bars | pass | signoff, r7 |
 
 ## RTL freeze
 
@@ -67,28 +67,24 @@ simulation, chain order, shift skew, static IR drop), each seen to fail on a bad
 chip-integration views (`make views`, `doc/integration.rst`).
 
 Open:
-- Setup at SS (-20.9 ps, 4 endpoints) and hold at FF (-8.3 ps, 62 endpoints) on r6, each in
-  `signoff/pending`. The routed repair stage (`make eco`) meets both on r6's extraction (three
-  resizes and 86 hold buffers), but its detailed route leaves about a thousand spacing markers on
-  M1 and M2 beside the new cells through its second iteration (run e2), so the final stage reads
-  the detailed route.
-- Clock skew at SS, 86.3 ps against the specification's 80 ps (own check, r6; r5 gave 76.0 ps).
-  The latest registers sit behind the base packer's entry gates, which hang from a leaf buffer
-  with one more buffer after the gate, and the earliest behind the plane lanes' gates, which
-  hang from a lift buffer two levels higher. Not yet repaired.
-- The detailed route takes 1 h 28 min (r6). At global route no spread of the placement beat the
-  current density (run p5); the M2 hot spot is the read crossbar.
-- Release 1.0 has not been made: it waits for SIGNOFF PASS.
+- Clock skew at SS, 82.4 ps against the specification's 80 ps (own check, r7; r6 86.3 ps). The
+  earliest registers are plane lane 15's behind its lift buffer. The routed repair now trims such
+  branches (d7e9264: three buffers moved the earliest register from 241.5 to 265.9 ps on r6's
+  database, 62.0 ps of skew on estimates), but no routed run has it yet.
+- Release 1.0 has not been made: it waits for one release run from a single commit that passes
+  sign-off and the own clock skew check.
+- The detailed route takes about 1 h 29 min, and the routed repair routes the whole block again
+  (1 h 27 min, r7). At global route no spread of the placement beat the current density (run
+  p5); the M2 hot spot is the read crossbar.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
 ## Release
 
-Release 1.0 has not been made. The release run r6 (`make -k signoff`, clean build at bc87df6 to
-the detailed route, continued at 1f7ee79) gave SIGNOFF OPEN with only slack open, so
-`signoff run --release` was not run. Its record is `runs/r6_release_run.rst`. What stays open,
-with its reason, is in the status above: setup and hold, which the routed repair meets but cannot
-yet route, and the clock skew of the own check.
+Release 1.0 has not been made. Run r7 gives SIGNOFF PASS, but it spans two commits (bb4db58 to
+the routed repair, a68c8a2 from the swap stage on) and its clock skew, 82.4 ps, misses the
+specification's 80 ps in the own check, so `signoff run --release` was not run. Its record is
+`runs/r7_release_run.rst`.
 
 ## Use
 
