@@ -121,9 +121,14 @@ extraction where it needs one. The lines as printed::
     check_chain_order: PASS 16 chains in the order of build/lse/cts/scan_chains.txt
     scan_skew: PASS 7 items at a fabric_clk skew of +-4500 ps
 
-Each self-test case (bypassed chain element, swapped chain file, 6,000 ps shift skew) failed as it
-must. The static IR stand-in, the four-state reset check and the views were still running when
-this record was written, and their r7 lines are not recorded here (r6's passed).
+    ir_drop: PASS VDD worst drop 10.83 mV (1.55% of 0.700 V, limit 3%) at hold7259 (87.3450, 160.6500)
+    ir_drop: PASS VSS worst drop 10.16 mV (1.45% of 0.700 V, limit 3%) at u_plane_sram\[4\].u_macro (121.4360, 22.4160)
+    reset_xcheck: PASS no unknown control output after minimum-length resets and traffic
+
+Each self-test case (bypassed chain element, swapped chain file, 6,000 ps shift skew, corner
+feed) failed as it must. The IR stand-in again reports 75 nets without parasitics in sign-off's
+TT extraction. The views (``make views``) and the abstract check were still running when this
+record was written, and their r7 results are not recorded here (r6's passed).
 The skew runs from ``plane_word[972]/CLK`` (250.2 ps, plane lane 15's branch behind its lift
 buffer) to ``u_read.u_base_packer.g_base.buffer[408]/CLK`` (332.6 ps). The routed repair's skew
 trim (d7e9264), which delays such branches, is not in r7.
