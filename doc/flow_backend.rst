@@ -187,6 +187,15 @@ iteration), but the routed paths moved by up to 13 ps: setup -2.55 ps (3 endpoin
 -3.73 ps (2 endpoints) on the repair's own extraction, the same figures as sign-off's. The
 margins above do not cover that; the swap stage below closes the rest.
 
+On r8, the release run, the trim found the same two branches (64 registers behind lane 15's lift
+buffer at 240.6 to 243.8 ps, one behind a leaf at 247.2 ps, against a latest of 328.0 ps) and
+put three buffers in, which moved the earliest register to 265.0 ps on estimates; sign-off's
+extraction gave 64.9 ps of skew (own check), where r7 gave 82.4 ps. The repair met setup at
++13.2 ps on placement estimates with four resizes and hold at +8.0 ps with 455 buffers, but after
+the full detailed route setup read -37.10 ps (45 endpoints, all on the base layer's output
+registers) and hold +1.18 ps. The estimate missed the routed result by 50 ps on those paths,
+far beyond the setup margin; the swap stage closed them.
+
 Threshold-voltage swaps
 -----------------------
 
@@ -208,7 +217,8 @@ routed repair's extraction (``after.spef``) still holds. ``flow/swap.tcl``:
   writes the database and reports both modes before and after on the same extraction.
 
 On r7 six cells went to faster flavours (setup -2.55 to +3.31 ps) and five registers went from
-LVT to RVT (hold -3.73 to +2.53 ps in both modes). The final stage reads this stage's database
+LVT to RVT (hold -3.73 to +2.53 ps in both modes). On r8 six cells went to faster flavours
+(setup -37.10 to +3.03 ps) and one register from LVT to RVT (hold +1.18 to +2.14 ps). The final stage reads this stage's database
 (``FINAL_FROM``).
 
 Fill and stream

@@ -50,6 +50,10 @@ SPEF node that the database lacks. No view is committed.
 The timing models are written one corner per session because, with several corners loaded, the
 fast model took its clock to output from the slow corner.
 
+The three SPEF files of run r8 are the same byte for byte: sign-off's extraction gives the same
+wire parasitics at every corner (its wire capacitance figure is 87.24 pF at SS, TT and FF), and
+the corners differ in the cells' Liberty views only.
+
 Pins
 ----
 

@@ -208,3 +208,14 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 9,010 (routed)
      - ``r7_release_run.rst``
+   * - r8
+     - bb22967
+     - release run 1.0: every stage, sign-off PASS with ``--record`` and ``--release``, own checks
+       and views
+     - +3.0 (sign-off)
+     - 0
+     - +2.1 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,011 (routed)
+     - ``r8_release_run.rst``

@@ -8,43 +8,43 @@ has a fixed size set over AHB-Lite, and three refinement layers follow byte budg
 sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block is one flat level,
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list.
 
-![Routed block, run r7](runs/routed_layout.png)
+![Routed block, run r8](runs/routed_layout.png)
 
-The picture shows the routed block of run r7: plane macros 15 to 8 along the north edge and 7 to
+The picture shows the routed block of run r8: plane macros 15 to 8 along the north edge and 7 to
 0 along the south edge in facing pairs, the size table and the count memory at the east ends, and
 the logic in the central band, densest by the east-edge pins.
 
 ## Targets and results
 
 The block is **signed off: SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels,
-faults and record not applicable) on run r7, with `signoff/pending` empty. r7 was built with
-`make -k signoff` from an empty build folder at bb4db58 through the routed repair, and continued
-at a68c8a2 (bb4db58 with the threshold-voltage swap stage and the pending rows removed) from the
-swap stage on; `runs/r7_release_run.rst` gives every part. Of the own checks, clock skew still
-misses: 82.4 ps against the specification's 80 ps. The runs table (`runs/runs.rst`) gives each
-run's commits.
+faults and record not applicable) on run r8, the release run: `make -k signoff` from an empty
+build folder at one commit, bb22967, with `signoff/pending` empty. Every own check of the run
+passes, clock skew included (64.9 ps against the specification's 80 ps). `signoff run --release`
+on the same build gave SIGNOFF PASS with the release bars (29 checks pass, the record's
+figures compared). Every figure below is from r8 (`runs/r8_release_run.rst`);
+the runs table (`runs/runs.rst`) gives each run's commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r7 |
-| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16; 52,925 routed, with the clock tree and hold buffers | r7 |
-| Banned cell instances | 0 | 0 in 9 checkpoints and the GDS | `audit_cells.py`, r7 |
-| SLVT share | at most 32% | 3.8% | `check_slvt.py`, r7 |
-| Setup, `core_clk`, func, SS | met | +5.3 ps | signoff, r7 |
-| Setup, func, TT and FF | met | +130.2 ps and +192.7 ps | signoff, r7 |
-| Hold, func and shift, FF | met | +2.5 ps; SS +24.6 ps, TT +12.5 ps | signoff, r7 |
-| Clock insertion delay | at most 350 ps | 332.6 ps at SS, extracted | `check_clock.tcl`, r7 |
-| Clock skew | at most 80 ps | **82.4 ps** at SS, extracted (r6: 86.3 ps) | `check_clock.tcl`, r7 |
-| Clock port skew, clock-pin slew | 50 ps, 60 ps | 44.5 ps, 47.4 ps | signoff, r7 |
-| Slew and capacitance of data pins | 320 ps, Liberty | worst 319.3 ps at FF (a scan-enable pin), no pin over | signoff, r7 |
-| Port buffers | every port | every port | signoff, r7 |
-| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.26% | `check_floorplan.tcl`, r7 |
-| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r6 |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r7 |
-| Power at TT | (reported) | 103.8 mW on the sustained workload (macros 83.8 mW) | signoff, r7 |
-| Static IR drop | at most 3% per rail | 1.65% (11.5 mV) | signoff, r7 |
-| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r7 |
-| Coverage, mutants | signoff's bars | pass | signoff, r7 |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r8 |
+| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16; 52,934 routed, with the clock tree and hold buffers | r8 |
+| Banned cell instances | 0 | 0 in 9 checkpoints and the GDS | `audit_cells.py`, r8 |
+| SLVT share | at most 32% | 3.8% | `check_slvt.py`, r8 |
+| Setup, `core_clk`, func, SS | met | +3.0 ps | signoff, r8 |
+| Setup, func, TT and FF | met | +145.4 ps and +209.4 ps | signoff, r8 |
+| Hold, func and shift, FF | met | +2.1 ps; SS +19.4 ps, TT +8.6 ps | signoff, r8 |
+| Clock insertion delay | at most 350 ps | 328.7 ps at SS, extracted | `check_clock.tcl`, r8 |
+| Clock skew | at most 80 ps | 64.9 ps at SS, extracted (r7: 82.4 ps, before the skew trim) | `check_clock.tcl`, r8 |
+| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 26.2 ps (`fabric_clk` 65.5 ps against its own 200 ps), 47.5 ps | signoff, r8 |
+| Slew and capacitance of data pins | 320 ps, Liberty | worst 308.4 ps at FF (a scan-enable pin), no pin over | signoff, r8 |
+| Port buffers | every port | every port | signoff, r8 |
+| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.26% | `check_floorplan.tcl`, r8 |
+| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r8 |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r8 |
+| Power at TT | (reported) | 103.8 mW on the sustained workload (macros 83.8 mW) | signoff, r8 |
+| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | signoff, r8 |
+| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r8 |
+| Coverage, mutants | signoff's bars | pass | signoff, r8 |
 
 ## RTL freeze
 
@@ -60,31 +60,33 @@ failing test.
 
 Closed: the specification and interface, the RTL (frozen), the reference model and testbench with
 coverage and mutants, the four-state reset check, the cell list and its audit, constraints for
-both modes, the flow from synthesis to GDS, clock insertion, slew and capacitance, port buffers,
+both modes, the flow from synthesis to GDS, setup and hold in both modes at every corner, clock
+insertion and skew, slew and capacitance, port buffers,
 parasitics, power and static IR drop signed off by the command, DRC and routing markers, the
 own checks (cell audit, SLVT share, clock insertion, floorplan and scan chains, scan shift
 simulation, chain order, shift skew, static IR drop), each seen to fail on a bad input, and the
 chip-integration views (`make views`, `doc/integration.rst`).
 
 Open:
-- Clock skew at SS, 82.4 ps against the specification's 80 ps (own check, r7; r6 86.3 ps). The
-  earliest registers are plane lane 15's behind its lift buffer. The routed repair now trims such
-  branches (d7e9264: three buffers moved the earliest register from 241.5 to 265.9 ps on r6's
-  database, 62.0 ps of skew on estimates), but no routed run has it yet.
-- Release 1.0 has not been made: it waits for one release run from a single commit that passes
-  sign-off and the own clock skew check.
-- The detailed route takes about 1 h 29 min, and the routed repair routes the whole block again
-  (1 h 27 min, r7). At global route no spread of the placement beat the current density (run
-  p5); the M2 hot spot is the read crossbar.
+- Setup and hold margins are small: setup +3.0 ps at SS and hold +2.1 ps at FF (r8). The
+  routed repair's setup fixes, made on placement estimates (+13.2 ps there), came out at -37.1 ps
+  after the full detailed route; the swap stage's six threshold-voltage swaps closed them. The
+  repair's estimate therefore does not predict the routed result, and a rerun can land either side.
+- The detailed route takes 1 h 26 min to 2 h (r7; r8, which shared the machine with another
+  sign-off run), and the routed repair routes the whole block again (1 h 33 min, r8). At global route no spread of the placement beat the current density (run p5); the M2
+  hot spot is the read crossbar.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
 ## Release
 
-Release 1.0 has not been made. Run r7 gives SIGNOFF PASS, but it spans two commits (bb4db58 to
-the routed repair, a68c8a2 from the swap stage on) and its clock skew, 82.4 ps, misses the
-specification's 80 ps in the own check, so `signoff run --release` was not run. Its record is
-`runs/r7_release_run.rst`.
+Release 1.0 is commit bb22967, built by run r8: `make -k signoff` from an empty build folder,
+which rebuilt every result, the views included, and ran the sign-off command and every own check.
+Verdict: SIGNOFF PASS (28 checks pass), and `signoff run signoff/lse.toml --release` on the same
+build: SIGNOFF PASS, 29 checks pass. Every own check passed, and the views and the abstract
+check built. What stays open is listed under Status: thin setup and hold margins, with their
+reason, and the route time. The run's own lines are in
+`runs/r8_release_run.rst`; later commits change only documents and run records.
 
 ## Use
 
@@ -108,7 +110,7 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 |---|---|
 | `make cells` | the approved cell list and don't-use list under `build/lse/cells` |
 | `make synth` | `build/lse/synth/lse.v` |
-| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `final` | checkpoints under `build/lse/STAGE` |
+| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `swap`, `final` | checkpoints under `build/lse/STAGE` |
 | `make check-floorplan` | floorplan, pin, macro and scan-chain checks on the placed database |
 | `make audit` | banned-cell count on every checkpoint and the GDS |
 | `make check-slvt`, `make check-clock` | SLVT share and core clock insertion and skew on the final database |
@@ -121,7 +123,9 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 | `make views` | under `build/lse/views`: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty model per corner, pin table `lse_pins.csv` and the abstract check `abstract_check.rst` |
 
 A stage reruns only when the content of its inputs changes. `THREADS` (default 8) pins the thread
-count, so results repeat exactly.
+count. Placement still did not repeat exactly between runs r6, r7 and r8 at the same inputs and 8
+threads (`runs/r7_release_run.rst`, `runs/r8_release_run.rst`), so figures from a rebuild can
+differ: r7 and r8 signed off at +5.3 and +3.0 ps of setup.
 
 ## Tools
 
