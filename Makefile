@@ -54,6 +54,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(YOSYS) -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 	$(AUDIT) $(SYNTH_DIR)/lse.unchecked.v | tee $(SYNTH_DIR)/audit.txt
 	mv $(SYNTH_DIR)/lse.unchecked.v $@
+	echo "checksum    netlist $$(sha256sum $@ | cut -c1-16)" >> $(SYNTH_DIR)/cells.txt
 	cat $(SYNTH_DIR)/cells.txt
 
 synth: $(NETLIST)

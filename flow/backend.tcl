@@ -37,6 +37,13 @@ proc apply_dont_use {file} {
     return [llength $cells]
 }
 
+# CHECKPOINTS
+# A line of checksums after each step that changes the design, so that the
+# first step at which two builds part can be found.
+proc checkpoint {tag} {
+    design_checksum $::out_dir $tag
+}
+
 # REPAIR IN BOTH MODES
 # Functional mode holds scan_en low as sign-off does, and is repaired for
 # setup at the slow corner and hold at both. Shift mode then leaves scan_en
@@ -48,7 +55,9 @@ proc repair_both_modes {parasitics} {
     read_sdc $::env(SDC_FUNC)
     estimate_parasitics $parasitics
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+    checkpoint "func setup repair"
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    checkpoint "func hold repair"
     unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks fabric_clk]
     unset_path_exceptions -from [get_clocks fabric_clk] -to [get_clocks core_clk]
     set ::free_scan_enable 1
@@ -58,7 +67,9 @@ proc repair_both_modes {parasitics} {
     # the slew of its tree at the SE pins. Routed, those pins came out up to
     # 13% over the estimate (r4), hence the margin.
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+    checkpoint "shift design repair"
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    checkpoint "shift hold repair"
     set ::free_scan_enable 0
     read_sdc $::env(SDC_FUNC)
     estimate_parasitics $parasitics

@@ -32,3 +32,33 @@ proc read_timing_views {corner} {
         read_liberty $platform_dir/lib/NLDM/$macro.lib
     }
 }
+
+# CHECKSUMS
+# Builds are compared stage by stage on the netlist and DEF that a database
+# holds, never on the .odb, which can carry dates. Each call adds a line to
+# the stage's checksums.txt; the stage's own line goes into its report.
+proc file_digest {file} {
+    return [string range [lindex [exec sha256sum $file] 0] 0 15]
+}
+
+proc design_checksum {dir tag} {
+    write_verilog $dir/checksum.v
+    write_def $dir/checksum.def
+    set digests [format "netlist %s  def %s" [file_digest $dir/checksum.v] [file_digest $dir/checksum.def]]
+    file delete $dir/checksum.v $dir/checksum.def
+    set channel [open $dir/checksums.txt a]
+    puts $channel [format "%-30s %s" $tag $digests]
+    close $channel
+    return $digests
+}
+
+# The global router's routes live outside the DEF.
+proc guide_checksum {dir tag} {
+    write_guides $dir/checksum.guide
+    set digest "guides [file_digest $dir/checksum.guide]"
+    file delete $dir/checksum.guide
+    set channel [open $dir/checksums.txt a]
+    puts $channel [format "%-30s %s" $tag $digest]
+    close $channel
+    return $digest
+}

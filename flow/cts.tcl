@@ -3,6 +3,7 @@ source [file dirname [info script]]/restitch.tcl
 
 set out_dir $::env(CTS_DIR)
 file mkdir $out_dir
+file delete $out_dir/checksums.txt
 set start_time [clock seconds]
 
 read_db $::env(PLACE_DIR)/lse.odb
@@ -124,6 +125,7 @@ foreach name $trunk_names {
 create_clock -name core_clk -period 1000 [get_pins [$tap getName]/Y]
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(TREE_BUFFERS) \
     -sink_clustering_enable -dont_use_dummy_load -no_insertion_delay {*}$::env(CTS_OPTIONS)
+checkpoint "tree builder"
 
 # ROOT BUFFERS
 # The builder puts a root buffer next to the driver of every net it builds.
@@ -547,8 +549,11 @@ estimate_parasitics -placement
 report_clock_latency -clock core_clk
 report_cts
 
+checkpoint "clock tree"
+
 # SCAN RESTITCH
 restitch_chains $block $::env(SCAN_CHAINS) $out_dir/scan_chains.txt
+checkpoint "scan restitch"
 
 # TIMING REPAIR
 repair_both_modes -placement
@@ -561,6 +566,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # REPORT
+set checksum [checkpoint cts]
 estimate_parasitics -placement
 lassign [cell_figures $block] cells cell_area slvt
 set summary [open $out_dir/summary.txt w]
@@ -570,6 +576,7 @@ foreach clock {core_clk fabric_clk} {
     puts $summary [format "%-11s hold  FF  wns %s ps  tns %s ps  failing %s" $clock {*}[clock_slack $clock min fast]]
 }
 puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+puts $summary "checksum    $checksum"
 puts $summary "run time    [expr {[clock seconds] - $start_time}] s"
 close $summary
 

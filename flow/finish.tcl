@@ -2,6 +2,7 @@ source [file dirname [info script]]/backend.tcl
 
 set out_dir $::env(FINAL_DIR)
 file mkdir $out_dir
+file delete $out_dir/checksums.txt
 set start_time [clock seconds]
 
 read_db $::env(FINAL_FROM)/lse.odb
@@ -19,6 +20,7 @@ check_power_grid -net VSS
 write_db $out_dir/lse.odb
 write_def $out_dir/lse.def
 write_verilog $out_dir/lse.v
+set checksum [format "netlist %s  def %s" [file_digest $out_dir/lse.v] [file_digest $out_dir/lse.def]]
 
 # PICTURE
 # Same box format as the placement picture. Fill is left out.
@@ -73,5 +75,6 @@ puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area
 puts $summary [format "utilization %.2f %% (cells, taps and macros over the core)" \
     [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts $summary "fill        $fill cells"
+puts $summary "checksum    $checksum"
 puts $summary "run time    [expr {[clock seconds] - $start_time}] s, peak memory [peak_memory_gb] GB"
 close $summary

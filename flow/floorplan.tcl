@@ -3,6 +3,7 @@ source [file dirname [info script]]/scan.tcl
 
 set out_dir $::env(FLOORPLAN_DIR)
 file mkdir $out_dir
+file delete $out_dir/checksums.txt
 
 read_physical_views
 read_timing_views SS
@@ -383,6 +384,7 @@ foreach inst [$block getInsts] {
     }
 }
 set used [expr {$cell_area + $taps * $tap_area + $macro_area}]
+set checksum [design_checksum $out_dir floorplan]
 set report [open $out_dir/floorplan.rpt w]
 puts $report "outline        $outline_source"
 puts $report [format "die            %.3f x %.3f um" $die_width $die_height]
@@ -394,6 +396,7 @@ puts $report [format "utilization    %.1f %% now, %.1f %% after scan and growth"
     [expr {100.0 * ($used + ($cell_area + $scan_area) * $::env(CELL_GROWTH) - $cell_area) / ($core_width * $core_height)}]]
 puts $report "rows           $row_count"
 puts $report "hanging macros [lmap inst $hanging_macros {$inst getName}]"
+puts $report "checksum       $checksum"
 puts $report "\nmacro                                      orient      x_um      y_um"
 foreach inst [concat $row_macros $hanging_macros] {
     lassign [$inst getLocation] x y

@@ -2,6 +2,7 @@ source [file dirname [info script]]/backend.tcl
 
 set out_dir $::env(GROUTE_DIR)
 file mkdir $out_dir
+file delete $out_dir/checksums.txt
 set start_time [clock seconds]
 
 read_db $::env(CTS_DIR)/lse.odb
@@ -29,6 +30,8 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 set congestion_file $out_dir/congestion.rpt
 file delete $congestion_file
 global_route -congestion_iterations 50 -congestion_report_file $congestion_file -allow_congestion -verbose
+checkpoint "cts database"
+guide_checksum $out_dir "global route"
 set overflow_markers 0
 if {[file exists $congestion_file]} {
     set channel [open $congestion_file]
@@ -48,8 +51,10 @@ foreach clock {core_clk fabric_clk} {
 # The moved and added cells are rerouted incrementally.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+checkpoint "design repair"
 repair_both_modes -global_routing
 detailed_placement
+checkpoint "detailed placement"
 # The incremental update can stop on an edge whose usage underflowed
 # (GRT-0229, usage 65535, seen in r5). The whole design is then routed
 # again from the repaired placement.
@@ -62,6 +67,7 @@ if {[catch {global_route -end_incremental -congestion_report_file $out_dir/conge
         close $channel
     }
 }
+guide_checksum $out_dir "incremental global route"
 
 estimate_parasitics -global_routing
 set after {}
@@ -74,6 +80,8 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+set checksum [checkpoint groute]
+
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so this is a check only.
 set antenna_nets [check_antennas]
@@ -82,7 +90,7 @@ if {$antenna_nets eq ""} {
 }
 
 proc write_summary {file before after extra} {
-    global block overflow_markers antenna_nets start_time
+    global block overflow_markers antenna_nets start_time checksum
     lassign [cell_figures $block] cells cell_area slvt
     set summary [open $file w]
     puts $summary "stage groute, functional mode, global-route parasitics"
@@ -95,6 +103,7 @@ proc write_summary {file before after extra} {
     puts $summary "overflow    $overflow_markers congested gcells"
     puts $summary "antennas    $antenna_nets nets"
     puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+    puts $summary "checksum    $checksum"
     foreach line $extra {
         puts $summary $line
     }

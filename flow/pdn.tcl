@@ -2,6 +2,7 @@ source [file dirname [info script]]/common.tcl
 
 set out_dir $::env(PDN_DIR)
 file mkdir $out_dir
+file delete $out_dir/checksums.txt
 read_db $::env(FLOORPLAN_DIR)/lse.odb
 
 # SUPPLIES
@@ -48,5 +49,6 @@ pdngen
 # CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
+design_checksum $out_dir pdn
 
 write_db $out_dir/lse.odb

@@ -3,6 +3,7 @@ source [file dirname [info script]]/scan.tcl
 
 set out_dir $::env(PLACE_DIR)
 file mkdir $out_dir
+file delete $out_dir/checksums.txt
 set start_time [clock seconds]
 
 read_db $::env(PDN_DIR)/lse.odb
@@ -39,6 +40,7 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+design_checksum $out_dir "global placement"
 
 # SCAN STITCH
 stitch_chains $block $scan_flops $::env(SCAN_CHAINS) $out_dir/scan_chains.txt
@@ -56,6 +58,7 @@ repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 # every clock-gate enable as a false miss.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
+design_checksum $out_dir "setup repair"
 unset_case_analysis [get_ports scan_en]
 detailed_placement
 optimize_mirroring
@@ -121,6 +124,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
+set checksum [design_checksum $out_dir place]
 set report [open $out_dir/place.rpt w]
 puts $report [format "cells          %d, %.1f um2" $cells $cell_area]
 puts $report [format "taps           %.1f um2" $tap_area]
@@ -128,6 +132,7 @@ puts $report [format "macros         %.1f um2" $macro_area]
 puts $report [format "utilization    %.2f %%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts $report "scan flops     [llength $scan_flops] in $::env(SCAN_CHAINS) chains"
 puts $report "check_setup    [expr {$setup_clean ? "clean" : "unconstrained endpoints or other issues, see the log"}]"
+puts $report "checksum       $checksum"
 puts $report "run time       [expr {[clock seconds] - $start_time}] s"
 close $report
 

@@ -2,6 +2,7 @@ source [file dirname [info script]]/backend.tcl
 
 set out_dir $::env(ROUTE_DIR)
 file mkdir $out_dir
+file delete $out_dir/checksums.txt
 set start_time [clock seconds]
 
 read_db $::env(GROUTE_DIR)/lse.odb
@@ -17,11 +18,13 @@ detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 5 \
 set violations [detailed_route_num_drvs]
 check_antennas
 
+set checksum [design_checksum $out_dir route]
 lassign [cell_figures $block] cells cell_area slvt
 set summary [open $out_dir/summary.txt w]
 puts $summary "stage route"
 puts $summary "drc         $violations router violations"
 puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+puts $summary "checksum    $checksum"
 puts $summary "run time    [expr {[clock seconds] - $start_time}] s, peak memory [peak_memory_gb] GB"
 close $summary
 

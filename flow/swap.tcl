@@ -9,6 +9,7 @@ source [file dirname [info script]]/routed.tcl
 # swaps cells only, and routes nothing.
 set out_dir $::env(SWAP_DIR)
 file mkdir $out_dir
+file delete $out_dir/checksums.txt
 set start_time [clock seconds]
 set spef $::env(ECO_DIR)/after.spef
 
@@ -263,6 +264,7 @@ set unwired [lmap net $wired {expr {[$net getWire] eq "NULL" ? [$net getName] : 
 if {[llength $unwired] > 0} {
     error "swap: [llength $unwired] nets lost their wires, first [lindex $unwired 0]"
 }
+set checksum [design_checksum $out_dir swap]
 write_db $out_dir/lse.odb
 
 # REPORT
@@ -272,5 +274,6 @@ set summary [open $out_dir/summary.txt w]
 puts $summary "stage swap, the routed repair's extracted parasitics, $setup_swaps setup swaps to faster flavours, $swaps hold swaps to slower flavours"
 put_slack_summary $summary $before $after
 puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+puts $summary "checksum    $checksum"
 puts $summary "run time    [expr {[clock seconds] - $start_time}] s, peak memory [peak_memory_gb] GB"
 close $summary
