@@ -84,7 +84,7 @@ FINAL_SETTINGS := $(FILL_CELLS)
 
 # CLOCK TREE
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/lse.odb $(DONT_USE_FILE) FORCE
-	$(call fingerprint,$(CTS_DIR),flow/common.tcl flow/backend.tcl flow/cts.tcl flow/scan.tcl flow/restitch.tcl \
+	$(call fingerprint,$(CTS_DIR),flow/common.tcl flow/backend.tcl flow/cts.tcl flow/mirror.tcl flow/scan.tcl flow/restitch.tcl \
 		$(PLACE_DIR)/lse.odb $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE_FILE),$(CTS_SETTINGS))
 
 # The tree stage restitches the scan chains and writes the chain file that
@@ -92,6 +92,7 @@ $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/lse.odb $(DONT_USE_FILE) FORCE
 $(CTS_DIR)/lse.odb $(CTS_DIR)/scan_chains.txt &: $(CTS_DIR)/inputs.sha
 	$(call run_openroad,$(CTS_DIR)/cts.log) flow/cts.tcl
 	! grep -E 'STA-[0-9]+\].* not found' $(CTS_DIR)/cts.log
+	$(call mirror,$(CTS_DIR),cts,summary.txt,11)
 
 $(CTS_DIR)/clock.rpt: $(CTS_DIR)/lse.odb scripts/clock_report.tcl
 	CLOCK_DIR=$(CTS_DIR) CLOCK_BUILT=1 CLOCK_REPORT=clock.rpt \

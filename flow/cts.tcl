@@ -471,11 +471,13 @@ foreach pass {1 2} {
 puts "cts: $trimmed trim buffers, median register arrival $median ps before the last pass"
 
 detailed_placement
+checkpoint "trim legalization"
 estimate_parasitics -placement
 
 # Legalization and the trim move some gates late again.
 lift_late_gates
 detailed_placement
+checkpoint "late gates legalization"
 estimate_parasitics -placement
 puts "cts: $lifted clock gates fed from higher in the tree after the trim"
 
@@ -545,6 +547,7 @@ proc repair_clock_slew {} {
 set slew_buffers 0
 puts "cts: [repair_clock_slew] clock pins over $::env(CLOCK_SLEW_TARGET) ps of slew moved to $slew_buffers buffers"
 detailed_placement
+checkpoint "clock slew legalization"
 estimate_parasitics -placement
 report_clock_latency -clock core_clk
 report_cts
@@ -559,25 +562,23 @@ checkpoint "scan restitch"
 repair_both_modes -placement
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # REPORT
-set checksum [checkpoint cts]
+checkpoint "cts before mirroring"
 estimate_parasitics -placement
 lassign [cell_figures $block] cells cell_area slvt
 set summary [open $out_dir/summary.txt w]
-puts $summary "stage cts, functional mode, placement parasitics, clock wires on M5"
+puts $summary "stage cts, functional mode, placement parasitics before mirroring, clock wires on M5"
 foreach clock {core_clk fabric_clk} {
     puts $summary [format "%-11s setup SS  wns %s ps  tns %s ps  failing %s" $clock {*}[clock_slack $clock max slow]]
     puts $summary [format "%-11s hold  FF  wns %s ps  tns %s ps  failing %s" $clock {*}[clock_slack $clock min fast]]
 }
 puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
-puts $summary "checksum    $checksum"
 puts $summary "run time    [expr {[clock seconds] - $start_time}] s"
 close $summary
 
-write_db $out_dir/lse.odb
+write_db $out_dir/unmirrored.odb

@@ -61,7 +61,6 @@ repair_timing -setup -setup_margin 10
 design_checksum $out_dir "setup repair"
 unset_case_analysis [get_ports scan_en]
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_power_grid -net VDD
@@ -124,7 +123,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
-set checksum [design_checksum $out_dir place]
+design_checksum $out_dir "place before mirroring"
 set report [open $out_dir/place.rpt w]
 puts $report [format "cells          %d, %.1f um2" $cells $cell_area]
 puts $report [format "taps           %.1f um2" $tap_area]
@@ -132,12 +131,10 @@ puts $report [format "macros         %.1f um2" $macro_area]
 puts $report [format "utilization    %.2f %%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts $report "scan flops     [llength $scan_flops] in $::env(SCAN_CHAINS) chains"
 puts $report "check_setup    [expr {$setup_clean ? "clean" : "unconstrained endpoints or other issues, see the log"}]"
-puts $report "checksum       $checksum"
 puts $report "run time       [expr {[clock seconds] - $start_time}] s"
 close $report
 
-write_db $out_dir/lse.odb
-write_def $out_dir/lse.def
+write_db $out_dir/unmirrored.odb
 
 if {!$setup_clean} {
     puts stderr "place: check_setup found unconstrained endpoints or other setup issues"

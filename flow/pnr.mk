@@ -59,6 +59,9 @@ FLOORPLAN_SETTINGS := $(SYNC_PATTERN) $(UTILIZATION) $(CELL_GROWTH) $(CORE_WIDTH
 PLACE_SETTINGS := $(PLACE_DENSITY) $(SCAN_CHAINS) $(SYNC_PATTERN) $(PORT_BUFFER) $(SCAN_OUT_BUFFER) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS)
 run_openroad = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -log $(1) -exit
+# Usage: $(call mirror,STAGE_DIR,STAGE,REPORT,LABEL_WIDTH)
+mirror = MIRROR_DIR=$(1) MIRROR_STAGE=$(2) MIRROR_REPORT=$(1)/$(3) MIRROR_REPORT_WIDTH=$(4) \
+	$(call run_openroad,$(1)/mirror.log) flow/mirror.tcl
 
 # FLOORPLAN
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
@@ -78,12 +81,13 @@ $(PDN_DIR)/lse.odb: $(PDN_DIR)/inputs.sha
 # A constraint that matches nothing is only a warning in OpenSTA, so the
 # stage fails on any such line in its log.
 $(PLACE_DIR)/inputs.sha: $(PDN_DIR)/lse.odb $(DONT_USE_FILE) FORCE
-	$(call fingerprint,$(PLACE_DIR),flow/common.tcl flow/place.tcl flow/scan.tcl \
+	$(call fingerprint,$(PLACE_DIR),flow/common.tcl flow/place.tcl flow/mirror.tcl flow/scan.tcl \
 		$(PDN_DIR)/lse.odb $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE_FILE),$(PLACE_SETTINGS))
 
 $(PLACE_DIR)/lse.odb: $(PLACE_DIR)/inputs.sha
 	$(call run_openroad,$(PLACE_DIR)/place.log) flow/place.tcl
 	! grep -E 'STA-[0-9]+\].* not found' $(PLACE_DIR)/place.log
+	$(call mirror,$(PLACE_DIR),place,place.rpt,14)
 
 $(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/lse.odb flow/report_timing.tcl
 	TIMING_MODE=$* TIMING_DIR=$(PLACE_DIR) $(call run_openroad,$(PLACE_DIR)/timing_$*.log) flow/report_timing.tcl
