@@ -223,7 +223,8 @@ chip's driver.
 
 The limit for the tree is the specification's 350 ps of insertion delay and 80 ps of skew at SS
 (Clock tree and power). ``scripts/check_clock.tcl`` judges both on the final database with
-sign-off's SS extraction, over the core registers and without the SRAM clock pins.
+sign-off's SS extraction, over every ``core_clk`` sink, the 18 SRAM clock pins included, and
+reports the registers' own spread beside.
 
 .. include:: integration_tables.rst
    :start-after: .. clock-tree start

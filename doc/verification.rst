@@ -361,10 +361,12 @@ check fails (insertion 460.2 ps, skew 96.3 ps).
      - SLVT at most 32% of the standard cells (fill, taps and macros left out)
      - a netlist with 40% SLVT cells
    * - ``scripts/check_clock.tcl``
-     - ``core_clk`` insertion at most 350 ps and skew at most 80 ps at the core registers, at
-       SS, on the given SPEF or else on placement estimates
-     - a small placed design with six extra buffers on one register's clock pin, a resistive
-       SPEF, a stale SPEF and a placed database with no tree
+     - ``core_clk`` insertion at most 350 ps and skew at most 80 ps over every sink of the core
+       tree, the SRAM clock pins included, at SS, on the given SPEF or else on placement
+       estimates; the registers' own spread is reported beside
+     - a small placed design with six extra buffers on one register's clock pin, the same on
+       an SRAM's clock pin alone, a resistive SPEF, a stale SPEF and a placed database with no
+       tree
    * - ``scripts/check_floorplan.tcl``
      - outline 3:2, long side east-west, utilization, macros, keep-outs, pin sides and layers,
        chains balanced within 2%, routing layers

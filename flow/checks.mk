@@ -54,12 +54,16 @@ CLOCK_PLACED_ODB ?= $(PLACE_DIR)/lse.odb
 SMALL_ODB := $(CHECK_TEST_DIR)/clock_small.odb
 SKEWED_ODB := $(CHECK_TEST_DIR)/clock_skewed.odb
 SMALL_SDC := tests/cases/clock_small.sdc
+SRAM_ODB := $(CHECK_TEST_DIR)/clock_sram.odb
+SRAM_SKEWED_ODB := $(CHECK_TEST_DIR)/clock_sram_skewed.odb
 RESISTIVE_SPEF := tests/cases/clock_small_resistive.spef
 
 test-checks:
 	@mkdir -p $(CHECK_TEST_DIR)
 	GOOD_ODB=$(SMALL_ODB) SKEWED_ODB=$(SKEWED_ODB) $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
 		-exit tests/cases/clock_small.tcl > $(CHECK_TEST_DIR)/clock_small.log 2>&1
+	GOOD_ODB=$(SRAM_ODB) SKEWED_ODB=$(SRAM_SKEWED_ODB) $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
+		-exit tests/cases/clock_sram.tcl > $(CHECK_TEST_DIR)/clock_sram.log 2>&1
 
 	$(call expect_check,slvt_heavy,1,check_slvt: FAIL SLVT share over 32 % in 1 of 1 inputs,$(call check_slvt,tests/cases/slvt_heavy_netlist.v))
 	$(call expect_check,slvt_light,0,check_slvt: PASS SLVT share at most 30.0 % in 1 inputs,$(call check_slvt,tests/cases/slvt_light.def))
@@ -71,4 +75,6 @@ test-checks:
 	$(call expect_check,clock_stale_spef,1,FAIL parasitics:,$(call check_clock,$(SKEWED_ODB),$(RESISTIVE_SPEF),$(SMALL_SDC)))
 	$(call expect_check,clock_missing,1,check_clock: FAIL cannot read,$(call check_clock,$(CHECK_TEST_DIR)/missing.odb,,$(SMALL_SDC)))
 	$(call expect_check,clock_placed,1,FAIL tree:,$(call check_clock,$(CLOCK_PLACED_ODB),,$(CLOCK_SDC)))
-	@echo "test-checks: 9 passed, 0 failed"
+	$(call expect_check,clock_sram,0,PASS skew:;check_clock: PASS,$(call check_clock,$(SRAM_ODB),,$(SMALL_SDC)))
+	$(call expect_check,clock_sram_skewed,1,PASS insertion:;FAIL skew:;check_clock: FAIL 1 of 3,$(call check_clock,$(SRAM_SKEWED_ODB),,$(SMALL_SDC)))
+	@echo "test-checks: 11 passed, 0 failed"

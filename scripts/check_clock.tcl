@@ -74,23 +74,27 @@ proc net_buffered {net} {
     return $buffered($name)
 }
 
-# CORE REGISTER CLOCK PINS
+# CORE CLOCK SINKS
+# The SRAMs capture on core_clk like the registers, so their clock pins
+# count in insertion and skew. The registers' own spread is reported beside.
 set arrivals {}
+set register_arrivals {}
 set sram_arrivals {}
 set unbuffered {}
 foreach pin [get_pins -quiet -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
     set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals [list $arrival [get_full_name $pin]]
     if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
         lappend sram_arrivals $arrival
-        continue
+    } else {
+        lappend register_arrivals $arrival
     }
-    lappend arrivals [list $arrival [get_full_name $pin]]
     if {![net_buffered [get_nets -of_objects $pin]]} {
         lappend unbuffered [get_full_name $pin]
     }
 }
 set count [llength $arrivals]
-if {$count == 0} {
+if {[llength $register_arrivals] == 0} {
     puts "check_clock: FAIL no core register is clocked by core_clk"
     exit 1
 }
@@ -118,21 +122,24 @@ if {$spef ne ""} {
 }
 
 # FIGURES
-puts [format "tree       %d core register clock pins, %d with no clock buffer ahead" $count [llength $unbuffered]]
+puts [format "tree       %d core clock sinks (%d registers, %d SRAMs), %d with no clock buffer ahead" \
+    $count [llength $register_arrivals] [llength $sram_arrivals] [llength $unbuffered]]
 puts [format "insertion  %.1f ps latest at %s, %.1f ps mean" $latest $latest_pin $mean]
 puts [format "skew       %.1f ps, earliest %.1f ps at %s" $skew $earliest $earliest_pin]
+puts [format "registers  %.1f to %.1f ps, skew %.1f ps" [tcl::mathfunc::min {*}$register_arrivals] \
+    [tcl::mathfunc::max {*}$register_arrivals] \
+    [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]]
 if {[llength $sram_arrivals] > 0} {
-    puts [format "sram       %d clock pins, %.1f to %.1f ps, not in the figures" [llength $sram_arrivals] \
-        [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+    puts [format "srams      %.1f to %.1f ps" [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
 }
 
 # VERDICT
 set failed 0
 if {[llength $unbuffered] > 0} {
-    puts "FAIL tree: [llength $unbuffered] of $count core register clock pins have no clock buffer ahead, first [lindex $unbuffered 0]"
+    puts "FAIL tree: [llength $unbuffered] of $count core clock sinks have no clock buffer ahead, first [lindex $unbuffered 0]"
     incr failed
 } else {
-    puts "PASS tree: every core register clock pin has a clock buffer ahead"
+    puts "PASS tree: every core clock sink has a clock buffer ahead"
 }
 if {$spef ne "" && [llength $bare] > 0} {
     puts "FAIL parasitics: [llength $bare] of [array size clock_driver] clock nets have none in the SPEF, first [lindex $bare 0]"

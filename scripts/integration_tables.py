@@ -305,12 +305,14 @@ def read_clock_check(build):
     path = build / "checks" / "clock.txt"
     lines = read_lines(path)
     corner = only_match(r"^check_clock: \S+ at (\w+), ", lines, path, "database and corner").group(1)
-    tree = only_match(r"^tree\s+(\d+) core register clock pins, (\d+) with no clock buffer ahead$", lines, path, "tree")
+    tree = only_match(r"^tree\s+(\d+) core clock sinks \((\d+) registers, (\d+) SRAMs\), (\d+) with no clock buffer ahead$",
+                      lines, path, "tree")
     insertion = only_match(rf"^insertion\s+({NUMBER.pattern}) ps latest at \S+, ({NUMBER.pattern}) ps mean$",
                            lines, path, "insertion")
     skew = only_match(rf"^skew\s+({NUMBER.pattern}) ps, earliest ({NUMBER.pattern}) ps at \S+$", lines, path, "skew")
-    sram = only_match(rf"^sram\s+(\d+) clock pins, ({NUMBER.pattern}) to ({NUMBER.pattern}) ps, not in the figures$",
-                      lines, path, "sram")
+    registers = only_match(rf"^registers\s+({NUMBER.pattern}) to ({NUMBER.pattern}) ps, skew ({NUMBER.pattern}) ps$",
+                           lines, path, "registers")
+    sram = only_match(rf"^srams\s+({NUMBER.pattern}) to ({NUMBER.pattern}) ps$", lines, path, "srams")
     limits = {}
     for item in ("insertion", "skew"):
         verdict = only_match(rf"^(PASS|FAIL) {item}: ({NUMBER.pattern}) ps (?:within|over) the (\S+) ps limit$",
@@ -319,13 +321,16 @@ def read_clock_check(build):
     where = str(path)
     return {
         "corner": corner,
-        "pins": int(tree.group(1)),
+        "register_pins": int(tree.group(2)),
+        "sram_pins": int(tree.group(3)),
         "latest": number(insertion.group(1), where),
         "mean": number(insertion.group(2), where),
         "skew": number(skew.group(1), where),
-        "sram_pins": int(sram.group(1)),
-        "sram_low": number(sram.group(2), where),
-        "sram_high": number(sram.group(3), where),
+        "register_low": number(registers.group(1), where),
+        "register_high": number(registers.group(2), where),
+        "register_skew": number(registers.group(3), where),
+        "sram_low": number(sram.group(1), where),
+        "sram_high": number(sram.group(2), where),
         "insertion_limit": limits["insertion"],
         "skew_limit": limits["skew"],
     }
@@ -675,12 +680,13 @@ def clock_tables(run, latency, clock_check):
                                 "Latest, block with derates", "Earliest, block with derates"], rows)
     check = clock_check
     tree_table = list_table(f"{run}-clock-tree", f"Core clock tree at {check['corner']}, run {run}", ["Figure", "Value"], [
-        ["Core register clock pins", f"{check['pins']:,}"],
+        ["Clock sinks", f"{check['register_pins']:,} register and {check['sram_pins']} SRAM clock pins"],
         ["Insertion delay, latest", f"{ps(check['latest'])} (limit {check['insertion_limit']:g} ps)"],
         ["Insertion delay, mean", ps(check["mean"])],
-        ["Skew", f"{ps(check['skew'])} (limit {check['skew_limit']:g} ps)"],
-        ["SRAM clock pins, not in the figures above",
-         f"{check['sram_pins']} pins, {check['sram_low']:.1f} to {check['sram_high']:.1f} ps"],
+        ["Skew, every sink", f"{ps(check['skew'])} (limit {check['skew_limit']:g} ps)"],
+        ["Registers", f"{check['register_low']:.1f} to {check['register_high']:.1f} ps, "
+                      f"skew {ps(check['register_skew'])}"],
+        ["SRAM clock pins", f"{check['sram_low']:.1f} to {check['sram_high']:.1f} ps"],
     ])
     return latency_table, tree_table
 
