@@ -30,8 +30,8 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 set congestion_file $out_dir/congestion.rpt
 file delete $congestion_file
 global_route -congestion_iterations 50 -congestion_report_file $congestion_file -allow_congestion -verbose
-checkpoint "cts database"
-guide_checksum $out_dir "global route"
+checkpoint "global route"
+guide_checksum $out_dir "global route guides"
 set overflow_markers 0
 if {[file exists $congestion_file]} {
     set channel [open $congestion_file]
@@ -67,7 +67,7 @@ if {[catch {global_route -end_incremental -congestion_report_file $out_dir/conge
         close $channel
     }
 }
-guide_checksum $out_dir "incremental global route"
+guide_checksum $out_dir "incremental global route guides"
 
 estimate_parasitics -global_routing
 set after {}

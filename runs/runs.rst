@@ -219,3 +219,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 9,011 (routed)
      - ``r8_release_run.rst``
+   * - d1
+     - 109dcab and ff6e6db, two builds each
+     - global route, built twice to compare checksums stage by stage
+     - -4.71 (global route)
+     - -7.4
+     - -10.26 at FF (global route)
+     - 0
+     - not run
+     - 8,960 (global route)
+     - ``d1_repeatable_build.rst``
