@@ -53,9 +53,11 @@ ECO_SKEW_TARGET ?= 70
 ECO_TRIM_STEP ?= 12
 
 # Threshold-voltage swaps on the routed repair, in ps, and the most rounds
-# over the failing hold endpoints in each mode.
-SWAP_SETUP_MARGIN ?= 3
-SWAP_HOLD_MARGIN ?= 2
+# over the failing hold endpoints in each mode. The flow aims at +10 ps of
+# setup and +5 ps of hold at sign-off, whose extraction the stage's own
+# matched to 0.01 ps on r8; hold keeps the routed repair's 8 ps.
+SWAP_SETUP_MARGIN ?= 10
+SWAP_HOLD_MARGIN ?= 8
 SWAP_ROUNDS ?= 20
 
 # Finishing. FINAL_FROM names the stage whose database is filled and

@@ -73,11 +73,27 @@ proc flavour_master {inst steps} {
     return ""
 }
 
+# Clock tree cells keep their flavour, so that a swap never moves a clock.
+proc clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc slower_master {inst} {
+    if {[clock_cell $inst]} {
+        return ""
+    }
     return [flavour_master $inst {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
 }
 
 proc faster_master {inst} {
+    if {[clock_cell $inst]} {
+        return ""
+    }
     return [flavour_master $inst {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
 }
 
