@@ -19,7 +19,8 @@ the logic in the central band, densest by the east-edge pins.
 The block is **signed off: SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels,
 faults and record not applicable) on run r8, the release run: `make -k signoff` from an empty
 build folder at one commit, bb22967, with `signoff/pending` empty. Every own check of the run
-passes, clock skew included (64.9 ps against the specification's 80 ps). `signoff run --release`
+passes, clock skew included (64.9 ps over the core registers against the specification's 80 ps;
+74.1 ps once the SRAM clock pins are counted, as the check now does). `signoff run --release`
 on the same build gave SIGNOFF PASS with the release bars (29 checks pass, the record's
 figures compared). Every figure below is from r8 (`runs/r8_release_run.rst`);
 the runs table (`runs/runs.rst`) gives each run's commits.
@@ -34,7 +35,8 @@ the runs table (`runs/runs.rst`) gives each run's commits.
 | Setup, func, TT and FF | met | +145.4 ps and +209.4 ps | signoff, r8 |
 | Hold, func and shift, FF | met | +2.1 ps; SS +19.4 ps, TT +8.6 ps | signoff, r8 |
 | Clock insertion delay | at most 350 ps | 328.7 ps at SS, extracted | `check_clock.tcl`, r8 |
-| Clock skew | at most 80 ps | 64.9 ps at SS, extracted (r7: 82.4 ps, before the skew trim) | `check_clock.tcl`, r8 |
+| Clock skew, `core_clk` at SS | at most 80 ps | 74.1 ps over every sink, extracted (registers 263.9 to 328.7 ps, 64.9 ps apart; SRAM clock pins 254.7 to 310.3 ps) | `check_clock.tcl` on r8's database |
+| Clock skew, sign-off's figure | (reported) | 77.8 ps, the largest spread over both clocks, both modes and every corner | signoff, r8 |
 | Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 26.2 ps (`fabric_clk` 65.5 ps against its own 200 ps), 47.5 ps | signoff, r8 |
 | Slew and capacitance of data pins | 320 ps, Liberty | worst 308.4 ps at FF (a scan-enable pin), no pin over | signoff, r8 |
 | Port buffers | every port | every port | signoff, r8 |
@@ -123,9 +125,12 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 | `make views` | under `build/lse/views`: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty model per corner, pin table `lse_pins.csv` and the abstract check `abstract_check.rst` |
 
 A stage reruns only when the content of its inputs changes. `THREADS` (default 8) pins the thread
-count. Placement still did not repeat exactly between runs r6, r7 and r8 at the same inputs and 8
-threads (`runs/r7_release_run.rst`, `runs/r8_release_run.rst`), so figures from a rebuild can
-differ: r7 and r8 signed off at +5.3 and +3.0 ps of setup.
+count. Each stage writes checksums of its netlist and DEF into its summary, with a line after each
+step in `checksums.txt`. Two builds of one commit from empty folders give equal checksums at every
+checkpoint from synthesis to global route (run d1, `runs/d1_repeatable_build.rst`). Builds up to
+release 1.0 (runs r6 to r8) did not repeat, because placement's mirroring followed the order of
+objects in memory. It differed first in placement, not at global route as the stage figures
+suggested, and mirroring now runs in a session of its own.
 
 ## Tools
 
