@@ -164,3 +164,23 @@ Not run or not checked
 
 - Placement again did not repeat an earlier run exactly: the tree stage's figures equal r7's, but
   global route read hold -0.11 ps where r7 read -10.10 ps. The cause was not looked for.
+- The cause was found later (run d1): placement's mirroring followed the order of objects in
+  memory, so six cells of one build were mirrored differently in the next.
+
+Clock check with the SRAM clock pins
+------------------------------------
+
+The clock check now counts the 18 SRAM clock pins as ``core_clk`` sinks. Run again on r8's final
+database with sign-off's SS extraction, with ``scripts/check_clock.tcl`` of a9d2ae3:
+
+.. code-block:: text
+
+    tree       12805 core clock sinks (12787 registers, 18 SRAMs), 0 with no clock buffer ahead
+    insertion  328.7 ps latest at u_read.u_base_packer.g_base.buffer[442]/CLK, 300.2 ps mean
+    skew       74.1 ps, earliest 254.7 ps at u_plane_sram[0].u_macro/clk
+    registers  263.9 to 328.7 ps, skew 64.9 ps
+    srams      254.7 to 310.3 ps
+    PASS skew: 74.1 ps within the 80 ps limit
+
+Sign-off's own ``clock_skew_ns`` figure of r8 is 77.8 ps, the largest spread over both clocks,
+both modes and every corner.
