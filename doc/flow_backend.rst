@@ -204,12 +204,14 @@ routed repair's extraction (``after.spef``) still holds. ``flow/swap.tcl``:
 
 - runs a global route first, because a swap marks the cell's nets dirty for the global router,
   which crashes in ``addDirtyNet`` when it holds no routes; no net is routed again;
-- tries each cell of a failing setup path (SS, functional mode, ``SWAP_SETUP_MARGIN``, 3 ps) in
+- leaves every clock-tree cell (a cell that drives a clock net) in its flavour, so that no swap
+  moves a clock arrival;
+- tries each cell of a failing setup path (SS, functional mode, ``SWAP_SETUP_MARGIN``, 10 ps) in
   a faster flavour, the one with the most hold slack first, and keeps it only where the
   endpoint's setup slack rises and the cell's hold slack stays at ``SWAP_HOLD_MARGIN``. The
   resizer's own ``vt_swap`` move was tried first and strips the wires of the swapped cell's
   nets: on r7 its six swaps left 18 nets open at sign-off (LVS and parasitics failed);
-- tries each cell of a failing hold path (``SWAP_HOLD_MARGIN``, 2 ps) in a slower flavour, the
+- tries each cell of a failing hold path (``SWAP_HOLD_MARGIN``, 8 ps) in a slower flavour, the
   one with the most setup slack first, and keeps it only where the endpoint's hold slack rises
   and the cell's setup slack in functional mode stays at ``SWAP_SETUP_MARGIN``; banned cells
   are never chosen;
@@ -218,8 +220,13 @@ routed repair's extraction (``after.spef``) still holds. ``flow/swap.tcl``:
 
 On r7 six cells went to faster flavours (setup -2.55 to +3.31 ps) and five registers went from
 LVT to RVT (hold -3.73 to +2.53 ps in both modes). On r8 six cells went to faster flavours
-(setup -37.10 to +3.03 ps) and one register from LVT to RVT (hold +1.18 to +2.14 ps). The final stage reads this stage's database
-(``FINAL_FROM``).
+(setup -37.10 to +3.03 ps) and one register from LVT to RVT (hold +1.18 to +2.14 ps), with
+margins of 3 and 2 ps at the time. The stage's extraction gave sign-off's figures to 0.01 ps, so
+its margins are now the flow's aim at sign-off: 10 ps of setup, and the routed repair's 8 ps of
+hold against an aim of 5 ps. Rerun on r8's routed repair with those margins, it made 11 setup
+and 107 hold swaps (105 registers from LVT to RVT) and reached setup +12.2 ps at SS and hold
++8.0 ps at FF in both modes on its own extraction. Without the clock-cell rule it also swapped
+three leaf clock buffers. The final stage reads this stage's database (``FINAL_FROM``).
 
 Fill and stream
 ---------------
@@ -258,5 +265,9 @@ Running
      - the sign-off timing check in ``build/signoff-timing``
 
 Settings are make variables in ``flow/backend.mk``. Each stage reruns when the hash of its
-input files and settings changes. The timing reports are written in sessions of their own, one
+input files and settings changes. Each stage also writes checksums of its netlist and DEF into
+its summary and, after each step, into ``checksums.txt``, so that two builds can be compared.
+The placement and tree stages end on an unmirrored checkpoint, and ``flow/mirror.tcl`` runs
+``optimize_mirroring`` on it in a session of its own: inside the stage its flips followed the
+order of objects in memory, and two builds of one commit parted there (run d1). The timing reports are written in sessions of their own, one
 per mode. The figures of each run are in ``runs/``.
