@@ -225,7 +225,7 @@ margins of 3 and 2 ps at the time. The stage's extraction gave sign-off's figure
 its margins are now the flow's aim at sign-off: 10 ps of setup, and the routed repair's 8 ps of
 hold against an aim of 5 ps. Rerun on r8's routed repair with those margins, it made 11 setup
 and 107 hold swaps (105 registers from LVT to RVT) and reached setup +12.2 ps at SS and hold
-+8.0 ps at FF in both modes on its own extraction. Without the clock-cell rule it also swapped
++8.0 ps at FF in both modes on its own extraction (run m1). Without the clock-cell rule it also swapped
 three leaf clock buffers. The final stage reads this stage's database (``FINAL_FROM``).
 
 Fill and stream

@@ -229,3 +229,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - not run
      - 8,960 (global route)
      - ``d1_repeatable_build.rst``
+   * - m1
+     - r8's databases, swap code of f305274
+     - analysis of r8's margins stage by stage, and the swap stage rerun with 10 and 8 ps
+     - +12.23 (swap trial, own extraction)
+     - 0
+     - +8.01 at FF
+     - 
+     - not run
+     - 
+     - ``m1_margins.rst``
