@@ -232,16 +232,17 @@ proc stitch_chains {block flops chain_count out_file} {
         [serpentine $fabric_flops [expr {2 * $chain_count}] [$core yMin] $band_height]]
 
     # Old drivers of scan_out, such as a tie cell and its buffers, are
-    # removed once the ports leave their nets.
+    # removed once the ports leave their nets. They go in order of name,
+    # since sorted handles would follow their addresses in memory.
     set old_nets {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set bterm [port_bit $block scan_out $chain]
         if {[$bterm getNet] ne "NULL"} {
-            lappend old_nets [$bterm getNet]
+            lappend old_nets [[$bterm getNet] getName]
             $bterm disconnect
         }
     }
-    remove_dangling $block [lsort -unique $old_nets]
+    remove_dangling $block [lmap name [lsort -unique $old_nets] {$block findNet $name}]
 
     set buffer [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
     set lockup_master [[ord::get_db] findMaster DFFLQNx1_ASAP7_75t_L]

@@ -43,6 +43,10 @@ it in a session of its own (ff6e6db). This also explains what a clean rebuild of
 showed: its first differing figure was at global route, but its cell counts and estimates could
 not show six flips in placement.
 
+The project's own stage scripts were read for loops over unordered collections as well. They
+keep their tables in Tcl dictionaries, which iterate in insertion order, use no Tcl arrays, and
+run no Python. None was found.
+
 Second pair, at ff6e6db
 -----------------------
 
