@@ -40,9 +40,9 @@ ROUTE_END_ITERATION ?= 64
 MAX_OVERFLOW ?= 0
 ROUTE_STOP_WNS ?= -100
 
-# Routed repair, in ps. The repair's detailed route runs again from the
-# guides and moves wires of nets that the repair did not touch, so each
-# margin leaves room for that drift.
+# Routed repair, in ps. The repair's detailed route also moves the wires
+# of untouched nets around the new cells, so each margin leaves room for
+# that drift.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 8
 # Clock skew trim: registers more than this many ps ahead of the latest get
@@ -51,6 +51,11 @@ ECO_HOLD_MARGIN ?= 8
 ECO_SKEW_TARGET ?= 70
 # Delay of one trim buffer ahead of a single load, in ps (r6: 12.1)
 ECO_TRIM_STEP ?= 12
+# Nets with M1 or M2 wiring this close to a new or resized cell are
+# routed again, in um (one M2 pitch and a bit).
+ECO_WIRE_MARGIN ?= 0.04
+# Set to 1 to detail-route every signal net again after the repair.
+ECO_FULL_ROUTE ?= 0
 
 # Threshold-voltage swaps on the routed repair, in ps, and the most rounds
 # over the failing hold endpoints in each mode. The flow aims at +10 ps of
@@ -67,7 +72,7 @@ FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(v
 
 export TREE_BUFFERS CTS_DIR GROUTE_DIR ROUTE_DIR ECO_DIR SWAP_DIR FINAL_DIR MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_STAGE CTS_OPTIONS
 export SRAM_CLOCK_BUFFER FABRIC_DELAY_BUFFER FABRIC_DELAY_STEP TRIM_BUFFER TRIM_WINDOW TRIM_STEP CLOCK_SLEW_TARGET CLOCK_SLEW_BUFFER
-export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SKEW_TARGET ECO_TRIM_STEP
+export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SKEW_TARGET ECO_TRIM_STEP ECO_WIRE_MARGIN ECO_FULL_ROUTE
 export SWAP_SETUP_MARGIN SWAP_HOLD_MARGIN SWAP_ROUNDS BANNED_FILE
 export ROUTE_ADJUSTMENT ROUTE_END_ITERATION MAX_OVERFLOW ROUTE_STOP_WNS FINAL_FROM FILL_CELLS
 
@@ -78,7 +83,7 @@ CTS_SETTINGS := $(TREE_BUFFERS) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(TRUNK_
 GROUTE_SETTINGS := $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) \
 	$(MAX_OVERFLOW) $(ROUTE_STOP_WNS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(SLEW_MARGIN) $(THREADS)
 ROUTE_SETTINGS := $(ROUTE_END_ITERATION) $(THREADS)
-ECO_SETTINGS := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SKEW_TARGET) $(ECO_TRIM_STEP) $(TRIM_BUFFER) $(HOLD_BUFFER_PERCENT) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
+ECO_SETTINGS := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SKEW_TARGET) $(ECO_TRIM_STEP) $(ECO_WIRE_MARGIN) $(ECO_FULL_ROUTE) $(TRIM_BUFFER) $(HOLD_BUFFER_PERCENT) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
 	$(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_END_ITERATION) $(THREADS)
 SWAP_SETTINGS := $(SWAP_SETUP_MARGIN) $(SWAP_HOLD_MARGIN) $(SWAP_ROUNDS) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
 	$(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(THREADS)
