@@ -87,6 +87,39 @@ stage of this commit reads:
    core_clk    setup SS  wns -4.71 ps  tns -7.4 ps  failing 4 (before repair: wns -41.35, tns -5202.3)
    core_clk    hold  FF  wns -10.26 ps  tns -186.1 ps  failing 41 (before repair: wns -19.69, tns -181.2)
 
+Third pair, at c689077
+----------------------
+
+The read of the scripts had missed one sort. The scan stitch removes the old drivers of the
+``scan_out`` ports after sorting their nets with ``lsort -unique``, and it sorted the nets'
+object handles, whose text is their address in memory, so the order in which a few nets and
+cells were destroyed, and with it the numbering of every later object, could follow the
+addresses. The two builds of ff6e6db happened to agree. The stitch now sorts net names
+(c689077), and the placement, tree and global-route stages ran again in two worktrees (the build
+folder of the second pair and run r9's copy of the first). Every checkpoint is equal in the two,
+and the order changed the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Checksums, both builds
+   * - place
+     - netlist ``ddb88180f71d5936``, DEF ``8742ab7eb3f1d4a9``
+   * - cts
+     - netlist ``2095ac21338144d3``, DEF ``b576da020fc9e204``
+   * - groute
+     - netlist ``d7cefc1e1bc976ab``, DEF ``02524778bc501a3b``
+
+.. code-block:: text
+
+   core_clk    setup SS  wns -3.12 ps  tns -6.2 ps  failing 3 (before repair: wns -40.82, tns -4787.8)
+   core_clk    hold  FF  wns -0.11 ps  tns -0.1 ps  failing 1 (before repair: wns -19.69, tns -148.2)
+
+Release 1.0's build (r8) read nearly the same at global route (setup -3.12 ps with 2 endpoints,
+hold -0.11 ps), so it had removed those nets in the order that names give. The floorplan and
+power-grid checksums did not change.
+
 Not yet compared
 ----------------
 

@@ -220,11 +220,11 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 9,011 (routed)
      - ``r8_release_run.rst``
    * - d1
-     - 109dcab and ff6e6db, two builds each
+     - 109dcab, ff6e6db and c689077, two builds each
      - global route, built twice to compare checksums stage by stage
-     - -4.71 (global route)
-     - -7.4
-     - -10.26 at FF (global route)
+     - -3.12 (global route, c689077)
+     - -6.2
+     - -0.11 at FF (global route, c689077)
      - 0
      - not run
      - 8,960 (global route)
