@@ -129,8 +129,9 @@ count. Each stage writes checksums of its netlist and DEF into its summary, with
 step in `checksums.txt`. Two builds of one commit from empty folders give equal checksums at every
 checkpoint from synthesis to global route (run d1, `runs/d1_repeatable_build.rst`). Builds up to
 release 1.0 (runs r6 to r8) did not repeat, because placement's mirroring followed the order of
-objects in memory. It differed first in placement, not at global route as the stage figures
-suggested, and mirroring now runs in a session of its own.
+objects in memory, and the scan stitch sorted object handles, whose order is that of their
+addresses. They differed first in placement, not at global route as the stage figures
+suggested. Mirroring now runs in a session of its own, and the stitch sorts names.
 
 ## Tools
 
