@@ -3,6 +3,7 @@ source [file dirname [info script]]/routed.tcl
 
 set out_dir $::env(ECO_DIR)
 file mkdir $out_dir
+file delete $out_dir/checksums.txt
 set start_time [clock seconds]
 set flow_dir [file normalize [file dirname [info script]]]
 
@@ -49,6 +50,7 @@ if {[info exists ::env(ECO_ROUTE_INPUT)]} {
     set channel [open $out_dir/route_result.txt w]
     puts $channel "[detailed_route_num_drvs] [peak_memory_gb]"
     close $channel
+    design_checksum $out_dir eco
     write_db $out_dir/lse.odb
     exit
 }
@@ -578,6 +580,7 @@ puts "eco: $unruled wired clock nets route without their non-default rule"
 # is run again.
 # With nothing to repair, the routed database is passed on as it is.
 if {[llength $rerouted] == 0} {
+    design_checksum $out_dir eco
     write_db $out_dir/lse.odb
     set violations 0
     set route_memory 0.0
@@ -628,5 +631,8 @@ puts $summary "stage eco, extracted parasitics, $added cells added, [llength $re
 put_slack_summary $summary $before $after
 puts $summary "drc         $violations router violations"
 puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+set channel [open $out_dir/checksums.txt]
+puts $summary "checksum    [regsub {^eco\s+} [lindex [split [string trim [read $channel]] \n] end] {}]"
+close $channel
 puts $summary "run time    [expr {[clock seconds] - $start_time}] s, peak memory [peak_memory_gb] GB, [format %.1f $route_memory] GB in the route session"
 close $summary
