@@ -163,21 +163,30 @@ steps are:
   some nets. The resizer stops on such a net with RSZ-0074 (run e2).
 - With the SPEF read at both corners, setup at SS in functional mode is repaired by sizing and
   threshold-voltage swaps alone, and hold at FF in both modes by buffers, with margins of
-  ``ECO_SETUP_MARGIN`` (10 ps) and ``ECO_HOLD_MARGIN`` (8 ps). The margins leave room for the
-  drift of the full detailed route below. Rebuffering and design-rule repair are left out,
-  because they build their trees from the global routes and stop on the same nets.
-- Every cell that keeps its size is locked while the new cells are legalized.
-- An incremental global route gives the changed nets their guides, and every net whose pins
-  stay as they were gets its routed guides back.
-- If the repair changed any net (the repair strips the wires of the nets it changes, so a net
-  of two pins or more without wires is the sign), every signal net loses its wires and the
-  detailed route runs from the guides, as in the route stage. Routed around the old wires, the
-  repair's nets had left about 1,200 spacing markers on M1 and M2 after the first iteration and
-  1,060 most of the way through the second, each iteration as long as a fresh route's (run e2).
+  ``ECO_SETUP_MARGIN`` (10 ps) and ``ECO_HOLD_MARGIN`` (8 ps). The nets that the repair changes
+  are timed on placement estimates, every other net on the SPEF. Rebuffering and design-rule
+  repair are left out, because they build their trees from the global routes and stop on the
+  same nets.
+- Every cell that keeps its size is locked while the new and resized cells are legalized, and
+  placed again afterwards, so only those cells move.
+- A net keeps its wires unless its pins changed or moved, it carried a marker of the route
+  stage, or it has M1 or M2 wiring or a V1 or V2 via within ``ECO_WIRE_MARGIN`` (0.04 um) of a
+  new or resized cell. Kept wiring over a new cell blocks the cell's pin access, and the router
+  did not rip it up (43 markers on r8, run e3).
+- An incremental global route gives the stripped nets their guides, and every kept net gets its
+  routed guides back.
+- Kept clock nets with a non-default rule are routed without it, and the route session sets the
+  rule again before it writes the database. Read back from the database, their pin connections
+  were checked against the rule's spacing, and those 990 of 1,063 markers stayed through two
+  iterations, because the router does not rip such wires up (run e3). New wires beside a kept
+  clock net therefore keep the layer's own spacing only.
 - The detailed route runs in a session of its own. A net whose pin loses its access point
   (DRT-1231) loses its wires and the route is run again, up to three times.
 - The repaired database is extracted again, and ``summary.txt`` gives both modes before and
   after.
+
+``ECO_FULL_ROUTE=1`` strips every signal net instead and routes the whole block from the guides,
+as the stage did up to release 1.0.
 
 With nothing to repair the stage passes the routed database on.
 
@@ -195,6 +204,13 @@ extraction gave 64.9 ps of skew (own check), where r7 gave 82.4 ps. The repair m
 the full detailed route setup read -37.10 ps (45 endpoints, all on the base layer's output
 registers) and hold +1.18 ps. The estimate missed the routed result by 50 ps on those paths,
 far beyond the setup margin; the swap stage closed them.
+
+With the incremental route on r8's detailed route (run e3), the same repair routed 2,361 nets
+instead of 54,459, in a route session of 1,688 s against r8's route stage of 7,590 s, and ended
+with 0 markers. Its own extraction then read setup -0.94 ps and hold -0.46 ps, and sign-off's
+timing on the same database -0.942 and -0.461 ps on the same two paths. The swap stage at its
+new margins then gave setup +12.79 ps and hold +8.03 ps in both modes on that extraction
+(run e3).
 
 Threshold-voltage swaps
 -----------------------
