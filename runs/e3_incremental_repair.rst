@@ -148,10 +148,66 @@ the routed repair, and on r8 it repaired the same hold register and the base lay
 path. The parasitics, electrical and corners
 checks passed.
 
+Swaps and sign-off on the incremental repair
+--------------------------------------------
+
+The swap stage of f305274 (margins 10 and 8 ps, clock-tree cells kept in their flavour) then ran
+on this routed repair, the final stage filled and streamed it, and the full sign-off ran on the
+result without ``--record`` (``signoff run signoff/lse.toml -D build=build/lse -j 6``, in a
+worktree of 0394dab with a copy of this build folder).
+
+.. code-block:: text
+
+   swap: place4827 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL, setup at m_layer0_tdata[1]_reg/D -0.9 -> 19.4 ps
+   swap: plane_word\[348\] SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, hold at u_plane_sram[5].u_macro/wd_in[28] -0.5 -> 8.7 ps
+   SIGNOFF PASS lse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Swap stage, own extraction
+     - Sign-off
+   * - swaps
+     - 2 setup, 31 hold (registers LVT to RVT)
+     - 
+   * - setup, func, SS
+     - +12.79 ps
+     - +12.8 ps (TT +142.7, FF +206.1)
+   * - hold, func and shift, FF
+     - +8.03 ps
+     - +8.0 ps (SS +24.2, TT +13.7)
+   * - clock skew, sign-off's figure
+     - 
+     - 77.9 ps
+   * - cells, area, SLVT
+     - 52,934, 9,010.7 um2, 3.8%
+     - 
+   * - DRC, routing, LVS
+     - 
+     - pass
+
+This meets the flow's aim of +10 ps of setup and +5 ps of hold in both modes at every corner on
+r8's detailed route. It is not a release: its stages span release 1.0's build and this
+session's repair and swaps.
+
+Held wiring, tried and not adopted
+----------------------------------
+
+A second method was tried on the same repaired database (1,384 nets without wires): every wired
+net was written out as a special net whose wires are fixed shapes, so that the router would
+route only the stripped nets. On the whole die the router still allocates every window and
+peaked at 15.6 GB in the first iterations, so the method routed vertical strips in scratch
+sessions from the DEF and wrote the new wires back with the wire encoder. Two passes (the
+second with the nets named in the first pass's markers, held ones included) took 47.8 min,
+peaked at 15.1 GB and left 10 markers (end-of-line keep-out and spacing between two pairs of
+nets). Every other net's wiring was byte-identical in the DEF afterwards. It was slower than the
+incremental route above, did not end clean, and its merged result was never checked for DRC, so
+it is not in the flow.
+
 Not checked
 -----------
 
-- The swap stage and a full sign-off were not run on the new routed repair.
 - Kept clock nets route without their rule, so new wires beside them keep only the layer's
   spacing, and a kept clock net that the router rips up is routed again at the default width.
   How many were was not counted, and sign-off DRC was not run on the result.

@@ -239,3 +239,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - not run
      - 
      - ``m1_margins.rst``
+   * - e3
+     - r8's detailed route; routed repair of 995984e, swaps of f305274
+     - incremental routed repair, swaps and full sign-off (PASS, 29 checks)
+     - +12.8 (sign-off)
+     - 0
+     - +8.0 at FF
+     - 
+     - 0 router, 0 DRC
+     - 9,011 (routed)
+     - ``e3_incremental_repair.rst``

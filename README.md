@@ -70,13 +70,22 @@ simulation, chain order, shift skew, static IR drop), each seen to fail on a bad
 chip-integration views (`make views`, `doc/integration.rst`).
 
 Open:
-- Setup and hold margins are small: setup +3.0 ps at SS and hold +2.1 ps at FF (r8). The
-  routed repair's setup fixes, made on placement estimates (+13.2 ps there), came out at -37.1 ps
-  after the full detailed route; the swap stage's six threshold-voltage swaps closed them. The
-  repair's estimate therefore does not predict the routed result, and a rerun can land either side.
-- The detailed route takes 1 h 26 min to 2 h (r7; r8, which shared the machine with another
-  sign-off run), and the routed repair routes the whole block again (1 h 33 min, r8). At global route no spread of the placement beat the current density (run p5); the M2
-  hot spot is the read crossbar.
+- Release 1.0.1 (the flow changes below, same RTL) has not been built yet. Its release run and a
+  second full build of the same flow are still to be compared stage by stage; two builds of one
+  commit already give equal checksums through global route (run d1).
+- Release 1.0 signed off with setup +3.0 ps at SS and hold +2.1 ps at FF (r8), exactly the swap
+  stage's margins of the time. The flow now aims at +10 ps of setup and +5 ps of hold at
+  sign-off: on r8's detailed route, the incremental routed repair and the swaps at the new
+  margins gave SIGNOFF PASS with setup +12.8 ps at SS and hold +8.0 ps at FF in both modes (run e3). Where r8's margin went
+  is in `runs/m1_margins.rst`. Changes ahead of the route that it points at (a setup-aware skew
+  trim in the tree stage, a narrower read-select tree in the base packer, a larger hold margin
+  at the SRAM inputs in the early repairs) were not made.
+- The detailed route takes 1 h 26 min to 2 h. The routed repair now routes only the nets it
+  changed and the nets whose wires cross its new cells (2,361 of 54,459 on r8, 28 min), but a
+  pin that loses its access point (DRT-1231) still costs it a second route session.
+- Kept clock nets with a non-default rule are routed without the rule during the routed
+  repair, so new wires beside them keep only the layer's spacing. At global route no spread of
+  the placement beat the current density (run p5); the M2 hot spot is the read crossbar.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
