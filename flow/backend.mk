@@ -45,7 +45,7 @@ ROUTE_STOP_WNS ?= -100
 # that drift.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 8
-# Clock skew trim: registers more than this many ps ahead of the latest get
+# Clock skew trim: sinks more than this many ps ahead of the latest get
 # delay buffers, 10 ps inside the specification's 80 ps skew for the
 # drift of the detailed route and extraction.
 ECO_SKEW_TARGET ?= 70

@@ -151,7 +151,10 @@ foreach inst [$block getInsts] {
 # a single load moved plane lane 15 by 12.1 ps on r6 (global-route
 # estimates for the new nets). A branch that also clocks a macro is not
 # moved. Where a leaf also clocks later registers, the buffers go on the
-# early registers' own pins. The trim runs on the extracted parasitics,
+# early registers' own pins. The SRAM clock pins count as sinks too, since
+# the clock check judges them with the registers; an early one gets its
+# buffers on its own pin, beside it (r8's routed repair of e3 left the
+# earliest SRAM at 253.8 ps against a latest register at 331.8 ps). The trim runs on the extracted parasitics,
 # before the global route, so that the new nets get estimates like every
 # net the repair changes, and setup and hold repair then time the moved
 # branches.
@@ -193,7 +196,7 @@ proc registers_below {cell} {
 
 proc core_arrival_range {} {
     set values [lmap pin [get_pins -quiet -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
-        expr {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters ? [continue] : [get_property $pin arrival_max_rise]}
+        get_property $pin arrival_max_rise
     }]
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
@@ -216,16 +219,14 @@ proc trim_clock_skew {} {
     set arrival [dict create]
     set object [dict create]
     foreach pin [get_pins -quiet -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} {
-            dict set arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
-            dict set object [get_full_name $pin] $pin
-        }
+        dict set arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+        dict set object [get_full_name $pin] $pin
     }
     set clock_arrival $arrival
     set latest [tcl::mathfunc::max {*}[dict values $arrival]]
     set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
     set threshold [expr {$latest - $::env(ECO_SKEW_TARGET)}]
-    puts [format "eco: core register clock arrivals %.1f to %.1f ps at SS, skew %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+    puts [format "eco: core clock sink arrivals %.1f to %.1f ps at SS, skew %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
     set early [dict filter $arrival value *]
     dict for {name value} $arrival {
         if {$value >= $threshold} {
@@ -284,6 +285,11 @@ proc trim_clock_skew {} {
         # legalized with the other new cells below.
         set iterms [lmap target $targets {sta::sta_to_db_pin $target}]
         lassign [[[lindex $iterms 0] getInst] getLocation] x y
+        if {[[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+            set box [[lindex $iterms 0] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
         for {set step 0} {$step < $count} {incr step} {
             set old_net [[lindex $iterms 0] getNet]
             set buffer [odb::dbInst_create $block $master eco_clock_trim_$trimmed]
@@ -327,7 +333,7 @@ global_route -congestion_report_file $out_dir/congestion_before.rpt
 global_route -start_incremental
 estimate_parasitics -placement
 load_mode func $out_dir/before.spef
-puts [format "eco: core register clock arrivals %.1f to %.1f ps at SS after the trim, its nets on estimates" {*}[core_arrival_range]]
+puts [format "eco: core clock sink arrivals %.1f to %.1f ps at SS after the trim, its nets on estimates" {*}[core_arrival_range]]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks fabric_clk]
