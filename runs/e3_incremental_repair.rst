@@ -188,7 +188,22 @@ worktree of 0394dab with a copy of this build folder).
      - pass
 
 This meets the flow's aim of +10 ps of setup and +5 ps of hold in both modes at every corner on
-r8's detailed route. It is not a release: its stages span release 1.0's build and this
+r8's detailed route. The own clock check on the final database with sign-off's SS extraction
+read:
+
+.. code-block:: text
+
+   insertion  331.8 ps latest at u_read.u_base_packer.g_base.buffer[442]/CLK, 300.6 ps mean
+   skew       78.0 ps, earliest 253.8 ps at u_plane_sram[0].u_macro/clk
+   registers  265.6 to 331.8 ps, skew 66.1 ps
+   PASS skew: 78.0 ps within the 80 ps limit
+
+The repair's skew trim had counted the registers only, so the earliest SRAM was left 2 ps
+inside the limit. The trim now counts the SRAM clock pins as well (c77a46a). Run as far as the
+trim on r8's detailed route and its extraction, it added one buffer beside
+``u_plane_sram[0]``'s clock pin (252.9 ps) to the two branches it trimmed before, and the sinks
+then spanned 263.7 to 328.0 ps on estimates. The repair and route after it were not run with
+that change here. It is not a release: its stages span release 1.0's build and this
 session's repair and swaps.
 
 Held wiring, tried and not adopted
