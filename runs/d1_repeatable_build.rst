@@ -116,7 +116,8 @@ and the order changed the result:
    core_clk    setup SS  wns -3.12 ps  tns -6.2 ps  failing 3 (before repair: wns -40.82, tns -4787.8)
    core_clk    hold  FF  wns -0.11 ps  tns -0.1 ps  failing 1 (before repair: wns -19.69, tns -148.2)
 
-Release 1.0's build (r8) read nearly the same at global route (setup -3.12 ps with 2 endpoints,
+A CI rehearsal in a clean clone of cbe465d built placement once more and gave the same
+placement checksums. Release 1.0's build (r8) read nearly the same at global route (setup -3.12 ps with 2 endpoints,
 hold -0.11 ps), so it had removed those nets in the order that names give. The floorplan and
 power-grid checksums did not change.
 

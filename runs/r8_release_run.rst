@@ -183,4 +183,5 @@ database with sign-off's SS extraction, with ``scripts/check_clock.tcl`` of a9d2
     PASS skew: 74.1 ps within the 80 ps limit
 
 Sign-off's own ``clock_skew_ns`` figure of r8 is 77.8 ps, the largest spread over both clocks,
-both modes and every corner.
+both modes and every corner. ``doc/integration_tables.rst`` was generated again from r8's build
+folder with this output in place of the check's earlier one.
