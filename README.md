@@ -67,12 +67,16 @@ insertion and skew, slew and capacitance, port buffers,
 parasitics, power and static IR drop signed off by the command, DRC and routing markers, the
 own checks (cell audit, SLVT share, clock insertion, floorplan and scan chains, scan shift
 simulation, chain order, shift skew, static IR drop), each seen to fail on a bad input, and the
-chip-integration views (`make views`, `doc/integration.rst`).
+chip-integration views (`make views`, `doc/integration.rst`). Since release 1.0 the flow writes
+stage checksums and repeats through global route (run d1), and the routed repair routes only
+what it changed (run e3).
 
 Open:
-- Release 1.0.1 (the flow changes below, same RTL) has not been built yet. Its release run and a
-  second full build of the same flow are still to be compared stage by stage; two builds of one
-  commit already give equal checksums through global route (run d1).
+- Release 1.0.1 (the same RTL with the flow changes since 1.0) has not been built yet. Its
+  release run and a second full build of the same flow are still to be compared stage by stage;
+  two builds of one commit already give equal checksums through global route (run d1). Run r9,
+  a full build of this flow for that comparison, had reached its detailed route at this
+  writing.
 - Release 1.0 signed off with setup +3.0 ps at SS and hold +2.1 ps at FF (r8), exactly the swap
   stage's margins of the time. The flow now aims at +10 ps of setup and +5 ps of hold at
   sign-off: on r8's detailed route, the incremental routed repair and the swaps at the new
@@ -95,9 +99,11 @@ Release 1.0 is commit bb22967, built by run r8: `make -k signoff` from an empty 
 which rebuilt every result, the views included, and ran the sign-off command and every own check.
 Verdict: SIGNOFF PASS (28 checks pass), and `signoff run signoff/lse.toml --release` on the same
 build: SIGNOFF PASS, 29 checks pass. Every own check passed, and the views and the abstract
-check built. What stays open is listed under Status: thin setup and hold margins, with their
-reason, and the route time. The run's own lines are in
-`runs/r8_release_run.rst`; later commits change only documents and run records.
+check built. What stayed open then was thin setup and hold margins and the route time. The
+run's own lines are in `runs/r8_release_run.rst`. Later commits change the physical flow (stage
+checksums, the mirroring session, the stitch order, the incremental routed repair, the swap
+margins, the clock check with the SRAM pins) and not the RTL, reference model or testbench;
+they are for release 1.0.1, which is not yet built.
 
 ## Use
 
