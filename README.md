@@ -75,8 +75,9 @@ Open:
 - Release 1.0.1 (the same RTL with the flow changes since 1.0) has not been built yet. Its
   release run and a second full build of the same flow are still to be compared stage by stage;
   two builds of one commit already give equal checksums through global route (run d1). Run r9,
-  a full build of this flow for that comparison, had reached its detailed route at this
-  writing.
+  a full build of this flow for that comparison, reached setup +13.9 ps and hold +8.0 ps in
+  both modes on its own extraction after the swap stage; its sign-off had not finished at this
+  writing (`runs/r9_full_build.rst`).
 - Release 1.0 signed off with setup +3.0 ps at SS and hold +2.1 ps at FF (r8), exactly the swap
   stage's margins of the time. The flow now aims at +10 ps of setup and +5 ps of hold at
   sign-off: on r8's detailed route, the incremental routed repair and the swaps at the new
@@ -84,9 +85,10 @@ Open:
   is in `runs/m1_margins.rst`. Changes ahead of the route that it points at (a setup-aware skew
   trim in the tree stage, a narrower read-select tree in the base packer, a larger hold margin
   at the SRAM inputs in the early repairs) were not made.
-- The detailed route takes 1 h 26 min to 2 h. The routed repair now routes only the nets it
-  changed and the nets whose wires cross its new cells (2,361 of 54,459 on r8, 28 min), but a
-  pin that loses its access point (DRT-1231) still costs it a second route session.
+- The detailed route takes 1 h 26 min to 2 h 10 min. The routed repair now routes only the
+  nets it changed and the nets whose wires cross its new cells (2,361 of 54,459 on r8, 28 min;
+  2,754 on r9, 18 min, the whole stage 28 min), but a pin that loses its access point
+  (DRT-1231) still costs it a second route session, as it did once on r8.
 - Kept clock nets with a non-default rule are routed without the rule during the routed
   repair, so new wires beside them keep only the layer's spacing. At global route no spread of
   the placement beat the current density (run p5); the M2 hot spot is the read crossbar.
