@@ -210,7 +210,9 @@ instead of 54,459, in a route session of 1,688 s against r8's route stage of 7,5
 with 0 markers. Its own extraction then read setup -0.94 ps and hold -0.46 ps, and sign-off's
 timing on the same database -0.942 and -0.461 ps on the same two paths. The swap stage at its
 new margins then gave setup +12.79 ps and hold +8.03 ps in both modes on that extraction
-(run e3).
+(run e3). On r9's own detailed route the stage added 863 cells, routed 2,754 nets in 18 min to
+0 markers, and its setup figure on estimates (+13.49 ps) came within 0.5 ps of its routed
+result (+13.92 ps).
 
 Threshold-voltage swaps
 -----------------------
