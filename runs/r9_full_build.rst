@@ -110,10 +110,53 @@ Swaps
 These are the stage's own extraction, which gave sign-off's figures to 0.01 ps on r8 and in run
 e3.
 
+Sign-off
+--------
+
+``make -k signoff`` went on with the final stage and ``signoff run signoff/lse.toml --record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS lse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +13.9 ps
+     - +140.3 ps
+     - +200.6 ps
+   * - hold, func
+     - +24.1 ps
+     - +13.0 ps
+     - +8.0 ps
+   * - hold, shift
+     - +23.6 ps
+     - +13.0 ps
+     - +8.0 ps
+
+Sign-off's ``clock_skew_ns`` read 77.8 ps (the largest spread over both clocks, both modes and
+every corner) and its port skew 65.4 ps; 53,111 cells, 9,023.6 um2, 103.9 mW at TT, IR drop
+1.69%. The own clock check on the final database with sign-off's SS extraction:
+
+.. code-block:: text
+
+   insertion  331.2 ps latest at u_read.u_base_packer.g_base.buffer[442]/CLK, 300.8 ps mean
+   skew       66.3 ps, earliest 264.9 ps at u_plane_sram[3].u_macro/clk
+   registers  267.3 to 331.2 ps, skew 63.9 ps
+   srams      264.9 to 309.3 ps
+   PASS skew: 66.3 ps within the 80 ps limit
+
+The own floorplan checks passed as well.
+
 Not run or not checked
 ----------------------
 
-- The final stage, sign-off and the own checks of r9 had not finished when this record was
-  written, so r9 has no sign-off verdict here.
+- The other own checks (scan shift and chain order, scan skew, own IR drop, reset check) and the
+  views were still running when this record was written, and are not reported here.
 - r9 is not a release run: its stages span three commits, and it grew out of run d1's folders.
   It is meant as the second full build against which the release run of 1.0.1 is compared.

@@ -251,11 +251,11 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - ``e3_incremental_repair.rst``
    * - r9
      - 109dcab, c689077 and ef6ff43 (same stage inputs)
-     - full build of the 1.0.1 flow through the swap stage
-     - +13.92 (swap stage, own extraction)
+     - full build of the 1.0.1 flow, sign-off PASS with ``--record``
+     - +13.9 (sign-off)
      - 0
-     - +8.00 at FF
+     - +8.0 at FF
      - 0
-     - 0 router
+     - 0 router, 0 DRC
      - 9,024 (routed)
      - ``r9_full_build.rst``

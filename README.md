@@ -75,9 +75,9 @@ Open:
 - Release 1.0.1 (the same RTL with the flow changes since 1.0) has not been built yet. Its
   release run and a second full build of the same flow are still to be compared stage by stage;
   two builds of one commit already give equal checksums through global route (run d1). Run r9,
-  a full build of this flow for that comparison, reached setup +13.9 ps and hold +8.0 ps in
-  both modes on its own extraction after the swap stage; its sign-off had not finished at this
-  writing (`runs/r9_full_build.rst`).
+  a full build of this flow for that comparison (its stages span three commits with the same
+  stage inputs), gave SIGNOFF PASS with setup +13.9 ps at SS and hold +8.0 ps at FF in both
+  modes, and 66.3 ps of own clock skew over every sink (`runs/r9_full_build.rst`).
 - Release 1.0 signed off with setup +3.0 ps at SS and hold +2.1 ps at FF (r8), exactly the swap
   stage's margins of the time. The flow now aims at +10 ps of setup and +5 ps of hold at
   sign-off: on r8's detailed route, the incremental routed repair and the swaps at the new
