@@ -153,10 +153,34 @@ every corner) and its port skew 65.4 ps; 53,111 cells, 9,023.6 um2, 103.9 mW at 
 
 The own floorplan checks passed as well.
 
+Own checks and views, completed later
+-------------------------------------
+
+The other own checks and the views had not finished when the build stopped. They ran later in
+the same worktree (ef6ff43) with ``make -k own-checks views THREADS=8``, after a recomputation of
+every stage's input hash had found each equal to the stored one, so that no stage was rebuilt.
+``make`` ended with status 0. The lines as printed::
+
+    audit_cells: PASS no banned instances in 9 inputs
+    PASS utilization: 51.29 % (band 51 to 53 %)
+    PASS scan: 16 chains of 814 to 815 flops (0.12 %), 16 synchronizer flops outside
+    check_slvt: PASS SLVT share at most 3.9 % in 1 inputs, limit 32 %
+    check_clock: PASS 4 items
+    test-checks: 11 passed, 0 failed
+    scan_shift: PASS 16 chains shift 814 to 815 cycles with the expected polarity and no unknown at scan_out (1694 cycles, seed 1)
+    check_chain_order: PASS 16 chains in the order of build/lse/cts/scan_chains.txt
+    scan_skew: PASS 7 items at a fabric_clk skew of +-4500 ps
+    ir_drop: PASS VDD worst drop 11.04 mV (1.58% of 0.700 V, limit 3%) at PHY_EDGE_ROW_595_2_Left_1223 (19.1700, 162.2700)
+    ir_drop: PASS VSS worst drop 10.21 mV (1.46% of 0.700 V, limit 3%) at FILLER_596_326 (19.2780, 162.5400)
+    reset_xcheck: PASS no unknown control output after minimum-length resets and traffic
+    views_lef: build/lse/views/lse.lef with 572 signal pins, VDD and VSS on M9 (64 shapes), blocked on M1 M2 M3 M4 M5 M6 M7 M8
+    abstract_check: PASS every port and clock within 5 ps at SS, FF
+
+Each bad-input case (bypassed chain element, swapped chain file, 6,000 ps shift skew, corner
+feed, the slow abstract at FF, the SLVT and clock cases of ``test-checks``) failed as it must.
+
 Not run or not checked
 ----------------------
 
-- The other own checks (scan shift and chain order, scan skew, own IR drop, reset check) and the
-  views were still running when this record was written, and are not reported here.
 - r9 is not a release run: its stages span three commits, and it grew out of run d1's folders.
   It is meant as the second full build against which the release run of 1.0.1 is compared.
