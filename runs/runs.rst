@@ -259,3 +259,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 9,024 (routed)
      - ``r9_full_build.rst``
+   * - r10
+     - 449433d
+     - release run 1.0.1: clean ``make -k signoff`` (PASS, 28 checks) and ``--release`` (PASS, 29 checks); every stage's checksums equal r9's
+     - +13.9 (sign-off)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,024 (routed)
+     - ``r10_release_run.rst``
