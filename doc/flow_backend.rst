@@ -287,5 +287,6 @@ input files and settings changes. Each stage also writes checksums of its netlis
 its summary and, after each step, into ``checksums.txt``, so that two builds can be compared.
 The placement and tree stages end on an unmirrored checkpoint, and ``flow/mirror.tcl`` runs
 ``optimize_mirroring`` on it in a session of its own: inside the stage its flips followed the
-order of objects in memory, and two builds of one commit parted there (run d1). The timing reports are written in sessions of their own, one
+order of objects in memory, and two builds of one commit parted there (run d1). Two full builds
+of the flow (runs r9 and r10) give equal checksums at every stage. The timing reports are written in sessions of their own, one
 per mode. The figures of each run are in ``runs/``.

@@ -50,9 +50,9 @@ SPEF node that the database lacks. No view is committed.
 The timing models are written one corner per session because, with several corners loaded, the
 fast model took its clock to output from the slow corner.
 
-The three SPEF files of run r8 are the same byte for byte: sign-off's extraction gives the same
-wire parasitics at every corner (its wire capacitance figure is 87.24 pF at SS, TT and FF), and
-the corners differ in the cells' Liberty views only.
+The three SPEF files are the same byte for byte (runs r8 and r10): sign-off's extraction gives
+the same wire parasitics at every corner (its wire capacitance figure is 87.24 pF at SS, TT and
+FF in r8, 87.30 pF in r10), and the corners differ in the cells' Liberty views only.
 
 Pins
 ----

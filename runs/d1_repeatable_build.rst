@@ -124,5 +124,6 @@ power-grid checksums did not change.
 Not yet compared
 ----------------
 
-The detailed route and the stages after it were not run twice here. They are compared between
-two full builds of one flow through their summaries' checksums.
+The detailed route and the stages after it were not run twice here. They were compared later
+between two full builds of the flow, r9 and the release run r10: every stage's checksums are
+equal, from synthesis to the final database (``r10_release_run.rst``).

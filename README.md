@@ -8,45 +8,49 @@ has a fixed size set over AHB-Lite, and three refinement layers follow byte budg
 sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block is one flat level,
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list.
 
-![Routed block, run r8](runs/routed_layout.png)
+![Routed block, run r10](runs/routed_layout.png)
 
-The picture shows the routed block of run r8: plane macros 15 to 8 along the north edge and 7 to
+The picture shows the routed block of run r10, release 1.0.1: plane macros 15 to 8 along the north edge and 7 to
 0 along the south edge in facing pairs, the size table and the count memory at the east ends, and
 the logic in the central band, densest by the east-edge pins.
 
 ## Targets and results
 
 The block is **signed off: SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels,
-faults and record not applicable) on run r8, the release run: `make -k signoff` from an empty
-build folder at one commit, bb22967, with `signoff/pending` empty. Every own check of the run
-passes, clock skew included (64.9 ps over the core registers against the specification's 80 ps;
-74.1 ps once the SRAM clock pins are counted, as the check now does). `signoff run --release`
-on the same build gave SIGNOFF PASS with the release bars (29 checks pass, the record's
-figures compared). Every figure below is from r8 (`runs/r8_release_run.rst`);
-the runs table (`runs/runs.rst`) gives each run's commits.
+faults and record not applicable) on run r10, the release run of 1.0.1: `make -k signoff` from an
+empty build folder at one commit, 449433d, with `signoff/pending` empty. Every own check of the
+run passes. `signoff run --release` on the same build gave SIGNOFF PASS with the release bars (29
+checks pass, the record's figures compared). Every figure below is from r10
+(`runs/r10_release_run.rst`); a second full build of the same flow (run r9) gave the same
+checksum at every stage and the same sign-off figures. The runs table (`runs/runs.rst`) gives
+each run's commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r8 |
-| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16; 52,934 routed, with the clock tree and hold buffers | r8 |
-| Banned cell instances | 0 | 0 in 9 checkpoints and the GDS | `audit_cells.py`, r8 |
-| SLVT share | at most 32% | 3.8% | `check_slvt.py`, r8 |
-| Setup, `core_clk`, func, SS | met | +3.0 ps | signoff, r8 |
-| Setup, func, TT and FF | met | +145.4 ps and +209.4 ps | signoff, r8 |
-| Hold, func and shift, FF | met | +2.1 ps; SS +19.4 ps, TT +8.6 ps | signoff, r8 |
-| Clock insertion delay | at most 350 ps | 328.7 ps at SS, extracted | `check_clock.tcl`, r8 |
-| Clock skew, `core_clk` at SS | at most 80 ps | 74.1 ps over every sink, extracted (registers 263.9 to 328.7 ps, 64.9 ps apart; SRAM clock pins 254.7 to 310.3 ps) | `check_clock.tcl` on r8's database |
-| Clock skew, sign-off's figure | (reported) | 77.8 ps, the largest spread over both clocks, both modes and every corner | signoff, r8 |
-| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 26.2 ps (`fabric_clk` 65.5 ps against its own 200 ps), 47.5 ps | signoff, r8 |
-| Slew and capacitance of data pins | 320 ps, Liberty | worst 308.4 ps at FF (a scan-enable pin), no pin over | signoff, r8 |
-| Port buffers | every port | every port | signoff, r8 |
-| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.26% | `check_floorplan.tcl`, r8 |
-| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r8 |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r8 |
-| Power at TT | (reported) | 103.8 mW on the sustained workload (macros 83.8 mW) | signoff, r8 |
-| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | signoff, r8 |
-| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r8 |
-| Coverage, mutants | signoff's bars | pass | signoff, r8 |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r10 |
+| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16; 53,111 routed, with the clock tree and hold buffers | r10 |
+| Banned cell instances | 0 | 0 in 9 checkpoints and the GDS | `audit_cells.py`, r10 |
+| SLVT share | at most 32% | 3.9% | `check_slvt.py`, r10 |
+| Setup, `core_clk`, func, SS | met | +13.9 ps | signoff, r10 |
+| Setup, func, TT and FF | met | +140.3 ps and +200.6 ps | signoff, r10 |
+| Hold, func and shift, FF | met | +8.0 ps in both modes; SS +24.1 ps (shift +23.6 ps), TT +13.0 ps | signoff, r10 |
+| Clock insertion delay | at most 350 ps | 331.2 ps at SS, extracted | `check_clock.tcl`, r10 |
+| Clock skew, `core_clk` at SS | at most 80 ps | 66.3 ps over every sink, extracted (registers 267.3 to 331.2 ps, 63.9 ps apart; SRAM clock pins 264.9 to 309.3 ps) | `check_clock.tcl`, r10 |
+| Clock skew, sign-off's figure | (reported) | 77.8 ps, the largest spread over both clocks, both modes and every corner | signoff, r10 |
+| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 25.8 ps at SS (`fabric_clk` 65.4 ps against its own 200 ps), 48.1 ps | signoff, r10 |
+| Slew and capacitance of data pins | 320 ps, Liberty | worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over | signoff, r10 |
+| Port buffers | every port | every port | signoff, r10 |
+| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.29% | `check_floorplan.tcl`, r10 |
+| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r10 |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r10 |
+| Power at TT | (reported) | 103.9 mW on the sustained workload (macros 83.8 mW) | signoff, r10 |
+| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | signoff, r10 |
+| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r10 |
+| Coverage, mutants | signoff's bars | pass | signoff, r10 |
+
+Release 1.0 (run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps at FF; release 1.0.1
+meets the flow's own aim of at least +10 ps of setup and +5 ps of hold at every corner in both
+modes.
 
 ## RTL freeze
 
@@ -68,44 +72,61 @@ parasitics, power and static IR drop signed off by the command, DRC and routing 
 own checks (cell audit, SLVT share, clock insertion, floorplan and scan chains, scan shift
 simulation, chain order, shift skew, static IR drop), each seen to fail on a bad input, and the
 chip-integration views (`make views`, `doc/integration.rst`). Since release 1.0 the flow writes
-stage checksums and repeats through global route (run d1), and the routed repair routes only
-what it changed (run e3).
+stage checksums and repeats at every stage (runs d1, r9 and r10), the routed repair routes only
+what it changed and predicts its routed timing (runs e3, r9 and r10), and sign-off has the
+flow's aim of +10 ps setup and +5 ps hold margin (r10).
 
 Open:
-- Release 1.0.1 (the same RTL with the flow changes since 1.0) has not been built yet. Its
-  release run and a second full build of the same flow are still to be compared stage by stage;
-  two builds of one commit already give equal checksums through global route (run d1). Run r9,
-  a full build of this flow for that comparison (its stages span three commits with the same
-  stage inputs), gave SIGNOFF PASS with setup +13.9 ps at SS and hold +8.0 ps at FF in both
-  modes, and 66.3 ps of own clock skew over every sink (`runs/r9_full_build.rst`).
-- Release 1.0 signed off with setup +3.0 ps at SS and hold +2.1 ps at FF (r8), exactly the swap
-  stage's margins of the time. The flow now aims at +10 ps of setup and +5 ps of hold at
-  sign-off: on r8's detailed route, the incremental routed repair and the swaps at the new
-  margins gave SIGNOFF PASS with setup +12.8 ps at SS and hold +8.0 ps at FF in both modes (run e3). Where r8's margin went
-  is in `runs/m1_margins.rst`. Changes ahead of the route that it points at (a setup-aware skew
-  trim in the tree stage, a narrower read-select tree in the base packer, a larger hold margin
-  at the SRAM inputs in the early repairs) were not made.
-- The detailed route takes 1 h 26 min to 2 h 10 min. The routed repair now routes only the
-  nets it changed and the nets whose wires cross its new cells (2,361 of 54,459 on r8, 28 min;
-  2,754 on r9, 18 min, the whole stage 28 min), but a pin that loses its access point
-  (DRT-1231) still costs it a second route session, as it did once on r8.
+- The margins of 1.0.1 come from the routed repair and the swap stage. The changes ahead of the
+  route that `runs/m1_margins.rst` points at (a setup-aware skew trim in the tree stage, a
+  narrower read-select tree in the base packer, a larger hold margin at the SRAM inputs in the
+  early repairs) were not made. The global-route stage still ends with setup -3.12 ps and hold
+  -0.11 ps on its estimates, and the routed repair starts from setup -11.43 ps and hold -6.54 ps
+  (func) and -7.67 ps (shift) on the route's extraction (r10).
+- The detailed-route stage takes 1 h 31 min to 2 h 10 min (r10 5,474 s; r9 7,820 s on a shared
+  machine). The routed repair routes only the nets it changed and the nets whose wires cross its
+  new cells (2,754 nets in r10, 18 min 42 s of route, 1,667 s for the stage), but a pin that loses its access
+  point (DRT-1231) still costs it a second route session, as it did once on r8's route (run e3).
 - Kept clock nets with a non-default rule are routed without the rule during the routed
   repair, so new wires beside them keep only the layer's spacing. At global route no spread of
   the placement beat the current density (run p5); the M2 hot spot is the read crossbar.
+- The routed repair's hold view after its own hold repair reads SRAM input pins it did not touch
+  as mended (run m1); the swap stage, on the extraction, closes what is left (r10: -0.22 ps to
+  +8.00 ps).
+- Sign-off's SS, TT and FF extractions are one file (one set of RC rules serves every corner),
+  and the own IR stand-in finds 75 nets without parasitics in sign-off's TT extraction.
+- The repeat of the detailed route and later stages is shown by one pair of full builds (r9 and
+  r10), at 8 threads only.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
 ## Release
 
-Release 1.0 is commit bb22967, built by run r8: `make -k signoff` from an empty build folder,
-which rebuilt every result, the views included, and ran the sign-off command and every own check.
-Verdict: SIGNOFF PASS (28 checks pass), and `signoff run signoff/lse.toml --release` on the same
-build: SIGNOFF PASS, 29 checks pass. Every own check passed, and the views and the abstract
-check built. What stayed open then was thin setup and hold margins and the route time. The
-run's own lines are in `runs/r8_release_run.rst`. Later commits change the physical flow (stage
-checksums, the mirroring session, the stitch order, the incremental routed repair, the swap
-margins, the clock check with the SRAM pins) and not the RTL, reference model or testbench;
-they are for release 1.0.1, which is not yet built.
+Release 1.0.1 is commit 449433d, built by run r10: `make -k signoff` from an empty build folder
+in a clean checkout, which rebuilt every result, the views included, and ran the sign-off command
+and every own check (3 h 1 min at 8 threads). Verdict: SIGNOFF PASS (28 checks pass), and
+`signoff run signoff/lse.toml --release` on the same build: SIGNOFF PASS, 29 checks pass. Every
+own check passed, and the views and the abstract check built. Run r9, a second full build of the
+same flow, gave the same netlist and DEF checksums at every stage from synthesis to the final
+database, the same sign-off figures and the same views (`runs/r10_release_run.rst`). The
+targets table gives this clean build's figures.
+
+What changed since 1.0 (bb22967, run r8) is the physical flow and its checks; the RTL, reference
+model and testbench are release 1.0's:
+- every stage writes checksums of its netlist and DEF into its summary and `checksums.txt`;
+- placement and the tree stage end on an unmirrored checkpoint, and cell mirroring runs in a
+  session of its own; the scan stitch sorts net names instead of object handles;
+- the routed repair keeps unchanged cells where they are, keeps the wires of every net it did
+  not change, routes incrementally, and times itself on the route's extraction; its skew trim
+  counts the SRAM clock pins as sinks;
+- the swap stage keeps clock-tree cells' flavours and swaps to margins of 10 ps setup and 8 ps
+  hold;
+- the own clock check counts the 18 SRAM clock pins as core clock sinks and reports the register
+  spread beside them.
+
+Setup at SS went from +3.0 to +13.9 ps, hold at FF from +2.1 to +8.0 ps, the routed cells from
+52,934 to 53,111 and the routed repair from 6,156 s to 1,667 s. What stays open is in the list
+above. Release 1.0's record is `runs/r8_release_run.rst`.
 
 ## Use
 
@@ -144,7 +165,10 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 A stage reruns only when the content of its inputs changes. `THREADS` (default 8) pins the thread
 count. Each stage writes checksums of its netlist and DEF into its summary, with a line after each
 step in `checksums.txt`. Two builds of one commit from empty folders give equal checksums at every
-checkpoint from synthesis to global route (run d1, `runs/d1_repeatable_build.rst`). Builds up to
+checkpoint from synthesis to global route (run d1, `runs/d1_repeatable_build.rst`), and two full
+builds of the flow (r9 and r10) give equal checksums at every stage to the final database, with
+the same sign-off figures and views (`runs/r10_release_run.rst`). No command was found to vary
+with the thread count pinned. Builds up to
 release 1.0 (runs r6 to r8) did not repeat, because placement's mirroring followed the order of
 objects in memory, and the scan stitch sorted object handles, whose order is that of their
 addresses. They differed first in placement, not at global route as the stage figures
