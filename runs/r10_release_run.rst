@@ -55,11 +55,14 @@ Stages
    * - routed repair (eco)
      - skew trim: sink arrivals 240.6 to 328.6 ps at SS (88.0 ps) on the route's extraction, 4
        trim buffers (2 on ``clock_lift_18_core_clk``, 1 beside ``u_plane_sram[0]``'s clock pin,
-       1 on a leaf net), 263.3 to 328.6 ps after the trim on estimates; 863 cells added, 52,247
+       1 on a leaf net), 263.3 to 328.6 ps after the trim on estimates; 863 cells added (by
+       the instance lists of the two databases: the 4 trim buffers and 859 hold buffers, where
+       the resizer's message reads 'Inserted 120 hold buffers'), 52,247
        locked during legalization; 2,754 nets routed, among them 835 whose pins changed and
        1,007 with wires over changed cells; detailed route 18 min 42 s to 0
        markers (4,486 / 208 / 115 / 9 / 0), 27.3 GB, no DRT-1231 stop; stage 1,667 s. Own
-       extraction after the route: setup +13.92 ps (before the repair -11.43 ps), hold -0.22 ps,
+       extraction after the route: setup +13.92 ps (before the repair -11.43 ps; the repair's
+       own figure before its route +13.49 ps, 16 resizes), hold -0.22 ps,
        1 endpoint (before -6.54 ps func, -7.67 ps shift); 53,111 cells
      - netlist ``a892d0c9ad983980``, DEF ``6ed79f7f09942d0c``
      - ``checksums.txt`` equal
