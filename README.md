@@ -10,9 +10,9 @@ sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block
 
 ![Routed block, run r10](runs/routed_layout.png)
 
-The picture shows the routed block of run r10, release 1.0.1: plane macros 15 to 8 along the north edge and 7 to
-0 along the south edge in facing pairs, the size table and the count memory at the east ends, and
-the logic in the central band, densest by the east-edge pins.
+The picture shows the routed block of run r10, release 1.0.1: plane macros 15 to 8 along the
+north edge and 7 to 0 along the south edge in facing pairs, the size table and the count memory
+at the east ends, and the logic in the central band, densest by the east-edge pins.
 
 ## Targets and results
 
