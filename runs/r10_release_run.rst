@@ -55,9 +55,9 @@ Stages
    * - routed repair (eco)
      - skew trim: sink arrivals 240.6 to 328.6 ps at SS (88.0 ps) on the route's extraction, 4
        trim buffers (2 on ``clock_lift_18_core_clk``, 1 beside ``u_plane_sram[0]``'s clock pin,
-       1 on a leaf net), 263.3 to 328.6 ps after the trim on estimates; 863 cells added (by
-       the instance lists of the two databases: the 4 trim buffers and 859 hold buffers, where
-       the resizer's message reads 'Inserted 120 hold buffers'), 52,247
+       1 on a leaf net), 263.3 to 328.6 ps after the trim on estimates; 863 cells added (the
+       4 trim buffers and 859 hold buffers of the functional-mode hold repair, whose message
+       reports 120, see "Cells added by the routed repair"), 52,247
        locked during legalization; 2,754 nets routed, among them 835 whose pins changed and
        1,007 with wires over changed cells; detailed route 18 min 42 s to 0
        markers (4,486 / 208 / 115 / 9 / 0), 27.3 GB, no DRT-1231 stop; stage 1,667 s. Own
@@ -82,6 +82,66 @@ So two full builds of the flow give the same checkpoint at every stage, the deta
 the routed repair's route included. No command was found to vary with the thread count pinned.
 The detailed-route times differ (r10 5,474 s, r9 7,820 s, when r9 shared the machine with a
 sign-off run and a CI rehearsal); the results do not.
+
+Cells added by the routed repair
+--------------------------------
+
+The routed repair added 863 cells, all of them buffers. We listed the instances of the route
+and eco databases (copies whose checksums equal the build's, read in an OpenROAD session of
+their own) and compared the lists: 863 instances of the eco database are not in the route
+database, and none went the other way. They are 4 ``BUFx4_ASAP7_75t_SL`` named
+``eco_clock_trim_0`` to ``eco_clock_trim_3`` and 859 ``BUFx2_ASAP7_75t_R`` named ``hold11437``
+to ``hold12310``, where 15 names of that range are not used. No ``rebuffer``, ``split`` or
+``clone`` cell was added. The stage log reads::
+
+    eco: 4 clock trim buffers
+    [INFO RSZ-0051] Resized 16 instances: 1 up, 0 up match, 0 down, 15 VT
+    [INFO RSZ-0046] Found 728 endpoints with hold violations.
+        final |       0 |     120 |            0 |    +0.3% |   8.000 |   0.000 | size_row_data[60]/SI
+    [INFO RSZ-0032] Inserted 120 hold buffers.
+    [INFO RSZ-0033] No hold violations found.
+    Total cells:                     864
+    eco: 863 cells added, 52247 locked during legalization
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Log
+     - New cells in the eco database
+   * - clock skew trim
+     - ``eco: 4 clock trim buffers``
+     - 4
+   * - setup repair, func, SS
+     - 16 resizes, 0 inserted buffers in its table
+     - 0
+   * - hold repair, func, FF
+     - ``Inserted 120 hold buffers``, area +0.3% in its table
+     - 859
+   * - hold repair, shift, FF
+     - ``No hold violations found``
+     - 0
+   * - legalization
+     - ``Total cells: 864`` (the 863 new cells and the one sized up)
+     - 
+   * - route session
+     - 
+     - 0
+   * - stage
+     - ``eco: 863 cells added``, 52,248 to 53,111 cells in the summary
+     - 863
+
+The shift-mode call found no violation, and no other step of the stage makes ``hold`` cells, so
+all 859 hold buffers come from the functional-mode call. Its message and the Buffers column of
+its table say 120, but the Area column of the same table matches the database: 859 buffers of
+0.0729 um2 are 62.6 um2, or 0.28% of the 22,451 um2 of standard cells and macros in the route
+database, where 120 would show as +0.0%. The standard-cell area grew by 63.1 um2. In the tree
+and global-route stages the messages do match the database, because their ``Inserted 4276``,
+``24``, ``185`` and ``12 hold buffers`` add up to the 4,497 ``hold`` cells of the route
+database. r8's routed repair had the same gap, with ``Inserted 455 hold buffers`` against 682
+hold buffers in its database (counted the same way, as in run e3) and +0.2% in the area column.
+The routed repair's hold buffers are therefore counted in the databases, and its RSZ-0032 figure
+is not a cell count.
 
 Verdict
 -------
@@ -142,6 +202,58 @@ by ``--record`` equals r9's. The three extractions of sign-off equal r9's but fo
      - 527,707 um, 629,177 vias
      - 528,024 um, 628,372 vias
 
+The worst setup path at SS and the worst hold path at FF of each mode were read from sign-off's
+timing reports by ``scripts/worst_paths.py``, which takes the first path of least slack in each
+report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Corner
+     - Start
+     - End
+     - Slack (ps)
+     - Report
+   * - func
+     - setup
+     - SS
+     - ``u_read.u_cutter.state[5]/QN``
+     - ``u_read.u_cutter.fit[13]/D``
+     - +13.9
+     - ``timing/func/SS/setup.rpt``
+   * - func
+     - hold
+     - FF
+     - ``plane_word[200]/QN``
+     - ``plane_word[198]/SI``
+     - +8.0
+     - ``timing/func/FF/hold.rpt``
+   * - shift
+     - setup
+     - SS
+     - ``plane_word[558]/QN``
+     - ``scan_lockup_15/D``
+     - +4670.3
+     - ``timing/shift/SS/setup.rpt``
+   * - shift
+     - hold
+     - FF
+     - ``plane_word[200]/QN``
+     - ``plane_word[198]/SI``
+     - +8.0
+     - ``timing/shift/FF/hold.rpt``
+
+The same paths and slacks are named by the slack items of sign-off's ``report.json`` (13.921,
+8.001, 4,670.333 and 8.001 ps), and the four reports of the ``--release`` run are equal to these
+byte for byte. The setup path runs from the cutter's state register through 15 cells to its fit
+register. The hold path is a scan hop from ``plane_word[200]`` straight into the SI pin of
+``plane_word[198]``, whose clock comes from another leaf of plane lane 3's gate. A second hop,
+``u_read.u_count_buf.g_set[0].g_word[2].stored[62]`` to
+``u_read.u_count_buf.g_set[1].g_word[2].stored[62]/SI``, also reads +8.0 ps.
+Shift-mode setup has 4.67 ns to spare because shift runs at a 10 ns clock.
+
 Own checks
 ----------
 
@@ -199,3 +311,6 @@ Not run or not checked
   at another thread count was built.
 - Sign-off's SS, TT and FF extractions are the same file but for the date (one set of RC rules
   serves every corner, as sign-off notes).
+- Why the functional-mode hold repair reports 120 buffers when it left 859 was not found. Its
+  log prints no row between the first and the final one, and the 15 unused names of its range
+  are not explained by any line of the log.
