@@ -2,9 +2,10 @@ Design review
 =============
 
 Before any design work, the plan was reviewed by working concrete cases through it by hand. A second
-review of the plan and requirements followed while the RTL was being written. Every finding below is
-fixed in the specification, and each one of high or medium severity has a named bench run, assertion
-or flow run. Bench runs are named by their ``+test`` argument (see Verification).
+review of the plan and requirements followed while the RTL was being written, and a third covered
+the change of release 1.1. Every finding below is fixed in the specification or in the flow, and
+each one of high or medium severity has a named bench run, assertion or flow run. Bench runs are
+named by their ``+test`` argument (see Verification).
 
 First review
 ------------
@@ -175,3 +176,72 @@ Second review
        hold +576.8 ps. With it early, setup is +156.4 ps and hold +9,576.8 ps. No scan path
        crosses from ``fabric_clk`` to ``core_clk``. A 6 ns skew fails as it must (hold -923.2 ps,
        setup -1,343.6 ps).
+
+Release 1.1 change review
+-------------------------
+
+The change (CTRL.DROP_EMPTY) was checked against the released interface, specification and RTL
+before the ECO. A layer left out by DROP_EMPTY reaches its packer as a disabled layer does, the
+rate word still waits for every layer, s is unchanged and PACKETS_Ln counts only the packets that
+leave. The behaviour itself is covered by the bench cases ``drop_budgets``, ``drop_above_last``,
+``drop_all_empty``, ``drop_config_edges``, ``drop_stall``, ``drop_resets``, ``ctrl_lanes`` and
+``ctrl_error`` on the patched RTL. The rows below are the faults found in the plan of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR1
+     - ``descriptor_send`` drives each refinement packer's header push, FIFO write select and FIFO
+       clock-gate enables in the same cycle, so about 3,980 flops (store, head, pointers, space)
+       get a new next-state function. Taking their cones from the resynthesized netlist would
+       replace the merge shifter and the ``m_layerN_tready`` paths to the outputs, which hold 46 of
+       the 100 worst setup endpoints of run r8, and add thousands of cells.
+     - high
+     - The ECO edits only the nets whose logic changed: the gate on ``descriptor_send[3:1]``, the
+       new flops and their enables, the AHB decode and the read data. The cones downstream are left
+       in place, and equivalence proves them.
+     - ``signoff`` equiv check of the ECO (configuration ``lse_eco1``) and its cells_added goal
+   * - CR2
+     - ``ahb_hrdata``, ``ahb_hresp`` and ``ahb_hreadyout`` are combinational outputs of the decode
+       and the registers. An ECO that patches register cones only reads CTRL as 0 and still answers
+       ERROR at 0x02C, and equivalence fails on the outputs.
+     - medium
+     - The ECO's list of changed logic takes in the output-port cones and the clock-gate enables.
+     - gate-level simulation of the ECO's final netlist (``signoff`` gatesim of ``lse_eco1``), bench
+       ``ctrl_lanes`` and ``ctrl_error`` reading CTRL back
+   * - CR3
+     - LAYER_EN bits 31:4 were never reserved, and release 1.0's testbench writes 0xFFFF_FFF4 and
+       random words there. A DROP_EMPTY bit in LAYER_EN would make a 1.0 driver that writes ones
+       start dropping packets.
+     - medium
+     - DROP_EMPTY goes in a new register, CTRL at 0x02C. Releases 1.0 and 1.0.1 answer ERROR at
+       that address, so no 1.0 driver writes it.
+     - release 1.0's testbench run unchanged on the patched RTL, where only its check of ERROR at
+       0x02C may differ
+   * - CR4
+     - The 1.0.1 final database has every free site filled (723,568 filler cells). With every
+       unchanged cell locked the new cells find no legal site, and taking fill out would count as
+       removing start cells under the frozen placement check.
+     - medium
+     - The ECO starts from the 1.0.1 database before fill (the swap checkpoint, with the same
+       checksums in runs r9 and r10) and fills again at its end. Filler cells stay out of the ECO's
+       cell goals.
+     - ``signoff`` frozen check of ``lse_eco1`` with placement kept, its start the 1.0.1 database
+       before fill
+   * - CR5
+     - Forming "plane s fits" as an AND-OR of the fit flops with the one-hot start plane puts a
+       16-way AND-OR ahead of the header push, 65 select bits and 20 clock-gate enables, on a path
+       with no register allowed. That is about 12 cells from the fit flops, against 13 on the
+       block's worst path.
+     - medium
+     - The fits form a run from s, so the OR of the fit bits gives the same answer, and the cutter
+       already forms it. The new logic is one gate. The edit is timed on the 1.0.1 database before
+       the ECO's route, and repair may reach the fanout of ``descriptor_send``.
+     - the ECO stage's timing report at SS before its route, and ``signoff`` timing of
+       ``lse_eco1``

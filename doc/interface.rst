@@ -4,10 +4,16 @@ Ruddy-LSE interface
 The encoder takes quantized coefficients on one AXI4-Stream input, a slice of 8,192 at a time, and
 sends every precinct of 512 coefficients as four packets, one on each layer stream. A rate word from
 the MAC sets the byte budgets of the three refinement layers of each precinct. Software sets the
-base-layer size and the layer enables, and reads counters, over AHB-Lite on the fabric clock.
+base-layer size, the layer enables and the handling of empty refinement layers, and reads counters,
+over AHB-Lite on the fabric clock.
 
 Everything on this page can be seen at the ports. The unit structure and the derivation of the
 sizes are in the specification.
+
+This page describes release 1.1. It adds the register CTRL, whose bit DROP_EMPTY leaves out the
+refinement packets that would carry no coding plane. With DROP_EMPTY at 0, its reset value, the
+block behaves exactly as releases 1.0 and 1.0.1, beat for beat, except that 0x02C now answers
+OKAY.
 
 Ports
 -----
@@ -148,7 +154,8 @@ Packets
 -------
 
 Every precinct gives one packet on each layer stream, in precinct order, except where a layer is
-disabled or its budget is under 8 bytes. Packets of one layer never interleave, and each ends with
+disabled, its budget is under 8 bytes, or DROP_EMPTY is set and no coding plane fits the layer (Cut
+rule). The base layer always sends. Packets of one layer never interleave, and each ends with
 ``m_layerN_tlast`` on its last beat.
 
 Header beat
@@ -182,7 +189,8 @@ Every packet starts with one header beat. Bits not listed are zero.
      - C(last) - C(first - 1), the payload length in bits (C(-1) is 0)
 
 A packet with a plane count of 0 has a payload length of 0, and its first-plane field holds the
-plane at which the layer would have started.
+plane at which the layer would have started. Only a refinement layer sends such a packet, and only
+with DROP_EMPTY at 0.
 
 Payload
 ~~~~~~~
@@ -235,8 +243,11 @@ plane sent so far (e0 + 1 for layer 1), and B the layer's budget in bytes from t
   and s is unchanged.
 * Otherwise the layer's room is R = 64 x (floor(B / 8) - 1) bits. It takes planes s to e, where e is
   the largest j with s <= j <= M, j <= s + 4 and C(j) - C(s - 1) <= R, and s becomes e + 1.
-* If no such j exists (s is above M, or plane s alone does not fit), the layer sends a header-only
-  packet with plane count 0, and s is unchanged.
+* If no such j exists (s is above M, or plane s alone does not fit), s is unchanged. With
+  DROP_EMPTY at 0 the layer sends a header-only packet with plane count 0. With DROP_EMPTY at 1 it
+  sends no packet for this precinct, as a disabled layer does, and PACKETS_Ln does not count it.
+
+Every budget of 8 to 15 bytes and every layer that starts above M fall under the last case.
 
 A refinement packet therefore never exceeds its budget: 8 x (1 + ceil(bits / 64)) <= B. Every layer
 takes at most five coding planes. This cap keeps the planes that a packer reads within the
@@ -248,12 +259,12 @@ Rate words
 
 A rate word carries the byte budgets of one precinct: ``rate_data[15:0]`` for layer 1, ``[31:16]``
 for layer 2 and ``[47:32]`` for layer 3, unsigned. Each precinct takes exactly one rate word, in
-precinct order, whatever the enables. The rate word transferred first after a core reset governs
-precinct 0 of slice 0, the next one precinct 1, and so on.
+precinct order, whatever the enables and DROP_EMPTY. The rate word transferred first after a core
+reset governs precinct 0 of slice 0, the next one precinct 1, and so on.
 
 ``rate_ready`` is high only when a precinct has been fully written and the encoder can meet the
 following bound. When every enabled layer's previous packet has left the port and its
-``m_layerN_tready`` is high, the header beat of each packet of the precinct, the base packet
+``m_layerN_tready`` is high, the header beat of each packet sent for the precinct, the base packet
 included, is on its port (valid) at the latest at the seventh rising edge after the rate word's
 transfer. No beat of a precinct is sent before its rate word has transferred. If the rate
 word transfers at edge t, the header transfers at an edge no later than t + 7.
@@ -263,7 +274,7 @@ Throughput
 
 With ``s_coef_tvalid`` high in every cycle, every ``m_layerN_tready`` high and a rate word offered
 whenever ``rate_ready`` is high, the encoder takes one slice per 1,024 cycles in steady state, for
-any data, BASE_SIZE and budgets. The output FIFO of each layer holds OUT_FIFO_DEPTH beats (a
+any data, configuration and budgets. The output FIFO of each layer holds OUT_FIFO_DEPTH beats (a
 parameter, 4 to 16) beyond the beats still in flight in its packer's pipeline. Its depth sets how
 long a stalled ``m_layerN_tready`` is absorbed, never the throughput.
 
@@ -345,11 +356,21 @@ and answer OKAY. A read in the cycle after a write to the same register returns 
      - RO
      - 0
      - Packets sent on layer 0 to 3 (counted at the beat with TLAST)
+   * - 0x02C
+     - CTRL
+     - RW
+     - 0
+     - Bit 0 DROP_EMPTY: an enabled refinement layer in which no coding plane fits sends no packet.
+       Bits 31:1 read 0
 
 A write to BASE_SIZE forms a 32-bit value from the addressed byte lanes, with the other lanes zero,
 and stores it clamped to 17 to 48. Writing 5 stores 17, writing 200 stores 48, and a byte write of
-1 at address 0x005 (the value 256) stores 48. The clamped value reads back. A write to LAYER_EN
-that does not address byte lane 0 changes nothing.
+1 at address 0x005 (the value 256) stores 48. The clamped value reads back. A write to LAYER_EN or
+CTRL that does not address byte lane 0 changes nothing.
+
+CTRL is new in release 1.1. Releases 1.0 and 1.0.1 answer ERROR at 0x02C, so no driver written for
+them writes CTRL, and such a driver keeps the released behaviour. LAYER_EN is unchanged, and its
+bits 31:4 still ignore writes and read 0.
 
 The counters are 32 bits and wrap. They live in the core domain, so a core reset clears them, and
 AHB reads return a snapshot that the core refreshes continuously. A read returns a value that every
@@ -367,7 +388,8 @@ a zero-wait OKAY, with read data in its data phase, unless one of these holds, i
 the two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high), writes
 nothing and returns zero:
 
-* the address is not one of the registers above;
+* the address is not one of the registers above, that is 0x030 or above (0x02C or above in releases
+  1.0 and 1.0.1);
 * ``ahb_hsize`` is above 2 (wider than 32 bits);
 * the address is not aligned to the size;
 * the fabric domain is in reset (see below).
@@ -377,11 +399,11 @@ nothing and returns zero:
 Configuration
 -------------
 
-BASE_SIZE and LAYER_EN make up the configuration. The fabric sends it to the core after each fabric
-reset, after each write to either register, and whenever the core asks for it after a core reset.
-STATUS.CONFIG_PENDING is high from a write until the core holds the written values. It reads high in
-the data phase of a read that follows the write directly, and low again within 32 fabric cycles of
-the write's data phase.
+BASE_SIZE, LAYER_EN and CTRL make up the configuration, and the three travel to the core together.
+The fabric sends it after each fabric reset, after each write to any of the three registers, and
+whenever the core asks for it after a core reset. STATUS.CONFIG_PENDING is high from a write until
+the core holds the written values. It reads high in the data phase of a read that follows the write
+directly, and low again within 32 fabric cycles of the write's data phase.
 
 The core uses one configuration for a whole slice: the one it held when it accepted beat 0 of the
 slice. A write whose data phase ends at least 32 fabric cycles before beat 0 of a slice is accepted
@@ -424,9 +446,9 @@ Fabric reset
 * An AHB transfer taken at edge 3 of the assertion or later, until the reset ends, gets the ERROR
   response. The response comes from flops that the reset does not hold. A write taken at edge 2 is
   answered OKAY but lost, because the registers take their reset values at edge 3.
-* BASE_SIZE and LAYER_EN return to their reset values, and the fabric sends them to the core after
-  the release. The core applies them under the rule for writes, so the next slices use 32 and 0xF,
-  and the core and AHB agree again.
+* BASE_SIZE, LAYER_EN and CTRL return to their reset values, and the fabric sends them to the core
+  after the release. The core applies them under the rule for writes, so the next slices use 32,
+  0xF and DROP_EMPTY 0, and the core and AHB agree again.
 * The first transfer served is the one taken at edge 3 of the release. A transfer taken at edge 2
   or earlier gets the ERROR response.
 * Core traffic goes on without a pause. Counter reads return zero until the first snapshot after

@@ -13,6 +13,12 @@ at 1.0 GHz and an AHB-Lite register slave on ``fabric_clk`` at 250 MHz.
 What is seen at the ports (packets, cut rule, rate words, registers, configuration and resets) is
 defined in Interface and is not repeated here.
 
+This is release 1.1. Release 1.0.1 changed only the flow, and release 1.1 adds one configuration
+bit, CTRL.DROP_EMPTY, which leaves out refinement packets that would carry no coding plane. The bit
+follows LAYER_EN through every configuration copy, and the cutter gains one gate on
+``descriptor_send[3:1]``. With the bit at 0 the block is release 1.0 beat for beat, apart from the
+new register itself.
+
 Data format
 -----------
 
@@ -181,7 +187,7 @@ The write side and the read side meet at a small internal contract, all on ``cor
    * - ``size_write``
      - write
      - registered level, the size table is written in this cycle and serves no read
-   * - ``bank_base_size``, ``bank_layer_enable``
+   * - ``bank_base_size``, ``bank_layer_enable``, ``bank_drop_empty``
      - write
      - configuration copy of each bank
    * - ``plane_read_request``, ``plane_read_address``, ``plane_read_enable``
@@ -402,10 +408,10 @@ state because the next precinct start is at least 64 beats away.
 Configuration copies
 ^^^^^^^^^^^^^^^^^^^^
 
-Each bank has its own copy of BASE_SIZE and LAYER_EN bits 3:1. A copy loads at the edge at which
-beat 0 of a slice into that bank is accepted, from the configuration that the core holds at that
-edge. The copy of a bank changes again only when beat 0 of the slice two later is accepted, which
-requires precinct 0 of the slice that the read side holds in that bank to be released.
+Each bank has its own copy of BASE_SIZE, LAYER_EN bits 3:1 and DROP_EMPTY. A copy loads at the edge
+at which beat 0 of a slice into that bank is accepted, from the configuration that the core holds at
+that edge. The copy of a bank changes again only when beat 0 of the slice two later is accepted,
+which requires precinct 0 of the slice that the read side holds in that bank to be released.
 
 .. list-table::
    :header-rows: 1
@@ -426,13 +432,17 @@ requires precinct 0 of the slice that the read side holds in that bank to be rel
      - out
      - 1
      - registered slot, SLICES_IN event, ownership stop
-   * - ``slice_entry``, ``slice_entry_bank``, ``config_base_size``, ``config_layer_enable``
+   * - ``slice_entry``, ``slice_entry_bank``
      - in
-     - 1, 1, 6, 3
-     - copy load and the core's configuration
-   * - ``bank_base_size``, ``bank_layer_enable``
+     - 1, 1
+     - copy load
+   * - ``config_base_size``, ``config_layer_enable``, ``config_drop_empty``
+     - in
+     - 6, 3, 1
+     - the core's configuration
+   * - ``bank_base_size``, ``bank_layer_enable``, ``bank_drop_empty``
      - out
-     - [1:0][5:0], [1:0][2:0]
+     - [1:0][5:0], [1:0][2:0], [1:0]
      - copy of each bank
    * - ``size_write``, ``size_row_address``
      - in
@@ -526,7 +536,7 @@ lse_ahb_regs
 
 The slave decodes the address phase of every transfer taken with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]``. It answers OKAY with zero wait states unless the word address is not one of
-the eleven registers from 0x000 to 0x028, ``ahb_hsize`` is above 2, the address is not aligned to
+the twelve registers from 0x000 to 0x02C, ``ahb_hsize`` is above 2, the address is not aligned to
 the size, or ``fabric_rst`` is high. Those transfers get the two-cycle ERROR response from two flops
 without reset, so a transfer taken during a fabric reset is still answered. ``error_first`` drives
 ``ahb_hreadyout`` low in the first cycle, and ``ahb_hresp`` is high while either flop is set. Any
@@ -536,7 +546,10 @@ An OKAY transfer sets ``read_phase`` or ``write_phase`` for its data phase and k
 index and byte lanes. A write updates its register at the end of the data phase, and a read returns
 the register through a mux in the data phase. A read right after a write to the same register
 therefore sees the new value. ``ahb_hrdata`` is forced to zero outside ``read_phase``. A write to
-BASE_SIZE or LAYER_EN pulses ``config_write`` in its data phase.
+BASE_SIZE, LAYER_EN or CTRL pulses ``config_write`` in its data phase, whatever its byte lanes.
+
+CTRL (index 11) is new in release 1.1, and release 1.0 answered ERROR above index 10. Its one flop
+loads from byte lane 0 only, like LAYER_EN.
 
 .. list-table::
    :header-rows: 1
@@ -553,14 +566,14 @@ BASE_SIZE or LAYER_EN pulses ``config_write`` in its data phase.
      -
      -
      - AHB-Lite slave, as at the top
-   * - ``base_size``, ``layer_enable``
+   * - ``base_size``, ``layer_enable``, ``drop_empty``
      - out
-     - 6, 3
-     - BASE_SIZE and LAYER_EN bits 3:1
+     - 6, 3, 1
+     - BASE_SIZE, LAYER_EN bits 3:1 and CTRL bit 0
    * - ``config_write``
      - out
      - 1
-     - a write to either register ends in this cycle
+     - a write to a configuration register ends in this cycle
    * - ``config_pending``
      - in
      - 1
@@ -606,15 +619,15 @@ change.
 Configuration (lse_cfg_cdc)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The fabric is the sender of the 9-bit word {LAYER_EN[3:1], BASE_SIZE}. It starts a transfer when
-``resend`` is set (by its reset and by every ``config_write``) or when the synchronized
-``config_needed`` from the core is high. A write in the cycle that a transfer starts keeps
-``resend`` set, because the held word was taken before the write landed. CONFIG_PENDING is set by a
-write, by the fabric reset and by a transfer that the core asked for, and it clears when an
-acknowledge arrives for a word taken after the last write.
+The fabric is the sender of the 10-bit word {DROP_EMPTY, LAYER_EN[3:1], BASE_SIZE}, which was 9 bits
+wide before release 1.1. It starts a transfer when ``resend`` is set (by its reset and by every
+``config_write``) or when the synchronized ``config_needed`` from the core is high. A write in the
+cycle that a transfer starts keeps ``resend`` set, because the held word was taken before the write
+landed. CONFIG_PENDING is set by a write, by the fabric reset and by a transfer that the core asked
+for, and it clears when an acknowledge arrives for a word taken after the last write.
 
-The core captures the word into ``core_base_size`` and ``core_layer_enable``. ``config_needed`` is
-set by the core reset and cleared by the first capture.
+The core captures the word into ``core_base_size``, ``core_layer_enable`` and ``core_drop_empty``.
+``config_needed`` is set by the core reset and cleared by the first capture.
 
 After a core reset the first capture can be a word that a fabric reset has just made stale, because
 the core sees the dropped request for up to three of its cycles. We therefore keep a second level in
@@ -654,9 +667,9 @@ is in the next snapshot.
      - 1
      -
    * - ``lse_cfg_cdc``
-     - ``fabric_base_size``, ``fabric_layer_enable``, ``config_write``
+     - ``fabric_base_size``, ``fabric_layer_enable``, ``fabric_drop_empty``, ``config_write``
      - in
-     - 6, 3, 1
+     - 6, 3, 1, 1
      - registers and their write pulse
    * - ``lse_cfg_cdc``
      - ``config_pending``
@@ -664,9 +677,9 @@ is in the next snapshot.
      - 1
      - STATUS bit 0
    * - ``lse_cfg_cdc``
-     - ``config_present``, ``core_base_size``, ``core_layer_enable``
+     - ``config_present``, ``core_base_size``, ``core_layer_enable``, ``core_drop_empty``
      - out
-     - 1, 6, 3
+     - 1, 6, 3, 1
      - core configuration
    * - ``lse_stat_cdc``
      - ``slice_written``, ``frame_error``, ``rate_taken``, ``packet_sent``
@@ -724,6 +737,10 @@ The write side gates these register banks.
      - data-phase index and lanes, BASE_SIZE, LAYER_EN
      - transfer taken, register written
 
+The DROP_EMPTY bits of the held word, the core configuration and the bank copies sit behind the
+same gates as the bits beside them. The CTRL flop uses an enable on the ungated clock, because one
+flop does not pay for a gate, and the cutter's working copy keeps its enable as before.
+
 The gates of the held configuration word and of the counter snapshot leave the domain's reset out
 of their enables, because a reset of the sender must not move a word that the receiver may still
 be capturing. Neither register has a reset value to load.
@@ -779,7 +796,7 @@ First accesses after a reset:
   core cycles (33 ns) of the later of the two edge-2 releases.
 * Fabric reset: the first AHB transfer served is the one taken at edge 3 of the release. A transfer
   taken at edge 3 of the assertion or later, up to edge 2 of the release, gets the ERROR response.
-  The reset values of BASE_SIZE and LAYER_EN then reach the core under the rule for writes.
+  The reset values of BASE_SIZE, LAYER_EN and CTRL then reach the core under the rule for writes.
 
 Read side
 ---------
@@ -851,6 +868,10 @@ Parameter ``OUT_FIFO_DEPTH`` (see Packer, FIFO depth).
      - in
      - [1:0][2:0]
      - LAYER_EN bits 3:1 copy of each bank
+   * - ``bank_drop_empty``
+     - in
+     - [1:0]
+     - DROP_EMPTY copy of each bank
    * - ``plane_read_data``
      - in
      - [15:0][63:0]
@@ -922,9 +943,9 @@ lse_cutter
      - in, in, out, out
      - 48, 1, 1, 1
      - rate port and its counter event
-   * - ``bank_base_size``, ``bank_layer_enable``
+   * - ``bank_base_size``, ``bank_layer_enable``, ``bank_drop_empty``
      - in
-     - [1:0][5:0], [1:0][2:0]
+     - [1:0][5:0], [1:0][2:0], [1:0]
      - configuration copies
    * - ``size_read_request``, ``size_read_address``
      - out
@@ -949,7 +970,8 @@ lse_cutter
    * - ``descriptor_send``
      - out
      - 4
-     - layer N sends a packet (enabled and budget of 8 bytes or more)
+     - layer N sends a packet (enabled, budget of 8 bytes or more, and a plane fits or DROP_EMPTY
+       is 0)
    * - ``descriptor_first``
      - out
      - [3:0][3:0]
@@ -1216,8 +1238,8 @@ advances it once per precinct, so no precinct number crosses between the units.
 #. The cutter reads the size row, finds M and the base cut, and forms the differences for
    layer 1. It raises ``rate_ready`` once every packer has read the current precinct.
 #. After the rate word the cutter cuts layers 1 to 3 and hands each packer its descriptor. A
-   refinement packer writes its header into its FIFO as soon as its previous packet is complete.
-   The base packer queues the descriptor for its packet sequencer.
+   refinement packer whose layer sends writes its header into its FIFO as soon as its previous
+   packet is complete. The base packer queues the descriptor for its packet sequencer.
 #. When every packer is ready, the read sequencer pulses ``read_start`` and the packers read their
    planes. Each packer pushes its payload beats into its FIFO (refinement) or into the payload
    buffer (base).
@@ -1282,13 +1304,20 @@ This one-hot end plane picks the payload length and the reference C(e) for the n
 finish cycle, where the sixteen 10-bit differences C(j) - C(e) are formed. Ten bits hold five
 planes of 128 nibbles, which is all the window can span, so the differences are exact where they
 are used. A disabled layer, or a budget under 8 bytes (K = 0), gives no fits and no packet. An
-enabled layer with no fit gives a header-only packet. In both cases the last plane, the
-differences and the window stay as they are.
+enabled layer with no fit gives a header-only packet, or no packet when DROP_EMPTY is set. In every
+case the last plane, the differences and the window stay as they are.
 
-Configuration. When the cutter starts precinct 0 of a slice, it copies ``bank_base_size`` and
-``bank_layer_enable`` of that slice's bank into a working copy (stored as BASE_SIZE - 9) and uses
-it for all 16 precincts. The writer may reload the bank copy as soon as precinct 0 is released,
-which can be long before the slice is cut to the end.
+DROP_EMPTY acts on ``descriptor_send`` alone. A refinement descriptor is sent when the registered
+``send`` is high and either a plane fits or DROP_EMPTY is 0. Because the fits form a run from s,
+"a plane fits" is the OR of the fit flops, which the cutter already forms for its end plane and
+difference updates, so the new logic is one gate. A layer left out this way reaches its packer
+exactly as a disabled one. The packer writes no header, PACKETS_Ln does not count the layer, and
+the precinct still takes one rate word.
+
+Configuration. When the cutter starts precinct 0 of a slice, it copies ``bank_base_size``,
+``bank_layer_enable`` and ``bank_drop_empty`` of that slice's bank into a working copy (BASE_SIZE
+stored as BASE_SIZE - 9) and uses it for all 16 precincts. The writer may reload the bank copy as
+soon as precinct 0 is released, which can be long before the slice is cut to the end.
 
 Rate handshake
 ^^^^^^^^^^^^^^
@@ -1314,7 +1343,8 @@ provided its previous packet is complete and its FIFO has a free entry. Both hol
 previous packet has left the port. The layer 3 header is therefore written at edge t+6 and is
 valid on the port until it transfers at t+7. Layer 1 is written at t+2, layer 2 at t+4 and the
 base header at t+3. There is no spare cycle, so no register may be added between the cut and the
-FIFO.
+FIFO. The DROP_EMPTY gate lies on this path, because ``descriptor_send`` drives the header push, the
+FIFO write select and the FIFO clock-gate enables of each refinement packer in the same cycle.
 
 Read sequencing
 ~~~~~~~~~~~~~~~
@@ -1929,6 +1959,12 @@ The RTL was frozen at commit 75ff3d8. The routed design of run r3 has 56,298 sta
 the hold buffers. A later change to the RTL needs a reason from a report, a review or a failing
 test.
 
+Release 1.1 keeps the frozen RTL, so that the build still reproduces the 1.0.1 database, and
+carries its change as a patch applied to a copy of the RTL. The patch adds six flops (the AHB
+register, the held word, the core configuration, two bank copies and the cutter's working copy)
+and an estimated 20 to 40 gates. They are placed by an ECO on the 1.0.1 database before fill, with
+every unchanged cell kept where it is.
+
 Deviations from the requirements
 --------------------------------
 
@@ -1944,6 +1980,8 @@ Deviations from the requirements
   word index, so the packers are not strictly in lockstep. A stall on one port still delays the next
   precinct on every port, because a precinct is released only when every packer has read it.
 * Header-only packets. A budget of 8 to 15 bytes leaves no room for payload, so the layer sends a
-  header with a plane count of 0 rather than nothing, as it does whenever no plane fits.
+  header with a plane count of 0 rather than nothing, as it does whenever no plane fits. From
+  release 1.1, DROP_EMPTY set to 1 leaves these packets out (Interface, Cut rule). Its reset value
+  of 0 keeps them.
 * Synchronous reset synchronizers. Reset assertion takes two clock edges, a transfer in those edges is
   still taken, and the clocks must run during a reset.
