@@ -69,6 +69,7 @@ synth: $(NETLIST)
 -include flow/ir.mk
 -include flow/views.mk
 -include flow/integration.mk
+-include flow/eco1.mk
 
 # CELL AUDIT
 # The physical stages add their checkpoints to AUDIT_FILES in flow/pnr.mk, as
@@ -99,7 +100,7 @@ test-audit: $(BANNED_FILE)
 # PROJECT TESTS
 # The test command of the README and of CI. signoff exits 0 when every check
 # that it ran passed or is listed in signoff/pending.
-.PHONY: test test-function test-early test-reset-xcheck
+.PHONY: test test-function test-function-eco1 test-early test-reset-xcheck
 
 test-reset-xcheck:
 	scripts/reset_xcheck.sh
@@ -107,21 +108,27 @@ test-reset-xcheck:
 test-function:
 	signoff run signoff/lse.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j $(THREADS)
 
+# Release 1.1's bench on the patched copies. Its mutants run in the release
+# run only, to keep CI near 20 minutes.
+test-function-eco1: eco1-source
+	signoff run signoff/lse_eco1.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci-function-eco1 -j $(THREADS)
+
 test-early: $(PLACE_DIR)/lse.odb
 	signoff run signoff/lse.toml --early $(PLACE_DIR)/lse.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
 
-test: test-audit test-reset-xcheck test-function ci-flow test-early test-checks test-integration-tables
-	@echo "test: 7 passed, 0 failed"
+test: test-audit test-reset-xcheck test-function test-function-eco1 ci-flow test-early test-checks test-integration-tables
+	@echo "test: 8 passed, 0 failed"
 
 # RELEASE RUN
-# Rebuilds the block to GDS, runs the full sign-off and every own check.
+# Rebuilds the block to GDS, runs the full sign-off and every own check,
+# for release 1.0.1 and for the ECO of release 1.1 on its database.
 # Run it as 'make -k signoff', so that one failing check does not hide the
 # others. The clock check reads the slow-corner extraction of the sign-off
 # run. The sign-off run writes its figures to runs/signoff.csv, which is
 # committed with the run's record.
 .PHONY: signoff signoff-run own-checks check-floorplan-final
 
-signoff: signoff-run own-checks views
+signoff: signoff-run own-checks views eco1-signoff
 
 signoff-run: final
 	signoff run signoff/lse.toml -D build=$(BUILD) --record --out $(SIGNOFF_RUN) -j $(THREADS)

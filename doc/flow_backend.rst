@@ -246,6 +246,65 @@ and 107 hold swaps (105 registers from LVT to RVT) and reached setup +12.2 ps at
 +8.0 ps at FF in both modes on its own extraction (run m1). Without the clock-cell rule it also swapped
 three leaf clock buffers. The final stage reads this stage's database (``FINAL_FROM``).
 
+Release 1.1: the functional ECO
+-------------------------------
+
+Release 1.1 adds CTRL.DROP_EMPTY (Ruddy-LSE interface, Registers) as an ECO on the 1.0.1
+database. Release 1.0's ``rtl/``, ``model/`` and ``tb/`` stay as they are, so that the same
+commit still rebuilds 1.0.1. The change is a set of patches in ``eco/`` that ``make
+eco1-source`` applies to copies in ``build/lse_eco1/source``. ``make eco1-synth`` synthesizes
+the patched RTL with the release's synthesis and settings into ``build/lse_eco1/synth/lse.v``,
+which is the reference netlist of the ECO's equivalence check. ``flow/eco1.tcl`` then edits the
+1.0.1 database before fill (the swap stage's ``build/lse/swap/lse.odb``), because the final
+database has no free site. Its steps are:
+
+- The start database is extracted in a session of its own, and both modes are timed on that
+  extraction.
+- The new netlist is read, and its registers that the database lacks must be exactly the six new
+  ones (``fabric_drop_empty``, ``u_cfg_cdc.held_config[9]``, ``core_drop_empty``, the two bank
+  copies ``u_bank_ctrl.g_copy[b].drop_empty`` and ``u_read.u_cutter.drop_empty``) and
+  ``u_read.u_cutter.send``. Release 1.0's synthesis named that register
+  ``u_read.g_refinement[1].u_packer.descriptor_send``, after the packer port it drove. It is
+  renamed, so that equivalence pairs it.
+- Each new register is an ``SDFHx1`` that takes the clock and scan-enable nets of a sibling. The
+  siblings are listed in the script, and the script stops unless the new netlist clocks both from
+  the same net. The gated bits share the gate of their siblings (``held_clk``, ``config_clk``
+  and the two ``copy_clk``). ``fabric_drop_empty`` and the cutter's copy have an enable on the
+  ungated clock, as ``write_phase`` and the cutter's ``layer_enable`` do. Each new register goes
+  into its sibling's scan chain right after the sibling, and the stage writes the new chain file.
+- The input cones of the new registers, and of the registers whose next state changed, are copied
+  from the new netlist gate by gate, up to registers and ports. Those registers are
+  ``u_ahb_regs.error_first``, ``read_phase`` and ``write_phase``, which read the address decode,
+  and ``u_cfg_cdc.resend`` and ``config_pending``, which read the configuration write. A gate of
+  the database with the same function on the same input nets serves instead of a copy. Buffers
+  of the new netlist are left out, and an input port is taken past the buffers in front of its
+  logic.
+- Bit 0 of the read data keeps its mux, which read 0 at 0x02C, and an OR2 behind it adds
+  DROP_EMPTY for a read at 0x02C.
+- The gate on ``descriptor_send[3:1]``. The 1.0.1 netlist has no net for the OR of the fit bits,
+  because synthesis merged that OR into the enables that read it (Ruddy-LSE design review, CR5).
+  The OR is built from the 15 fit registers' QN outputs (three AND5 and a NAND3). An OAI21 then
+  drives the send register's inverted loads, and an OA21 drives the loads of the inverter that
+  followed the register. The send register's own hold path had shared a buffer with the
+  descriptor loads, and it goes back to the register's output.
+- Gates that only fed the replaced cones, and that nothing reads any more, are removed.
+- New cells start at the middle of the cells they connect to, and are legalized with every start
+  cell locked.
+- The edit is timed on the start's extraction, with the new and changed nets on placement
+  estimates (``edit_paths.rpt``, and the ``edit`` column of ``summary.txt``).
+- Setup repair sizes new cells only, with every start cell set dont_touch. Hold repair inserts
+  buffers in both modes. The stage stops if a start cell moved or changed master.
+- The nets whose pins changed or moved, and the nets with M1 or M2 wiring over a new cell, lose
+  their wires. An incremental global route gives them guides, the routed repair's route session
+  (``flow/eco.tcl``) routes them, and the routed database is extracted again.
+
+The swap and final stages of the release flow then run on the ECO's database in its own folders
+(``build/lse_eco1/swap``, ``build/lse_eco1/final``), and ``make eco1-signoff`` runs the sign-off
+(``signoff/lse_eco1.toml``), the own checks and the views on it. The procedures that
+``flow/eco1.tcl`` shares with ``flow/eco.tcl`` (guides, signatures, extraction, wires over new
+cells, the route retry) are copies, because ``flow/eco.tcl`` is a frozen input of the 1.0.1
+build.
+
 Fill and stream
 ---------------
 

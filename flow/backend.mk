@@ -164,15 +164,20 @@ $(FINAL_DIR)/lse.odb $(FINAL_DIR)/lse.def $(FINAL_DIR)/lse.v &: $(FINAL_DIR)/inp
 # The .lyt's LEF paths count from the DEF's folder, so a copy of it is
 # written beside the DEF. A LEF that is not found only warns and drops the
 # vias. The SRAMs have no layout and stay empty cells.
+# Usage in a recipe: $(call stream_gds,STAGE_DIR)
+define stream_gds
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(1)/klayout.lyt --reference-dir $(1) \
+	--lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(1)/lse.def \
+	-rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$(1)/lse.gds \
+	-rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/stream.log
+! grep -E 'ERROR|[Cc]ould not find|not found' $(1)/stream.log
+endef
+
 $(FINAL_DIR)/lse.gds: $(FINAL_DIR)/lse.def
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(FINAL_DIR)/klayout.lyt --reference-dir $(FINAL_DIR) \
-		--lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/lse.def \
-		-rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$@ \
-		-rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FINAL_DIR)/stream.log
-	! grep -E 'ERROR|[Cc]ould not find|not found' $(FINAL_DIR)/stream.log
+	$(call stream_gds,$(FINAL_DIR))
 
 $(FINAL_DIR)/audit.txt: $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds $(BANNED_FILE)
 	$(AUDIT) $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds | tee $@
