@@ -78,12 +78,13 @@ proc extract_database {database spef} {
     exec -ignorestderr openroad -no_init -no_splash -threads $::env(THREADS) \
         -log $out_dir/extract.log -exit $script >@ stdout 2>@ stderr
 }
-# The start's SPEF names the cells that the edit removes or renames
-# (STA-1648), and its port nets lose inner nodes as in the routed repair
+# The start's SPEF names the cells and nets that the edit removes or
+# renames (STA-1648, STA-1650), and its port nets lose inner nodes as in the routed repair
 # (STA-1652). Both are expected here, and the stage's log check looks for
 # missing SDC objects only.
 suppress_message STA 1652
 suppress_message STA 1648
+suppress_message STA 1650
 extract_database $::env(ECO1_START)/lse.odb $out_dir/start.spef
 set before [dict create func [mode_slack func $out_dir/start.spef] shift [mode_slack shift $out_dir/start.spef]]
 
@@ -656,6 +657,61 @@ proc legalize_new_cells {} {
     check_placement -verbose
 }
 legalize_new_cells
+
+# A new gate that reads the root of a buffer tree, a net whose start loads
+# are all buffers (the core reset register's output, say), moves to the net
+# of the tree's nearest buffer, so that the root keeps its load and wires.
+proc buffer_tree {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+                && [lsearch -exact $::added_cells [$inst getName]] < 0} {
+            lappend nets {*}[buffer_tree [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+proc driver_distance {net x y} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] driver_x driver_y
+            return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        }
+    }
+    return inf
+}
+
+set regrafted 0
+foreach name $added_cells {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set other_loads 0
+        foreach load [$net getITerms] {
+            set load_inst [$load getInst]
+            if {[$load isInputSignal] && [lsearch -exact $added_cells [$load_inst getName]] < 0
+                    && ![regexp {^BUF} [[$load_inst getMaster] getName]]} {
+                incr other_loads
+            }
+        }
+        set tree [buffer_tree $net]
+        if {$other_loads > 0 || [llength $tree] == 1} {
+            continue
+        }
+        set nearest [lindex [lsort -real -index 1 [lmap candidate $tree {list $candidate [driver_distance $candidate $x $y]}]] 0 0]
+        if {$nearest ne $net} {
+            attach $iterm $nearest
+            incr regrafted
+        }
+    }
+}
+puts "eco1: $regrafted inputs of new cells moved into buffer trees"
 checkpoint placement
 
 # TIMING OF THE EDIT
@@ -902,6 +958,11 @@ close $channel
 # The routed repair's route session, in this stage's folder. A pin whose
 # access point is lost stops the router with DRT-1231, even on a net that
 # was not touched; such a net loses its wires too, and the route runs again.
+# The route session starts by clearing the stage's checksums.txt, so the
+# lines so far are kept aside and put back ahead of its own.
+set channel [open $out_dir/checksums.txt]
+set checksum_lines [read $channel]
+close $channel
 set route_start [clock seconds]
 set attempts 0
 while {1} {
@@ -934,6 +995,12 @@ while {1} {
     }
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
+set channel [open $out_dir/checksums.txt]
+set route_lines [read $channel]
+close $channel
+set channel [open $out_dir/checksums.txt w]
+puts -nonewline $channel $checksum_lines$route_lines
+close $channel
 set channel [open $out_dir/route_result.txt]
 lassign [read $channel] violations route_memory
 close $channel
