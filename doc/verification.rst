@@ -273,6 +273,206 @@ interface that can show the other five at the ports.
        fabric reset the fabric always has its word on the way before a minimum-length core
        reset ends, so the early opening never changes the setting of slice 0.
 
+Release 1.1: empty refinement packets
+-------------------------------------
+
+Release 1.1 adds the register CTRL at 0x02C, whose bit 0 DROP_EMPTY lets an enabled refinement
+layer with a budget of 8 bytes or more leave out its packet when no coding plane fits (Ruddy-LSE
+interface, Registers and Cut rule). The release 1.0 RTL, model and bench stay as they are. The
+release 1.1 model and bench are patches to them, applied with the RTL patch by ``make
+eco1-source``, and ``design_eco1.json`` names the patched copies.
+
+Model and scoreboard
+~~~~~~~~~~~~~~~~~~~~
+
+* The model's setting holds DROP_EMPTY beside BASE_SIZE and LAYER_EN. With the bit set, a
+  refinement layer in which no plane fits sends no packet and leaves s unchanged, as a disabled
+  layer does. With the bit clear, every cut is the release 1.0 cut.
+* The register model writes CTRL from byte lane 0 only, clears it on a fabric reset and sends it
+  to the core with the rest of the configuration. The first address that answers ERROR is now
+  0x030.
+* DROP_EMPTY is one more field of a slice's candidate settings, so a slice that mixes both values
+  fails in the same way as one that mixes two sets of enables.
+* The bench counts every empty refinement layer whose outcome is settled under a single setting,
+  by layer and budget, and notes whether the layer started above the precinct's last plane. The
+  directed tests require these counts to grow, so a test that no longer produces its case fails.
+* The model self-test adds three hand-worked cases: an empty layer 1 left out while layer 2
+  still starts at plane 5, an all-zero precinct with every refinement layer left out, and a layer
+  2 budget of 15 bytes sent header-only with the bit clear.
+
+Runs
+~~~~
+
+The sign-off command allows twelve runs, so each release 1.1 test follows a release 1.0 test in
+the same simulation, with the names joined by ``+`` (for example ``+test=budgets+drop_budgets``).
+Every test can also run alone. A joined test first waits for the ports to drain and restores the
+default stimulus. From then on it offers a rate word only for a precinct that has already been
+written, so that a planned list of budgets lines up with the precincts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it drives
+     - What it checks
+   * - ``drop_budgets``
+     - Two slices with DROP_EMPTY clear, then two with it set. Each refinement layer gets each
+       budget from 8 to 15 bytes in turn, while the other layers get budgets from 7 bytes to 0xFFFF.
+       A rate word is offered only once the outputs have drained.
+     - Every layer and budget gives a header-only packet with the bit clear and no packet with it
+       set. The next layer starts at the same plane. At least 48 rate words are held to the
+       7-cycle header bound.
+   * - ``drop_above_last``
+     - Precincts with 16 groups at a largest count of 4, 9 or 14, single groups, and zero and
+       sparse precincts. LAYER_EN is 0xE, 0xA, 0xC and 0x6, with budgets that let layer 1 or 2
+       take the last plane. Each slice runs with the bit clear and again with it set.
+     - On each refinement layer, a layer that starts above the last plane sends a header-only
+       packet (first plane s) with the bit clear and nothing with it set.
+   * - ``drop_all_empty``
+     - With the bit set, precincts whose three refinement layers are all empty (budgets under 16
+       bytes, start above the last plane, or both) between full precincts, with rate words offered
+       after draining. Then four all-zero slices and three slices of alternating zero and dense
+       precincts at full rate.
+     - At least 20 precincts send only their base packet and still take one rate word each.
+       The base header meets the 7-cycle bound, and no slice takes more than 1,024 cycles.
+   * - ``drop_config_edges``
+     - DROP_EMPTY is toggled with the write's data phase from 40 to 0 fabric cycles before beat 0
+       of a slice offered to an idle input, from 0 to 8 cycles after beat 0, and from 40 cycles
+       before to 4 cycles after beat 0 while slices stream back to back. Every precinct has a
+       budget of 8 to 15 bytes on some layer, so every slice shows its setting.
+     - Each slice uses one value. A write 32 or more cycles ahead of beat 0 applies to the slice,
+       and a write after beat 0 applies only from the next slice. The run prints the value used
+       where either is allowed.
+   * - ``drop_stall``
+     - The bit is set while every layer has been held until the input stopped, for 3,000 cycles,
+       cleared while only the refinement layers are held, then set and cleared while slice s+2
+       starts with ready at 20% and slice s is still being cut.
+     - Slices started before a write keep the old value however long the stall lasts, including
+       precincts cut after the write. Slices started after the write use the new value.
+   * - ``drop_resets``
+     - With the bit set: a core reset in traffic, a core reset at idle, a long core reset with the
+       bit cleared and set again inside it, and a fabric reset in traffic. Then a core reset from 0
+       to 45 core cycles after a CTRL write, and a fabric reset from 3 fabric cycles before to 10
+       after a CTRL write of 1.
+     - After a core reset CTRL still reads 1 and the first slice leaves out its empty layers, so
+       the setting was sent again. After a fabric reset CTRL reads 0 and later slices send
+       header-only packets. CONFIG_PENDING stays high while a core reset holds back a CTRL write.
+   * - ``ctrl_lanes``
+     - Word, halfword and byte writes to CTRL on every lane with ones and with zeros, reads at
+       every size and offset, writes to BASE_SIZE and LAYER_EN in between, and a STATUS read
+       directly after a CTRL write of each size. A slice follows each final value.
+     - Only lane 0 writes bit 0, bits 31:1 read 0 and a read returns the whole word. The three
+       configuration registers stay separate, CONFIG_PENDING reads 1 in the cycle after the write,
+       and the slices use the value written.
+   * - ``ctrl_error``
+     - Transfers of every size and offset at 0x02C and from 0x030 to 0x03F, misaligned and too wide
+       transfers at CTRL, addresses 0x02C plus multiples of 0x40, and back-to-back OKAY and ERROR
+       transfers.
+     - 0x02C answers OKAY at every legal size, and 0x030 and above answer ERROR with zero data.
+       CTRL has no alias, and a write that gets ERROR changes nothing.
+
+Three release 1.0 runs change with the register. ``ahb`` covers CTRL at every size and offset
+and expects ERROR from 0x030, with CTRL among the bus noise addresses. ``random`` sets DROP_EMPTY
+at random at the start, inverts it four times at random times and adds CTRL writes to its
+register traffic. Every run ends by reading CTRL.
+
+The twelve runs take 3.1 s of simulation together on the release 1.1 RTL, and the longest
+(``resets+drop_resets``) takes 1.0 s. ``random`` passes at seeds 1 to 40, and each release 1.1
+test alone passes at seeds 1 to 20.
+
+Verilator inlines a task or function at each of its calls. The waits for the outputs therefore
+run in one process of their own, and the precinct generator is called through a class, so that
+the model's packet functions appear once each. The bench then verilates to 18 MB of C++. With the
+model inlined at every wait it was 117 MB, and one file took over 40 minutes to compile.
+
+Release 1.0 bench on the release 1.1 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``design_eco1_bench10.json`` pairs the patched RTL with the release 1.0 model and bench and its
+twelve runs, and ``signoff run signoff/lse_eco1.toml -D design=design_eco1_bench10.json --only
+lock,design,bench`` runs them. Only the check that 0x02C answers ERROR fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - First failing check
+   * - ``ahb``
+     - fail
+     - AHB read of 0x02c size 2: expected the first ERROR cycle, got hreadyout 1 hresp 0
+   * - ``random +seed=1``
+     - fail
+     - AHB read of 0x02c size 2: expected the first ERROR cycle, got hreadyout 1 hresp 0
+   * - the other ten
+     - pass
+     -
+
+A run stops at its first ``$error``, so the two failing runs were repeated with
+``+verilator+error+limit+10000``. Both run to the end and report errors only at 0x02C and 0x02D
+(8 in ``ahb``, 2 in ``random``), with the scoreboard, counter and register checks clean. The
+release 1.0 ``random`` run fails at seeds 1, 6, 14 and 18 of 1 to 20, each time only at the read
+of 0x02C.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lse_eco1.toml --only lock,design,bench,coverage,mutants`` on the release
+1.1 RTL gives these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - Lines
+     - 815 of 815 (100%)
+     - 90%
+   * - Branches
+     - 387 of 387 (100%)
+     - 90%
+   * - Mutants over all modules
+     - 28 of 30 (93.3%)
+     - 85%
+   * - Mutants in control logic
+     - 16 of 20 (80%)
+     - 70%
+
+The six survivors are the release 1.0 survivors under new numbers: RATE_WORDS bit 31 (13),
+``ce_in`` of plane memory 12 (19), the hold path of ``send`` in the cutter (91), bit 2 of
+``count_index`` in the base packer (103), the core reset of ``stage1_valid`` in the layer 2 packer
+(106) and the hold path of ``config_needed`` (108). ``send`` now also reaches the packers through
+the DROP_EMPTY gate, but only in FINISH_1 to FINISH_3, which directly follow the CUT state that
+loads it. The one mutant drawn in the new logic, the core reset of the core's DROP_EMPTY inverted
+(96), is caught in ``ahb+ctrl_lanes+ctrl_error``.
+
+Twelve more mutants were made by hand in the new logic and run with every release 1.1 test and
+``random``. Eleven of them fail at least one test:
+
+* DROP_EMPTY ignored in the cutter, or taken from the other bank's copy;
+* DROP_EMPTY stuck at 0 in the bank copy or in the word that crosses to the core;
+* CTRL written from any lane, or from bit 1;
+* a CTRL write that sends no configuration;
+* CTRL read back as 0, or not cleared by a fabric reset;
+* the cutter using the live bank copy in place of its copy for the slice (caught only by
+  ``drop_stall``);
+* the core's copy kept at 1 once set.
+
+The twelfth sets the core's copy to 1 during a core reset. It shows at no port, because the input
+stays closed until the configuration has arrived.
+
+Not covered
+~~~~~~~~~~~
+
+* Within 32 fabric cycles of beat 0 the interface allows either slice, so only the two outer edges
+  are checked. With an idle input, the RTL applied a write that ended 2.3 fabric cycles before
+  beat 0 and left one that ended 1.4 cycles before it for the next slice.
+* The interface does not say whether a CTRL write that addresses only lanes 1 to 3 sends the
+  configuration, so CONFIG_PENDING is not checked after one.
+* The counts of empty layers leave out slices whose setting is still open. Joined runs stop at
+  the first error, so a failure in the release 1.0 test hides the release 1.1 test after it.
+
 Reset X-check
 -------------
 

@@ -108,9 +108,9 @@ ECO1_MAKE = $(MAKE) --no-print-directory $(foreach file,lse.odb lse.v lse.def ls
 	BUILD=$(ECO1_BUILD) FINAL_DIR=$(ECO1_FINAL_DIR) SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN) \
 	SCAN_SHIFT_CHAINS=$(ECO1_DIR)/scan_chains.txt THREADS=$(THREADS)
 
-.PHONY: eco1-signoff eco1-signoff-run eco1-own-checks eco1-views eco1-reset-xcheck
+.PHONY: eco1-signoff eco1-signoff-run eco1-own-checks eco1-views eco1-reset-xcheck eco1-bench-release10
 
-eco1-signoff: eco1-signoff-run eco1-own-checks eco1-views
+eco1-signoff: eco1-signoff-run eco1-own-checks eco1-views eco1-bench-release10
 
 eco1-signoff-run: eco1-final
 	signoff run signoff/lse_eco1.toml -D build=$(ECO1_BUILD) --out $(ECO1_SIGNOFF_RUN) -j $(THREADS)
@@ -125,3 +125,24 @@ eco1-own-checks: $(ECO1_FINAL_DIR)/audit.txt eco1-reset-xcheck
 
 eco1-views:
 	$(ECO1_MAKE) views
+
+# RELEASE 1.0'S BENCH ON THE CHANGED RTL
+# Release 1.0's model and bench, unchanged, against the patched RTL. Only
+# their check that 0x02C answers ERROR may fail, so the target passes when
+# sign-off fails the bench and every failing run stops at a read of 0x02C.
+BENCH10_RUN := $(SIGNOFF_OUT)/eco1-bench-release10
+define bench10_expected
+$(PYTHON_EXE) -c 'import json, sys; \
+report = json.load(open(sys.argv[1])); \
+failed = [item for item in report["checks"]["bench"]["items"] if item["status"] != "pass"]; \
+[print("bench10:", item["name"], item["text"][:110]) for item in failed]; \
+other = [item["name"] for item in failed if "read of 0x02c" not in item["text"]]; \
+sys.exit("bench10: FAIL " + (", ".join(other) if other else "no run failed at 0x02C")) if other or not failed else \
+print("bench10: PASS", len(failed), "runs fail, each at the read of 0x02C")' $(1)
+endef
+
+eco1-bench-release10: eco1-source
+	signoff run signoff/lse_eco1.toml -D design=design_eco1_bench10.json --only lock,design,bench \
+		--out $(BENCH10_RUN) -j $(THREADS) > $(ECO1_BUILD)/bench_release10.log 2>&1 || true
+	tail -n 1 $(ECO1_BUILD)/bench_release10.log
+	$(call bench10_expected,$(BENCH10_RUN)/report.json)

@@ -1,7 +1,8 @@
 include = ["signoff/lse_eco1.limits.toml", "signoff/lse.power.toml"]
-design = "design_eco1.json"
+design = "$design"
 
 [vars]
+design = "design_eco1.json"
 build = "build/lse_eco1"
 start = "build/lse"
 stage = "final"
@@ -81,4 +82,36 @@ reason = "NONSEQ and SEQ transfers are handled alike, so only HTRANS[1] is read"
 [frozen]
 start = "$start/swap/lse.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is an ECO on the 1.0.1 database before fill"
+except = [
+  # New registers, sinks of the clock nets of their siblings
+  "fabric_drop_empty", "u_cfg_cdc.held_config[9]", "core_drop_empty",
+  "u_bank_ctrl.g_copy[0].drop_empty", "u_bank_ctrl.g_copy[1].drop_empty", "u_read.u_cutter.drop_empty",
+  # The send register, renamed to its synthesized name so that equivalence pairs it
+  "u_read.u_cutter.send", "u_read.g_refinement[1].u_packer.descriptor_send",
+  # Gates of the replaced input cones of the decode and configuration registers, which
+  # nothing reads after the edit, and the inverter behind the send register, whose loads
+  # the new send gate drives
+  "_41937_", "_74282_", "_74285_", "_74286_", "_74295_", "_74296_", "_74297_", "_74298_", "_74299_",
+  "_74327_", "_74328_", "_74329_", "_74330_", "_74331_", "_74332_", "_74333_", "_74334_", "_74337_",
+  "_74340_", "_74341_",
+]
+reason = "release 1.1 is an ECO on the 1.0.1 database before fill; the listed cells are the ECO's own, each group with its reason above"
+
+# ECO GOALS
+# Derived from the change's estimate in the flow notes (Release 1.1: the
+# functional ECO): 6 registers and up to 40 gates, the renamed send
+# register, the 7 cells of the OR of the fit bits and the second send gate
+# that the estimate took as existing, and up to 4 repair buffers for each
+# new register. Removed cells are the gates of the replaced cones, never
+# more than the gates added, and the old name of the send register.
+[[goal]]
+figure = "cells_added"
+max = 78
+
+[[goal]]
+figure = "cells_removed"
+max = 41
+
+[[goal]]
+figure = "cells_moved"
+max = 0
