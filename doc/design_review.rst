@@ -242,6 +242,8 @@ leave. The behaviour itself is covered by the bench cases ``drop_budgets``, ``dr
      - medium
      - The fits form a run from s, so the OR of the fit bits gives the same answer, and the cutter
        already forms it. The new logic is one gate. The edit is timed on the 1.0.1 database before
-       the ECO's route, and repair may reach the fanout of ``descriptor_send``.
-     - the ECO stage's timing report at SS before its route, and ``signoff`` timing of
-       ``lse_eco1``
+       the ECO's route, and repair may reach the fanout of ``descriptor_send``. In the 1.0.1
+       netlist synthesis had merged that OR into the enables that read it, so the ECO builds it
+       from the 15 fit registers (three AND5 and a NAND3, in LVT) ahead of the send gate.
+     - the ECO stage's timing report at SS before its route (run f1: +61.8 ps on estimates,
+       -0.8 ps routed), the swap stage (+12.2 ps), and ``signoff`` timing of ``lse_eco1``

@@ -113,7 +113,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory $(foreach file,lse.odb lse.v lse.def ls
 eco1-signoff: eco1-signoff-run eco1-own-checks eco1-views eco1-bench-release10
 
 eco1-signoff-run: eco1-final
-	signoff run signoff/lse_eco1.toml -D build=$(ECO1_BUILD) --out $(ECO1_SIGNOFF_RUN) -j $(THREADS)
+	signoff run signoff/lse_eco1.toml -D build=$(ECO1_BUILD) --record --out $(ECO1_SIGNOFF_RUN) -j $(THREADS)
 
 eco1-reset-xcheck: eco1-source
 	RESET_XCHECK_RTL=$(ECO1_SOURCE)/rtl RESET_XCHECK_OUT=$(ECO1_BUILD)/reset_xcheck scripts/reset_xcheck.sh

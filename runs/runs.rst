@@ -269,3 +269,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 9,024 (routed)
      - ``r10_release_run.rst``
+   * - f1
+     - d563c17 to 392efb1
+     - release 1.1 ECO (lse_eco1) on a copy of r10's build: edit, repair, incremental route (f1d: 220 nets, 0 markers), swap, final; sign-off with ``--record``: SIGNOFF PASS (29 checks); every own check passes
+     - +12.2 (sign-off)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,030 (routed)
+     - ``f1_functional_eco.rst``

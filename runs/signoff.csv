@@ -16,3 +16,20 @@ lse,setup_slack_ns,0.013921
 lse,synth_cells,45769
 lse,timed_endpoints,56098
 lse,wire_length_um,528024
+lse_eco1,bench_cycles,8798
+lse_eco1,bench_slice_cycles,1024
+lse_eco1,bench_steady_end_ns,7240
+lse_eco1,bench_steady_start_ns,2120
+lse_eco1,cell_area_um2,9029.64
+lse_eco1,core_area_um2,44231.6
+lse_eco1,die_area_um2,45633.1
+lse_eco1,excepted_endpoints,490
+lse_eco1,exceptions,12
+lse_eco1,hold_slack_ns,0.008001
+lse_eco1,max_delays_ns,15
+lse_eco1,period_ns,1
+lse_eco1,power_mw,103.856
+lse_eco1,setup_slack_ns,0.01218
+lse_eco1,synth_cells,45985
+lse_eco1,timed_endpoints,56122
+lse_eco1,wire_length_um,529489

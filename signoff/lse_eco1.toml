@@ -103,7 +103,9 @@ reason = "release 1.1 is an ECO on the 1.0.1 database before fill; the listed ce
 # register, the 7 cells of the OR of the fit bits and the second send gate
 # that the estimate took as existing, and up to 4 repair buffers for each
 # new register. Removed cells are the gates of the replaced cones, never
-# more than the gates added, and the old name of the send register.
+# more than the gates added, and the old name of the send register. Each
+# added or removed cell changes about three nets (119 cells, 357 nets), and
+# about 90 more lose their low wiring over new cells (70 in run f1d).
 [[goal]]
 figure = "cells_added"
 max = 78
@@ -115,3 +117,7 @@ max = 41
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450

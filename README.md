@@ -6,7 +6,9 @@ planes held in sixteen SRAMs, measures how many bits each precinct of 512 coeffi
 to each plane, and cuts every precinct into four layers of decreasing protection. The base layer
 has a fixed size set over AHB-Lite, and three refinement layers follow byte budgets that the MAC
 sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block is one flat level,
-`lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list.
+`lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list. Release 1.1 adds the register
+CTRL, whose bit DROP_EMPTY leaves out refinement packets that would carry no coding plane, as an
+ECO on the signed-off 1.0.1 database.
 
 ![Routed block, run r10](runs/routed_layout.png)
 
@@ -50,7 +52,31 @@ each run's commits.
 
 Release 1.0 (run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps at FF; release 1.0.1
 meets the flow's own aim of at least +10 ps of setup and +5 ps of hold at every corner in both
-modes.
+modes. Its worst setup path at SS runs in functional mode from `u_read.u_cutter.state[5]` to
+`u_read.u_cutter.fit[13]/D` (+13.9 ps), and its worst hold path at FF is the same in both modes,
+the scan hop from `plane_word[200]` into `plane_word[198]/SI` (+8.0 ps). The record gives each
+mode's paths (`runs/r10_release_run.rst`, from `scripts/worst_paths.py`).
+
+### Release 1.1, development run f1
+
+Release 1.1 is **not yet recorded**: no clean release run of it has been made. The figures below
+are from run f1d (`runs/f1_functional_eco.rst`), the ECO stage on a copy of r10's build folder,
+whose start checksums equal r10's swap stage, followed by the swap and final stages and
+`signoff run signoff/lse_eco1.toml --record`: **SIGNOFF PASS** (29 checks pass; antenna, rebuilt,
+levels, faults and record not applicable), with every own check passing on the ECO's database.
+
+| Target | Limit | Measured, f1d | Run |
+|---|---|---|---|
+| Setup, `core_clk`, func, SS | met | +12.2 ps (TT +138.6 ps, FF +202.0 ps) | signoff (lse_eco1), f1d |
+| Hold, func and shift, FF | met | +8.0 ps in both modes (SS +24.1 ps, TT +13.0 ps) | signoff (lse_eco1), f1d |
+| ECO size | 78 cells added, 41 removed, none moved (the ECO's goals) | 61 added, 21 removed, 0 moved, 2 resized by the swap stage, 259 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 28 listed cells | signoff frozen, f1d |
+| Cells | about 50,000 | 45,985 synthesized from the patched RTL; 53,151 routed | f1d |
+| SLVT share | at most 32% | 3.9% | `check_slvt.py`, f1d |
+| Clock insertion and skew, `core_clk` at SS | 350 ps, 80 ps | 331.3 ps, 66.3 ps over every sink | `check_clock.tcl`, f1d |
+| Power at TT, static IR drop | (reported), 3% | 103.9 mW, 1.69% | signoff (lse_eco1), f1d |
+| Equivalence with the patched RTL, RTL match, gate simulation, LVS, DRC, crossings | pass | pass | signoff (lse_eco1), f1d |
+| Bench, coverage, mutants on the patched RTL | signoff's bars | pass | signoff (lse_eco1), f1d |
+| Scan | 16 chains within 2%, shifting | 814 to 818 flops (0.49%); every chain shifts in simulation | `check_floorplan.tcl`, `test-scan-shift`, f1d |
 
 ## RTL freeze
 
@@ -76,7 +102,17 @@ stage checksums and repeats at every stage (runs d1, r9 and r10), the routed rep
 what it changed and predicts its routed timing (runs e3, r9 and r10), and sign-off has the
 flow's aim of +10 ps setup and +5 ps hold margin (r10).
 
+Release 1.1 (CTRL.DROP_EMPTY) is in the specification and interface, as patches to release 1.0's
+RTL, model and testbench in `eco/`, and as the ECO stage `flow/eco1.tcl` with its sign-off
+configuration `signoff/lse_eco1.toml` (Back end, Release 1.1: the functional ECO).
+
 Open:
+- Release 1.1 has no release run yet: `make -k signoff` from a clean checkout, which rebuilds
+  1.0.1 and then the ECO, and `signoff run --release` for both configurations. Its figures above
+  come from development run f1d on a copy of r10's build.
+- The ECO's edit is timed on placement estimates for its new nets, which missed their routed
+  delay by up to 78 ps on the new OR of the fit bits (run f1b). The swap stage closes the rest
+  (f1d: -0.80 ps after the route, +12.18 ps after two swaps).
 - The margins of 1.0.1 come from the routed repair and the swap stage. The changes ahead of the
   route that `runs/m1_margins.rst` points at (a setup-aware skew trim in the tree stage, a
   narrower read-select tree in the base packer, a larger hold margin at the SRAM inputs in the
@@ -128,6 +164,14 @@ Setup at SS went from +3.0 to +13.9 ps, hold at FF from +2.1 to +8.0 ps, the rou
 52,934 to 53,111 and the routed repair from 6,156 s to 1,667 s. What stays open is in the list
 above. Release 1.0's record is `runs/r8_release_run.rst`.
 
+Release 1.1 changes, against 1.0.1, the RTL (the register CTRL at 0x02C with DROP_EMPTY, six
+registers, the address decode, read data bit 0 and one term on `descriptor_send[3:1]`), the
+reference model and the testbench, each as a patch in `eco/` that make applies to copies under
+`build/lse_eco1/source`, and adds the ECO stage. Release 1.0's `rtl/`, `model/` and `tb/` are
+unchanged, so the same commit still rebuilds 1.0.1, and `make -k signoff` builds and signs off
+both: `lse` (1.0.1, the ECO's start) and `lse_eco1` (1.1). The hand-off views of 1.1 come from the
+ECO's database (`make eco1-views`, under `build/lse_eco1/views`).
+
 ## Use
 
 The test command, which CI runs:
@@ -138,7 +182,10 @@ It runs the cell-audit self-test, the four-state reset check in Icarus
 (`scripts/reset_xcheck.sh`), `signoff run signoff/lse.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement and scan with the floorplan checks (`make ci-flow`),
 `signoff run --early` on the placed database, the self-tests of the own target checks
-(`make test-checks`) and the bad-input cases of the integration tables (`make test-integration-tables`). The release run rebuilds everything from a clean checkout and runs the full
+(`make test-checks`), the bad-input cases of the integration tables (`make test-integration-tables`),
+and for release 1.1 `signoff run signoff/lse_eco1.toml --only lock,design,bench,coverage` on the
+patched copies (`make test-function-eco1`). Release 1.1's mutants run in the release run only,
+to keep CI near 20 minutes. The release run rebuilds everything from a clean checkout and runs the full
 sign-off, every own check and the views:
 
     make -k signoff
@@ -160,6 +207,9 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 | `make ir-drop`, `make test-ir-drop` | static IR drop at the bump feed points, on the final database |
 | `make signoff-run` | `signoff run signoff/lse.toml --record` on the final database and GDS |
 | `make integration-tables RUN_NAME=NAME` | `doc/integration_tables.rst`, the run figures of the integration notes, from the build folder |
+| `make eco1-source`, `make eco1-synth` | release 1.1's patched copies under `build/lse_eco1/source` and their netlist `build/lse_eco1/synth/lse.v` |
+| `make eco1`, `make eco1-final` | the ECO on the 1.0.1 swap checkpoint (`build/lse_eco1/eco`), then its swap, fill, netlist and GDS |
+| `make eco1-signoff` | `signoff run signoff/lse_eco1.toml`, every own check on the ECO's database and its views |
 | `make views` | under `build/lse/views`: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty model per corner, pin table `lse_pins.csv` and the abstract check `abstract_check.rst` |
 
 A stage reruns only when the content of its inputs changes. `THREADS` (default 8) pins the thread
