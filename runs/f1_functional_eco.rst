@@ -147,6 +147,11 @@ Figures of run B (run C's are the same database):
      - pass
      - pass
 
+The worst paths at sign-off (``scripts/worst_paths.py`` on run C) are the same as r10's: setup at
+SS from ``u_read.u_cutter.state[5]`` to ``u_read.u_cutter.fit[13]/D`` (+12.2 ps, r10 +13.9 ps),
+hold at FF from ``plane_word[200]`` to ``plane_word[198]/SI`` in both modes (+8.0 ps), and shift
+setup from ``plane_word[558]`` to ``scan_lockup_15/D`` (+4,671.0 ps).
+
 The frozen check keeps ports, pins, pin order, outline, placement and the clock tree, with 28
 names under ``except``: the six new registers (new clock sinks), both names of the renamed send
 register, and the 20 gates that the edit removed. Its goals were met: 61 cells added against 78,
@@ -157,8 +162,9 @@ floorplan PASS (51.30%, 16 chains of 814 to 818 flops, 0.49%), SLVT 3.9% PASS, c
 331.3 ps and skew 66.3 ps over every sink PASS, cell audit PASS (5 inputs), reset X-check on the
 patched RTL PASS, scan shift simulation PASS (16 chains shift 814 to 818 cycles, after the
 bypassed chain failed as it must), chain order PASS, shift skew at +-4.5 ns PASS, own static IR
-drop 1.58% (VDD) and 1.46% (VSS) PASS. The views of 1.1 (``make eco1-views``) were not built in
-this run. Release 1.0's bench on the patched RTL (``make
+drop 1.58% (VDD) and 1.46% (VSS) PASS. The views of 1.1 (``make eco1-views``, from run B's
+extraction) were built, with the abstract check passing after its slow-abstract case failed as it
+must. Release 1.0's bench on the patched RTL (``make
 eco1-bench-release10``): 10 of 12 runs pass, and ``ahb`` and ``random`` fail only at the read of
 0x02C, as intended.
 

@@ -63,7 +63,9 @@ Release 1.1 is **not yet recorded**: no clean release run of it has been made. T
 are from run f1d (`runs/f1_functional_eco.rst`), the ECO stage on a copy of r10's build folder,
 whose start checksums equal r10's swap stage, followed by the swap and final stages and
 `signoff run signoff/lse_eco1.toml --record`: **SIGNOFF PASS** (29 checks pass; antenna, rebuilt,
-levels, faults and record not applicable), with every own check passing on the ECO's database.
+levels, faults and record not applicable), with every own check passing on the ECO's database and
+its views and abstract check built. Release 1.0's bench on the patched RTL fails only its check
+that 0x02C answers ERROR (`ahb` and `random`, `make eco1-bench-release10`).
 
 | Target | Limit | Measured, f1d | Run |
 |---|---|---|---|
