@@ -230,7 +230,7 @@ leave. The behaviour itself is covered by the bench cases ``drop_budgets``, ``dr
        removing start cells under the frozen placement check.
      - medium
      - The ECO starts from the 1.0.1 database before fill (the swap checkpoint, with the same
-       checksums in runs r9 and r10) and fills again at its end. Filler cells stay out of the ECO's
+       checksums in runs r9, r10 and r11) and fills again at its end. Filler cells stay out of the ECO's
        cell goals.
      - ``signoff`` frozen check of ``lse_eco1`` with placement kept, its start the 1.0.1 database
        before fill
@@ -245,5 +245,5 @@ leave. The behaviour itself is covered by the bench cases ``drop_budgets``, ``dr
        the ECO's route, and repair may reach the fanout of ``descriptor_send``. In the 1.0.1
        netlist synthesis had merged that OR into the enables that read it, so the ECO builds it
        from the 15 fit registers (three AND5 and a NAND3, in LVT) ahead of the send gate.
-     - the ECO stage's timing report at SS before its route (run f1: +61.8 ps on estimates,
+     - the ECO stage's timing report at SS before its route (runs f1 and r11: +61.8 ps on estimates,
        -0.8 ps routed), the swap stage (+12.2 ps), and ``signoff`` timing of ``lse_eco1``

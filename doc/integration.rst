@@ -50,9 +50,17 @@ SPEF node that the database lacks. No view is committed.
 The timing models are written one corner per session because, with several corners loaded, the
 fast model took its clock to output from the slow corner.
 
-The three SPEF files are the same byte for byte (runs r8 and r10): sign-off's extraction gives
-the same wire parasitics at every corner (its wire capacitance figure is 87.24 pF at SS, TT and
-FF in r8, 87.30 pF in r10), and the corners differ in the cells' Liberty views only.
+Release 1.1 is the ECO of 1.0.1 (README, Release). Its views are the same files, built by ``make
+eco1-views`` under ``build/lse_eco1/views`` from the ECO's final database and the extraction of
+the ECO's sign-off run (``build/signoff/lse_eco1``). Its ports, pins, outline, grid and clock tree
+are those of 1.0.1, so a chip built on 1.0.1's LEF abstract needs only the new netlist, GDS,
+extraction and timing models. The tables on this page come from the build of 1.1 in run r11 (``make integration-tables
+BUILD=build/lse_eco1 RUN_NAME=r11``).
+
+The three SPEF files are the same byte for byte (runs r8, r10 and r11): sign-off's extraction
+gives the same wire parasitics at every corner (its wire capacitance figure is 87.24 pF at SS, TT
+and FF in r8, 87.30 pF in r10, 87.58 pF for 1.1 in r11), and the corners differ in the cells'
+Liberty views only.
 
 Pins
 ----

@@ -279,3 +279,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 9,030 (routed)
      - ``f1_functional_eco.rst``
+   * - r11
+     - 5bedaf9
+     - release run 1.1: clean ``make -k signoff`` building 1.0.1 (``lse``, every stage's checksums equal r10's, PASS with 28 checks) and the ECO (``lse_eco1``, checksums equal f1d's, PASS with 29 checks); ``--release`` PASS for both (29 checks each); every own check passes on both
+     - +12.2 (sign-off, lse_eco1; lse +13.9)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,030 (routed)
+     - ``r11_release_run.rst``

@@ -10,75 +10,88 @@ sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block
 CTRL, whose bit DROP_EMPTY leaves out refinement packets that would carry no coding plane, as an
 ECO on the signed-off 1.0.1 database.
 
-![Routed block, run r10](runs/routed_layout.png)
+![Routed block of release 1.1, run r11](runs/eco1_routed_layout.png)
 
-The picture shows the routed block of run r10, release 1.0.1: plane macros 15 to 8 along the
-north edge and 7 to 0 along the south edge in facing pairs, the size table and the count memory
-at the east ends, and the logic in the central band, densest by the east-edge pins.
+The picture shows the routed block of release 1.1 (run r11): plane macros 15 to 8 along the north
+edge and 7 to 0 along the south edge in facing pairs, the size table and the count memory at the
+east ends, and the logic in the central band, densest by the east-edge pins. At this scale it looks
+the same as 1.0.1: the ECO's cells and rerouted nets are too few to see.
 
 ## Targets and results
 
-The block is **signed off: SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels,
-faults and record not applicable) on run r10, the release run of 1.0.1: `make -k signoff` from an
-empty build folder at one commit, 449433d, with `signoff/pending` empty. Every own check of the
-run passes. `signoff run --release` on the same build gave SIGNOFF PASS with the release bars (29
-checks pass, the record's figures compared). Every figure below is from r10
-(`runs/r10_release_run.rst`); a second full build of the same flow (run r9) gave the same
-checksum at every stage and the same sign-off figures. The runs table (`runs/runs.rst`) gives
-each run's commits.
+Release 1.1 is **signed off: SIGNOFF PASS** for both configurations in run r11, the release
+run of 1.1: `make -k signoff` from an empty build folder in a clean checkout of one commit,
+5bedaf9, with `signoff/pending` empty. It rebuilt release 1.0.1 (`lse`, the ECO's start) and
+signed it off, then built the ECO (`lse_eco1`, release 1.1) on 1.0.1's database and signed it
+off, and every own check passed on both databases. `signoff run --release` on the same build gave
+SIGNOFF PASS for both, with the record's figures compared (29 checks pass for `lse`, 30 for `lse_eco1`). Every figure below is from r11
+(`runs/r11_release_run.rst`). The runs table (`runs/runs.rst`) gives each run's commits.
+
+### Release 1.1 (`lse_eco1`)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r10 |
-| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16; 53,111 routed, with the clock tree and hold buffers | r10 |
-| Banned cell instances | 0 | 0 in 9 checkpoints and the GDS | `audit_cells.py`, r10 |
-| SLVT share | at most 32% | 3.9% | `check_slvt.py`, r10 |
-| Setup, `core_clk`, func, SS | met | +13.9 ps | signoff, r10 |
-| Setup, func, TT and FF | met | +140.3 ps and +200.6 ps | signoff, r10 |
-| Hold, func and shift, FF | met | +8.0 ps in both modes; SS +24.1 ps (shift +23.6 ps), TT +13.0 ps | signoff, r10 |
-| Clock insertion delay | at most 350 ps | 331.2 ps at SS, extracted | `check_clock.tcl`, r10 |
-| Clock skew, `core_clk` at SS | at most 80 ps | 66.3 ps over every sink, extracted (registers 267.3 to 331.2 ps, 63.9 ps apart; SRAM clock pins 264.9 to 309.3 ps) | `check_clock.tcl`, r10 |
-| Clock skew, sign-off's figure | (reported) | 77.8 ps, the largest spread over both clocks, both modes and every corner | signoff, r10 |
-| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 25.8 ps at SS (`fabric_clk` 65.4 ps against its own 200 ps), 48.1 ps | signoff, r10 |
-| Slew and capacitance of data pins | 320 ps, Liberty | worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over | signoff, r10 |
-| Port buffers | every port | every port | signoff, r10 |
-| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.29% | `check_floorplan.tcl`, r10 |
-| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r10 |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r10 |
-| Power at TT | (reported) | 103.9 mW on the sustained workload (macros 83.8 mW) | signoff, r10 |
-| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | signoff, r10 |
-| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r10 |
-| Coverage, mutants | signoff's bars | pass | signoff, r10 |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r11 |
+| Cells | about 50,000 | 45,985 synthesized from the patched RTL at OUT_FIFO_DEPTH 16; 53,151 routed, with the clock tree and hold buffers | r11 |
+| ECO size | the ECO's goals: at most 78 cells added, 41 removed, none moved, 450 nets rerouted | 61 added (6 registers, the renamed send register, 52 gates, 2 hold buffers), 21 removed, 0 moved, 2 resized, 259 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 28 listed cells | signoff frozen, r11 |
+| Banned cell instances | 0 | 0 in the patched netlist, the ECO, swap and final checkpoints and the GDS (5 inputs) | `audit_cells.py`, r11 |
+| SLVT share | at most 32% | 3.9% | `check_slvt.py`, r11 |
+| Setup, `core_clk`, func, SS | met | +12.2 ps | signoff, r11 |
+| Setup, func, TT and FF | met | +138.6 ps and +202.0 ps | signoff, r11 |
+| Hold, func and shift, FF | met | +8.0 ps in both modes; SS +24.1 ps (shift +23.8 ps), TT +13.0 ps | signoff, r11 |
+| Clock insertion delay | at most 350 ps | 331.3 ps at SS, extracted | `check_clock.tcl`, r11 |
+| Clock skew, `core_clk` at SS | at most 80 ps | 66.3 ps over every sink, extracted | `check_clock.tcl`, r11 |
+| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 25.8 ps at SS (`fabric_clk` 65.1 ps against its own 200 ps), 48.1 ps | signoff, r11 |
+| Slew and capacitance of data pins | 320 ps, Liberty | worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over | signoff, r11 |
+| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.30% | `check_floorplan.tcl`, r11 |
+| Scan | 16 chains within 2%, shifting | 814 to 818 flops (0.49%); every chain shifts in simulation, in the order of the ECO's chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r11 |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r11 |
+| Power at TT | (reported) | 103.9 mW on the sustained workload (macros 83.8 mW) | signoff, r11 |
+| Static IR drop | at most 3% per rail | 1.69% (11.8 mV); own stand-in 1.58% (VDD), 1.46% (VSS) | signoff, `ir_drop.tcl`, r11 |
+| Equivalence with the patched RTL, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r11 |
+| Bench, coverage, mutants on the patched RTL | signoff's bars | pass (100% lines and branches) | signoff, r11 |
+| Release 1.0's bench on the patched RTL | only the check that 0x02C answers ERROR may fail | `ahb` and `random` fail, each at the read of 0x02C; the other 10 runs pass | `make eco1-bench-release10`, r11 |
 
-Release 1.0 (run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps at FF; release 1.0.1
-meets the flow's own aim of at least +10 ps of setup and +5 ps of hold at every corner in both
-modes. Its worst setup path at SS runs in functional mode from `u_read.u_cutter.state[5]` to
-`u_read.u_cutter.fit[13]/D` (+13.9 ps), and its worst hold path at FF is the same in both modes,
-the scan hop from `plane_word[200]` into `plane_word[198]/SI` (+8.0 ps). The record gives each
-mode's paths (`runs/r10_release_run.rst`, from `scripts/worst_paths.py`).
+Release 1.1's worst setup path at SS runs in functional mode from `u_read.u_cutter.state[5]` to
+`u_read.u_cutter.fit[13]/D` (+12.2 ps), and its worst hold path at FF is the same in both modes,
+the scan hop from `plane_word[200]` into `plane_word[198]/SI` (+8.0 ps); both are the paths of
+1.0.1. The ECO's own worst path, from the fit registers through its new OR of the fit bits into
+the FIFO clock-gate enables of refinement layer 3, reads -0.80 ps after its route on the stage's
+extraction and +15.7 ps after the swap stage's one swap on it (`runs/r11_release_run.rst`).
 
-### Release 1.1, development run f1
+### Release 1.0.1 (`lse`), the ECO's start
 
-Release 1.1 is **not yet recorded**: no clean release run of it has been made. The figures below
-are from run f1d (`runs/f1_functional_eco.rst`), the ECO stage on a copy of r10's build folder,
-whose start checksums equal r10's swap stage, followed by the swap and final stages and
-`signoff run signoff/lse_eco1.toml --record`: **SIGNOFF PASS** (29 checks pass; antenna, rebuilt,
-levels, faults and record not applicable), with every own check passing on the ECO's database and
-its views and abstract check built. Release 1.0's bench on the patched RTL fails only its check
-that 0x02C answers ERROR (`ahb` and `random`, `make eco1-bench-release10`).
+r11 rebuilt 1.0.1 with the checksums of its release run r10 at every stage from synthesis to the
+swap checkpoint, and the same final DEF and netlist byte for byte. Its sign-off figures equal
+r10's (`runs/r10_release_run.rst`, `runs/r11_release_run.rst`):
 
-| Target | Limit | Measured, f1d | Run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, func, SS | met | +12.2 ps (TT +138.6 ps, FF +202.0 ps) | signoff (lse_eco1), f1d |
-| Hold, func and shift, FF | met | +8.0 ps in both modes (SS +24.1 ps, TT +13.0 ps) | signoff (lse_eco1), f1d |
-| ECO size | 78 cells added, 41 removed, none moved (the ECO's goals) | 61 added, 21 removed, 0 moved, 2 resized by the swap stage, 259 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 28 listed cells | signoff frozen, f1d |
-| Cells | about 50,000 | 45,985 synthesized from the patched RTL; 53,151 routed | f1d |
-| SLVT share | at most 32% | 3.9% | `check_slvt.py`, f1d |
-| Clock insertion and skew, `core_clk` at SS | 350 ps, 80 ps | 331.3 ps, 66.3 ps over every sink | `check_clock.tcl`, f1d |
-| Power at TT, static IR drop | (reported), 3% | 103.9 mW, 1.69% | signoff (lse_eco1), f1d |
-| Equivalence with the patched RTL, RTL match, gate simulation, LVS, DRC, crossings | pass | pass | signoff (lse_eco1), f1d |
-| Bench, coverage, mutants on the patched RTL | signoff's bars | pass | signoff (lse_eco1), f1d |
-| Scan | 16 chains within 2%, shifting | 814 to 818 flops (0.49%); every chain shifts in simulation | `check_floorplan.tcl`, `test-scan-shift`, f1d |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r10 and r11 |
+| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16; 53,111 routed, with the clock tree and hold buffers | r10 and r11 |
+| Banned cell instances | 0 | 0 in 9 checkpoints and the GDS | `audit_cells.py`, r10 and r11 |
+| SLVT share | at most 32% | 3.9% | `check_slvt.py`, r10 and r11 |
+| Setup, `core_clk`, func, SS | met | +13.9 ps | signoff, r10 and r11 |
+| Setup, func, TT and FF | met | +140.3 ps and +200.6 ps | signoff, r10 and r11 |
+| Hold, func and shift, FF | met | +8.0 ps in both modes; SS +24.1 ps (shift +23.6 ps), TT +13.0 ps | signoff, r10 and r11 |
+| Clock insertion delay | at most 350 ps | 331.2 ps at SS, extracted | `check_clock.tcl`, r10 and r11 |
+| Clock skew, `core_clk` at SS | at most 80 ps | 66.3 ps over every sink, extracted (registers 267.3 to 331.2 ps, 63.9 ps apart; SRAM clock pins 264.9 to 309.3 ps) | `check_clock.tcl`, r10 and r11 |
+| Clock skew, sign-off's figure | (reported) | 77.8 ps, the largest spread over both clocks, both modes and every corner | signoff, r10 and r11 |
+| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 25.8 ps at SS (`fabric_clk` 65.4 ps against its own 200 ps), 48.1 ps | signoff, r10 and r11 |
+| Slew and capacitance of data pins | 320 ps, Liberty | worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over | signoff, r10 and r11 |
+| Port buffers | every port | every port | signoff, r10 and r11 |
+| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.29% | `check_floorplan.tcl`, r10 and r11 |
+| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r10 and r11 |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r10 and r11 |
+| Power at TT | (reported) | 103.9 mW on the sustained workload (macros 83.8 mW) | signoff, r10 and r11 |
+| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | signoff, r10 and r11 |
+| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r10 and r11 |
+| Coverage, mutants | signoff's bars | pass | signoff, r10 and r11 |
+
+Release 1.0 (run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps at FF; releases 1.0.1
+and 1.1 meet the flow's own aim of at least +10 ps of setup and +5 ps of hold at every corner in
+both modes. The worst paths of 1.0.1 are those of 1.1 above, with setup +13.9 ps; each record
+gives each mode's paths (from `scripts/worst_paths.py`).
 
 ## RTL freeze
 
@@ -104,25 +117,31 @@ stage checksums and repeats at every stage (runs d1, r9 and r10), the routed rep
 what it changed and predicts its routed timing (runs e3, r9 and r10), and sign-off has the
 flow's aim of +10 ps setup and +5 ps hold margin (r10).
 
-Release 1.1 (CTRL.DROP_EMPTY) is in the specification and interface, as patches to release 1.0's
-RTL, model and testbench in `eco/`, and as the ECO stage `flow/eco1.tcl` with its sign-off
-configuration `signoff/lse_eco1.toml` (Back end, Release 1.1: the functional ECO).
+Release 1.1 (CTRL.DROP_EMPTY) is closed: it is in the specification and interface, as patches to
+release 1.0's RTL, model and testbench in `eco/`, and as the ECO stage `flow/eco1.tcl` with its
+sign-off configuration `signoff/lse_eco1.toml` (Back end, Release 1.1: the functional ECO), and
+its release run r11 signed off both configurations with every own check passing on both
+databases.
 
 Open:
-- Release 1.1 has no release run yet: `make -k signoff` from a clean checkout, which rebuilds
-  1.0.1 and then the ECO, and `signoff run --release` for both configurations. Its figures above
-  come from development run f1d on a copy of r10's build.
 - The ECO's edit is timed on placement estimates for its new nets, which missed their routed
   delay by up to 78 ps on the new OR of the fit bits (run f1b). The swap stage closes the rest
-  (f1d: -0.80 ps after the route, +12.18 ps after two swaps).
+  (f1d and r11: -0.80 ps after the route, +12.18 ps after two swaps).
+- The ECO adds 52 gates against the estimate of 20 to 40: the OR of the fit bits and a second send
+  gate (7 cells), which the 1.0.1 netlist did not have as a net, and whole copied decode cones
+  (`runs/f1_functional_eco.rst`). Its goals in `signoff/lse_eco1.toml` are derived from that
+  count.
+- `flow/eco1.tcl` repeats procedures of `flow/eco.tcl` (guides, net signatures, wires over new
+  cells, the route retry), because `flow/eco.tcl` is an input of the 1.0.1 build, which must
+  rebuild unchanged.
 - The margins of 1.0.1 come from the routed repair and the swap stage. The changes ahead of the
   route that `runs/m1_margins.rst` points at (a setup-aware skew trim in the tree stage, a
   narrower read-select tree in the base packer, a larger hold margin at the SRAM inputs in the
   early repairs) were not made. The global-route stage still ends with setup -3.12 ps and hold
   -0.11 ps on its estimates, and the routed repair starts from setup -11.43 ps and hold -6.54 ps
   (func) and -7.67 ps (shift) on the route's extraction (r10).
-- The detailed-route stage takes 1 h 31 min to 2 h 10 min (r10 5,474 s; r9 7,820 s on a shared
-  machine). The routed repair routes only the nets it changed and the nets whose wires cross its
+- The detailed-route stage takes 1 h 31 min to 2 h 10 min (r10 5,474 s; r11 6,867 s; r9 7,820 s
+  on a shared machine), with the same result each time. The routed repair routes only the nets it changed and the nets whose wires cross its
   new cells (2,754 nets in r10, 18 min 42 s of route, 1,667 s for the stage), but a pin that loses its access
   point (DRT-1231) still costs it a second route session, as it did once on r8's route (run e3).
 - Kept clock nets with a non-default rule are routed without the rule during the routed
@@ -133,12 +152,34 @@ Open:
   +8.00 ps).
 - Sign-off's SS, TT and FF extractions are one file (one set of RC rules serves every corner),
   and the own IR stand-in finds 75 nets without parasitics in sign-off's TT extraction.
-- The repeat of the detailed route and later stages is shown by one pair of full builds (r9 and
-  r10), at 8 threads only.
+- The repeat of the detailed route and later stages is shown by three full builds (r9, r10 and
+  r11), and the ECO's by r11 against development run f1d, at 8 threads only.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
 ## Release
+
+Release 1.1 is commit 5bedaf9, built by run r11: `make -k signoff` from an empty build folder in
+a clean checkout (5 h 34 min at 8 threads), which rebuilt release 1.0.1 with r10's checksums at every
+stage, signed it off, ran its own checks and views, and then built the ECO on 1.0.1's swap
+checkpoint, signed it off, ran every own check on the ECO's database, built the views of 1.1 and
+ran release 1.0's bench on the patched RTL. Verdicts: `lse` SIGNOFF PASS (28 checks pass) and
+`lse_eco1` SIGNOFF PASS (29 checks pass), and `signoff run --release` on the same build: SIGNOFF
+PASS for both (29 checks pass for `lse`, 30 for `lse_eco1`). The ECO stage repeated development run f1d's checksums, and
+the record gives what changed in the netlist, the route time, timing before and after and the
+frozen check's figures (`runs/r11_release_run.rst`).
+
+Release 1.1 changes, against 1.0.1, the RTL (the register CTRL at 0x02C with DROP_EMPTY, six
+registers, the address decode, read data bit 0 and one term on `descriptor_send[3:1]`), the
+reference model and the testbench, each as a patch in `eco/` that make applies to copies under
+`build/lse_eco1/source`, and adds the ECO stage `flow/eco1.tcl`, which edits the 1.0.1 database
+before fill: 61 cells added, 21 removed, 2 resized by the swap stage, none moved, 259 nets
+rerouted. Release 1.0's `rtl/`, `model/` and `tb/` are unchanged, so the same commit still
+rebuilds 1.0.1, and `make -k signoff` builds and signs off both: `lse` (1.0.1, the ECO's start)
+and `lse_eco1` (1.1). The hand-off views of 1.1 come from the ECO's database (`make eco1-views`,
+under `build/lse_eco1/views`); its LEF abstract, pin table and mode SDCs equal 1.0.1's. Setup at
+SS went from +13.9 to +12.2 ps, hold at FF stayed at +8.0 ps, and the routed cells went from
+53,111 to 53,151.
 
 Release 1.0.1 is commit 449433d, built by run r10: `make -k signoff` from an empty build folder
 in a clean checkout, which rebuilt every result, the views included, and ran the sign-off command
@@ -147,7 +188,7 @@ and every own check (3 h 1 min at 8 threads). Verdict: SIGNOFF PASS (28 checks p
 own check passed, and the views and the abstract check built. Run r9, a second full build of the
 same flow, gave the same netlist and DEF checksums at every stage from synthesis to the final
 database, the same sign-off figures and the same views (`runs/r10_release_run.rst`). The
-targets table gives this clean build's figures.
+targets table of 1.0.1 gives this clean build's figures.
 
 What changed since 1.0 (bb22967, run r8) is the physical flow and its checks; the RTL, reference
 model and testbench are release 1.0's:
@@ -165,14 +206,6 @@ model and testbench are release 1.0's:
 Setup at SS went from +3.0 to +13.9 ps, hold at FF from +2.1 to +8.0 ps, the routed cells from
 52,934 to 53,111 and the routed repair from 6,156 s to 1,667 s. What stays open is in the list
 above. Release 1.0's record is `runs/r8_release_run.rst`.
-
-Release 1.1 changes, against 1.0.1, the RTL (the register CTRL at 0x02C with DROP_EMPTY, six
-registers, the address decode, read data bit 0 and one term on `descriptor_send[3:1]`), the
-reference model and the testbench, each as a patch in `eco/` that make applies to copies under
-`build/lse_eco1/source`, and adds the ECO stage. Release 1.0's `rtl/`, `model/` and `tb/` are
-unchanged, so the same commit still rebuilds 1.0.1, and `make -k signoff` builds and signs off
-both: `lse` (1.0.1, the ECO's start) and `lse_eco1` (1.1). The hand-off views of 1.1 come from the
-ECO's database (`make eco1-views`, under `build/lse_eco1/views`).
 
 ## Use
 
