@@ -325,10 +325,16 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         lappend problems "chain $chain runs through [join $domains { then }]"
     }
 }
+# Spare flip-flops hold no state of the function and stay out of the chains.
 set unchained 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[is_flop $inst] && $inst ni $synchronizers && ![dict exists $chained $inst]} {
-        incr unchained
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr unchained
+        }
     }
 }
 if {$unchained > 0} {
@@ -341,7 +347,7 @@ if {$spread > $::env(CHAIN_BALANCE_PCT)} {
     lappend problems [format "chains differ by %.2f %%" $spread]
 }
 result scan [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : [format "%d chains of %d to %d flops (%.2f %%), %d synchronizer flops outside" [llength $lengths] $shortest $longest $spread [llength $synchronizers]]}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : [format "%d chains of %d to %d flops (%.2f %%), %d synchronizer flops and %d spare flops outside" [llength $lengths] $shortest $longest $spread [llength $synchronizers] $spare_flops]}]
 
 # ROUTING LAYERS
 # Signals may use M1 to M7. The block's own limit and every signal pin must

@@ -1,0 +1,346 @@
+# SPARE MIX
+# Kind, master and count of the cells of one group. The tie-low cell is
+# named without an index and drives every input of its group.
+set mix {
+    inv    INVx1_ASAP7_75t_L   2
+    buf    BUFx2_ASAP7_75t_L   2
+    nand2  NAND2x1_ASAP7_75t_L 2
+    nor2   NOR2x1_ASAP7_75t_L  2
+    and2   AND2x2_ASAP7_75t_L  1
+    or2    OR2x2_ASAP7_75t_L   1
+    and4   AND4x1_ASAP7_75t_L  1
+    or4    OR4x1_ASAP7_75t_L   1
+    aoi21  AOI21x1_ASAP7_75t_L 1
+    oai21  OAI21x1_ASAP7_75t_L 1
+    ao22   AO22x1_ASAP7_75t_L  1
+    xor2   XOR2x1_ASAP7_75t_L  1
+    nand3  NAND3x1_ASAP7_75t_L 1
+    nor3   NOR3x1_ASAP7_75t_L  1
+    sdff   SDFHx1_ASAP7_75t_L  2
+}
+set tie_master TIELOx1_ASAP7_75t_L
+set tie_pin L
+
+# INPUTS
+proc cannot {reason} {
+    puts "check_spares: FAIL cannot $reason"
+    exit 1
+}
+
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : ""}]
+if {$database eq "" || ![file readable $database]} {
+    cannot "read the database '$database'"
+}
+set expected [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : ""}]
+if {![string is integer -strict $expected] || $expected < 0 || $expected > 99} {
+    cannot "run without SPARE_GROUPS as a group count of 0 to 99 (given '$expected')"
+}
+set reach_um [expr {[info exists ::env(SPARE_REACH_UM)] ? $::env(SPARE_REACH_UM) : 25}]
+if {![string is double -strict $reach_um] || $reach_um <= 0} {
+    cannot "use SPARE_REACH_UM '$reach_um' as a distance in um"
+}
+if {[catch {read_db $database} message]} {
+    cannot "read $database: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "" || $block eq "NULL"} {
+    cannot "find a block in $database"
+}
+set dbu [expr {double([$block getDefUnits])}]
+set reach [expr {round($reach_um * $dbu)}]
+puts "check_spares: $database, $expected groups expected, reach $reach_um um"
+
+set failures 0
+set items 0
+proc result {name passed detail} {
+    global failures items
+    incr items
+    if {$passed} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc shorten {problems {limit 5}} {
+    set shown [join [lrange $problems 0 [expr {$limit - 1}]] "; "]
+    if {[llength $problems] > $limit} {
+        append shown "; [expr {[llength $problems] - $limit}] more"
+    }
+    return $shown
+}
+
+proc um {value} {
+    global dbu
+    return [format %.3f [expr {$value / $dbu}]]
+}
+
+proc is_input {iterm} {
+    set mterm [$iterm getMTerm]
+    return [expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}}]
+}
+
+proc is_output {iterm} {
+    set mterm [$iterm getMTerm]
+    return [expr {[$mterm getIoType] in {OUTPUT INOUT} && [$mterm getSigType] ni {POWER GROUND}}]
+}
+
+# INSTANCES
+# Masters are classified once, because a routed database holds several hundred
+# thousand fill cells and each call into the database costs time.
+set logic_master [dict create]
+set spares {}
+set logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $logic_master $master]} {
+        set type [$master getType]
+        dict set logic_master $master [expr {[$master isCore] && ![$master isBlock] && ![$master isFiller]
+            && $type ne "CORE_WELLTAP" && ![string match ENDCAP* $type] && ![string match DECAP* [$master getName]]}]
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+    } elseif {[dict get $logic_master $master]} {
+        lappend logic $inst
+    }
+}
+
+# Members of a group are kept by group number and slot, the slot being
+# KIND_I or tielo.
+set counts [dict create]
+foreach {kind master count} $mix {
+    dict set counts $kind $count
+}
+set groups [dict create]
+set misnamed {}
+foreach inst $spares {
+    set name [$inst getName]
+    if {[regexp {^spare_g(\d\d)_(?:([a-z0-9]+)_([1-9]\d*)|tielo)$} $name -> number kind index]
+            && $number ne "00" && ($kind eq "" || ([dict exists $counts $kind] && $index <= [dict get $counts $kind]))} {
+        set slot [expr {$kind eq "" ? "tielo" : "${kind}_$index"}]
+        dict set groups [scan $number %d] $slot $inst
+    } else {
+        lappend misnamed $name
+    }
+}
+set present [lsort -integer [dict keys $groups]]
+
+# FIGURES
+set area 0.0
+foreach inst $spares {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+puts [format "figures    %d groups, %d spare cells with ties, %.3f um2" [llength $present] [llength $spares] $area]
+
+# GROUPS
+set problems {}
+for {set number 1} {$number <= $expected} {incr number} {
+    if {$number ni $present} {
+        lappend problems [format "group %02d missing" $number]
+    }
+}
+foreach number $present {
+    set prefix [format spare_g%02d $number]
+    if {$number > $expected} {
+        lappend problems "$prefix beyond the $expected groups expected"
+    }
+    set members [dict get $groups $number]
+    set missing {}
+    foreach {kind master count} [concat $mix [list tielo $tie_master 1]] {
+        for {set index 1} {$index <= $count} {incr index} {
+            set slot [expr {$kind eq "tielo" ? "tielo" : "${kind}_$index"}]
+            if {![dict exists $members $slot]} {
+                lappend missing ${prefix}_$slot
+            } elseif {[set actual [[[dict get $members $slot] getMaster] getName]] ne $master} {
+                lappend problems "${prefix}_$slot is $actual, expected $master"
+            }
+        }
+    }
+    if {[llength $missing] > 0} {
+        lappend problems "$prefix lacks [shorten $missing 3]"
+    }
+}
+foreach name $misnamed {
+    lappend problems "$name fits no slot of the naming"
+}
+set spare_count [tcl::mathop::+ {*}[dict values $counts]]
+result groups [expr {[llength $problems] == 0}] [expr {[llength $problems] > 0
+    ? "[llength $present] groups, $expected expected: [shorten $problems 10]"
+    : "$expected groups of $spare_count spare cells and a tie-low cell"}]
+
+# TIES
+# A tie net may carry the tie-low output and signal inputs of its own group
+# only. Scan and clock pins of the flip-flops are inputs like any other.
+set problems {}
+set tied 0
+set tie_nets {}
+foreach number $present {
+    set prefix [format spare_g%02d $number]
+    set members [dict get $groups $number]
+    set net [$block findNet ${prefix}_tie]
+    if {$net eq "NULL" || $net eq ""} {
+        lappend problems "${prefix}_tie missing"
+        continue
+    }
+    lappend tie_nets $net
+    set tielo [expr {[dict exists $members tielo] ? [dict get $members tielo] : ""}]
+    if {$tielo eq "" || [set driver [$tielo findITerm $tie_pin]] eq "NULL" || [$driver getNet] ne $net} {
+        lappend problems "${prefix}_tie not driven by ${prefix}_tielo/$tie_pin"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend problems "${prefix}_tie reaches port [$bterm getName]"
+    }
+    set inside [dict create]
+    foreach {slot inst} $members {
+        dict set inside [$inst getName] $slot
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $inside [$inst getName]]} {
+            lappend problems "${prefix}_tie reaches $pin outside its group"
+        } elseif {[dict get $inside [$inst getName]] eq "tielo"} {
+            if {[[$iterm getMTerm] getName] ne $tie_pin} {
+                lappend problems "${prefix}_tie reaches $pin"
+            }
+        } elseif {![is_input $iterm]} {
+            lappend problems "${prefix}_tie reaches output $pin"
+        }
+    }
+    foreach {slot inst} $members {
+        if {$slot eq "tielo"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![is_input $iterm]} {
+                continue
+            }
+            if {[$iterm getNet] eq $net} {
+                incr tied
+            } else {
+                lappend problems "[$inst getName]/[[$iterm getMTerm] getName] not on ${prefix}_tie"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]] && $net ni $tie_nets} {
+        lappend problems "[$net getName] belongs to no group"
+    }
+}
+result ties [expr {[llength $problems] == 0}] [expr {[llength $problems] > 0
+    ? [shorten $problems 10]
+    : "[llength $tie_nets] tie nets on their tie-low outputs, $tied inputs of their own groups only"}]
+
+# OUTPUTS
+set problems {}
+set tielos [lmap number $present {
+    expr {[dict exists $groups $number tielo] ? [dict get $groups $number tielo] : [continue]}
+}]
+foreach inst $spares {
+    if {$inst in $tielos} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[is_output $iterm] && [$iterm getNet] ne "NULL"} {
+            lappend problems "[$inst getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+        }
+    }
+}
+result outputs [expr {[llength $problems] == 0}] [expr {[llength $problems] > 0
+    ? "connected spare outputs [shorten $problems]"
+    : "no spare output connected"}]
+
+# DONT TOUCH
+set problems {}
+foreach object [concat $spares $tie_nets] {
+    if {![$object isDoNotTouch]} {
+        lappend problems [$object getName]
+    }
+}
+result dont_touch [expr {[llength $problems] == 0}] [expr {[llength $problems] > 0
+    ? "not set on [llength $problems] of [expr {[llength $spares] + [llength $tie_nets]}] spare cells and tie nets: [shorten $problems]"
+    : "set on [llength $spares] spare cells and [llength $tie_nets] tie nets"}]
+
+# PLACEMENT
+set problems {}
+foreach inst $spares {
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+        lappend problems "[$inst getName] [$inst getPlacementStatus]"
+    }
+}
+result placement [expr {[llength $problems] == 0}] [expr {[llength $problems] > 0
+    ? "[llength $problems] of [llength $spares] spare cells not placed: [shorten $problems]"
+    : "[llength $spares] spare cells placed"}]
+
+# REACH
+# The farthest cell of a group from a point follows from the extremes of
+# x+y and x-y over the group, so each group is reduced to four numbers.
+set bounds {}
+foreach number $present {
+    set sums {}
+    set differences {}
+    foreach inst [dict values [dict get $groups $number]] {
+        lassign [$inst getLocation] x y
+        lappend sums [expr {$x + $y}]
+        lappend differences [expr {$x - $y}]
+    }
+    lappend bounds [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+        [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]
+}
+
+# A cell's search stops at a group within reach that is no farther than the
+# worst cell so far, because the cell can then be neither out of reach nor
+# the worst. The group nearest to the previous cell is tried first, because
+# it is often within reach of the next cell as well.
+set worst -1
+set worst_name ""
+set far {}
+set previous {}
+foreach inst $logic {
+    lassign [$inst getLocation] x y
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    set nearest -1
+    foreach {sum_min sum_max difference_min difference_max} [concat $previous $bounds] {
+        set distance [expr {max($sum - $sum_min, $sum_max - $sum, $difference - $difference_min, $difference_max - $difference)}]
+        if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+            set previous [list $sum_min $sum_max $difference_min $difference_max]
+            if {$nearest <= $reach && $nearest <= $worst} {
+                break
+            }
+        }
+    }
+    if {$nearest < 0 || $nearest > $reach} {
+        lappend far [list $nearest [$inst getName]]
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_name [$inst getName]
+    }
+}
+
+set cells [llength $logic]
+if {[llength $bounds] == 0} {
+    set detail "$cells logic cells and no spare group"
+} elseif {$cells == 0} {
+    set detail "no logic cells"
+} else {
+    set detail "$cells logic cells, worst [um $worst] um at $worst_name"
+}
+if {[llength $far] > 0} {
+    set names [lmap item [lrange [lsort -integer -decreasing -index 0 $far] 0 4] {lindex $item 1}]
+    append detail ", [llength $far] beyond $reach_um um: [join $names {, }]"
+} elseif {$cells > 0} {
+    append detail ", within $reach_um um of a group"
+}
+result rule [expr {[llength $far] == 0}] $detail
+
+if {$failures > 0} {
+    puts "check_spares: FAIL $failures of $items checks"
+    exit 1
+}
+puts "check_spares: PASS $items checks"
