@@ -70,6 +70,8 @@ synth: $(NETLIST)
 -include flow/views.mk
 -include flow/integration.mk
 -include flow/eco1.mk
+-include flow/eco2.mk
+-include flow/spare_check.mk
 
 # CELL AUDIT
 # The physical stages add their checkpoints to AUDIT_FILES in flow/pnr.mk, as
@@ -100,7 +102,7 @@ test-audit: $(BANNED_FILE)
 # PROJECT TESTS
 # The test command of the README and of CI. signoff exits 0 when every check
 # that it ran passed or is listed in signoff/pending.
-.PHONY: test test-function test-function-eco1 test-early test-reset-xcheck
+.PHONY: test test-function test-function-eco1 test-function-eco2 test-early test-reset-xcheck
 
 test-reset-xcheck:
 	scripts/reset_xcheck.sh
@@ -113,22 +115,46 @@ test-function:
 test-function-eco1: eco1-source
 	signoff run signoff/lse_eco1.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci-function-eco1 -j $(THREADS)
 
+# Release 1.2's function is 1.1's, so CI reads only its configuration.
+test-function-eco2: eco1-source
+	signoff run signoff/lse_eco2.toml --only lock,design --out $(SIGNOFF_OUT)/ci-function-eco2 -j $(THREADS)
+
 test-early: $(PLACE_DIR)/lse.odb
 	signoff run signoff/lse.toml --early $(PLACE_DIR)/lse.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
 
-test: test-audit test-reset-xcheck test-function test-function-eco1 ci-flow test-early test-checks test-integration-tables
-	@echo "test: 8 passed, 0 failed"
+test: test-audit test-reset-xcheck test-function test-function-eco1 test-function-eco2 ci-flow test-early test-checks \
+	test-check-spares test-integration-tables
+	@echo "test: 10 passed, 0 failed"
 
 # RELEASE RUN
 # Rebuilds the block to GDS, runs the full sign-off and every own check,
-# for release 1.0.1 and for the ECO of release 1.1 on its database.
-# Run it as 'make -k signoff', so that one failing check does not hide the
-# others. The clock check reads the slow-corner extraction of the sign-off
-# run. The sign-off run writes its figures to runs/signoff.csv, which is
-# committed with the run's record.
+# for release 1.0.1, for the ECO of release 1.1 on its database and for the
+# spare cells of release 1.2 on 1.1's. Run it as 'make -k -j 2 signoff', so
+# that one failing check does not hide the others, and so that the own
+# checks and views of each release run beside the build of the next. The
+# clock check reads the slow-corner extraction of the sign-off run. The
+# sign-off runs write their figures to runs/signoff.csv, which is committed
+# with the run's record.
 .PHONY: signoff signoff-run own-checks check-floorplan-final
 
-signoff: signoff-run own-checks views eco1-signoff
+signoff: signoff-run own-checks views eco1-signoff eco2-signoff
+
+# The own checks and the views read the extraction and activity of their
+# release's sign-off run, so with -j they wait for it. Those of 1.1 and 1.2
+# run in a second make from their recipes.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+own-checks views audit check-floorplan-final check-slvt check-clock test-checks test-scan-shift \
+	test-chain-order test-scan-skew test-ir-drop test-reset-xcheck test-abstract-check $(VIEW_FILES): | signoff-run
+eco1-own-checks eco1-views: | eco1-signoff-run
+eco2-own-checks eco2-views: | eco2-signoff-run
+eco2-views: | eco1-views
+
+# An ECO stage takes 37 GB with its route session and a sign-off run 22 GB,
+# so each ECO waits for the sign-off of the release before it and runs
+# beside that release's own checks and views instead.
+$(ECO1_DIR)/lse.odb: | signoff-run
+$(ECO2_DIR)/lse.odb: | eco1-signoff-run
+endif
 
 signoff-run: final
 	signoff run signoff/lse.toml -D build=$(BUILD) --record --out $(SIGNOFF_RUN) -j $(THREADS)

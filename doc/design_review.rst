@@ -2,10 +2,11 @@ Design review
 =============
 
 Before any design work, the plan was reviewed by working concrete cases through it by hand. A second
-review of the plan and requirements followed while the RTL was being written, and a third covered
-the change of release 1.1. Every finding below is fixed in the specification or in the flow, and
-each one of high or medium severity has a named bench run, assertion or flow run. Bench runs are
-named by their ``+test`` argument (see Verification).
+review of the plan and requirements followed while the RTL was being written, a third covered the
+change of release 1.1, and a fourth the change of release 1.2. Every finding below has its fix in
+the specification or in the flow, and each one of high or medium severity names the bench run,
+assertion, check or flow run that covers it. Bench runs are named by their ``+test`` argument (see
+Verification).
 
 First review
 ------------
@@ -247,3 +248,63 @@ leave. The behaviour itself is covered by the bench cases ``drop_budgets``, ``dr
        from the 15 fit registers (three AND5 and a NAND3, in LVT) ahead of the send gate.
      - the ECO stage's timing report at SS before its route (runs f1 and r11: +61.8 ps on estimates,
        -0.8 ps routed), the swap stage (+12.2 ps), and ``signoff`` timing of ``lse_eco1``
+
+Release 1.2 change review
+-------------------------
+
+Release 1.2 adds groups of spare cells to the 1.1 database before fill, so that later fixes can
+be made in metal only. The change plan, the 1.1 ECO as made (its stage, swap and finish scripts,
+sign-off configuration and release record) and the sign-off command's notes on spares and
+metal-only ECOs were read for faults across the change, and nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR1
+     - The plane macros are 42 um tall on the north and south core edges, and in the 1.1
+       placement logic cells stand at the SRAM pins about 40 um down at least four of the
+       channels. With the groups kept out of the channels those cells are 40 um or more from any
+       group. Read literally, the rule also asked for groups beside the tap columns of the empty
+       west centre.
+     - high
+     - Every channel that holds logic cells gets a group. The rule counts logic cells only
+       (function cells, clock, repair and hold buffers), not taps, fill or decap.
+     - the spare check (``scripts/check_spares.tcl``) on the 1.2 database in the release run, and
+       its self-test in CI, where a database with one group removed must fail the rule
+   * - SR2
+     - The bound on rerouted nets left out the stripped nets. The ECO stage strips every net with
+       M1 or M2 wiring or a V1 or V2 via over a new cell, which came to 70 nets for 61 cells in
+       run f1d and 1,007 nets for 864 cells in the routed repair of run r10. For 630 to 840 spare
+       cells that is 750 to 1,000 nets, and sign-off counts about a fifth more as moved beside
+       them (259 against 220 in run r11).
+     - medium
+     - The bound is derived from the tie nets, about 1.2 stripped nets per new cell and a fifth
+       more for moved neighbours. The stage prefers free sites with no low signal wiring above
+       them.
+     - ``signoff`` frozen check of ``lse_eco2``, goal nets_rerouted
+   * - SR3
+     - A swap stage after the spares would break the frozen netlist. Release 1.1 signs off with
+       hold at FF of exactly +8.00 ps in both modes, which is the swap stage's own hold margin.
+       A drift of 0.01 ps on a rerouted net then makes the stage swap a 1.1 cell (34 hold swaps
+       after the routed repair of run r10, two swaps after the route of 1.1), and sign-off's
+       netlist keep and its cells_resized goal compare cell names.
+     - high
+     - The spare stage goes straight to fill, with no swap. The flow's aim of +10 ps setup and
+       +5 ps hold still applies, and any drift is recorded against 1.1.
+     - ``signoff`` frozen and slack checks of ``lse_eco2``
+   * - SR4
+     - RVT spares cannot carry a fix on a tight path. The OR of the fit bits in 1.1 needed LVT x2
+       gates beside their loads, and it closed only after one buffer went to SLVT (-0.80 to
+       +15.7 ps). Built from RVT x1 spares in several groups, the same term has four levels, each
+       up to 25 um out and back. At SS with a 20 ps input slew NAND2x1 takes 47.8 ps in RVT
+       against 38.1 ps in LVT at 5.76 fF, and 84.7 ps against 67.4 ps at 11.5 fF, where the
+       block's margin is +12.2 ps. A change of flavour is a base-layer change.
+     - medium
+     - Combinational spares are LVT, and every group also has an AND4 and an OR4 for wide terms.
+     - the cell audit and the SLVT check on the 1.2 database, and the mix item of the spare check

@@ -305,10 +305,83 @@ The swap and final stages of the release flow then run on the ECO's database in 
 cells, the route retry) are copies, because ``flow/eco.tcl`` is a frozen input of the 1.0.1
 build.
 
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 adds groups of spare cells to the 1.1 database before fill, so that a later fix can
+be made in metal only. The function, the placement of every 1.1 cell and the clock tree stay as
+they are. ``flow/eco2.tcl`` reads the swap stage's database of 1.1
+(``build/lse_eco1/swap/lse.odb``) and writes ``build/lse_eco2/eco``. The final stage of the
+release flow follows it directly in ``build/lse_eco2/final``. There is no swap stage, because a
+swap of any 1.1 cell would break the frozen netlist, and 1.1's hold at FF already stands at the
+swap stage's 8 ps margin (Ruddy-LSE design review, SR3).
+
+A group is 20 spare cells and a tie-low cell (Ruddy-LSE specification, Spare cells). The stage
+takes these steps:
+
+- The start is extracted in a session of its own and timed in both modes, as in the 1.1 stage.
+- Logic cells are every standard cell but taps, fill and decap, 53,151 in 1.1.
+- The grid is a lattice of diamonds. With the rule's reach of 25 um (``SPARE_REACH``) and a
+  spread of 3 um that a group may take around its point (``SPARE_SPREAD``), the radius is 22 um.
+  Points stand on rows 22 um apart, 44 um apart along a row and offset by 22 um on every other
+  row, starting at the core's south-west corner. A point on a macro, or within 1 um of one,
+  moves to the nearest side of the macro, which puts the channel points between the plane
+  pairs. Points that cover no logic cell within the radius, such as those of the empty
+  west-centre, are dropped, and so is every point whose cells are all covered by other points,
+  those that cover the fewest first.
+- Each group is placed around its point, tie cell first and then the widest cells. Every cell
+  takes the nearest free position by the Manhattan distance between origins, among those within
+  the spread that have no M1 or M2 signal wiring and no V1 or V2 via within ``ECO_WIRE_MARGIN``,
+  and else among those that have. Free sites are the gaps between placed cells in every row, and
+  the soft blockages at the channel mouths count as taken. Only if the spread has no free
+  position at all is the search widened, and ``groups.txt`` records each group's largest
+  distance from its point.
+- The rule is then checked on the placed groups. A group is within reach of a logic cell when
+  every cell of the group is. A cell still out of reach, where a group had to spread or a macro
+  moved a point, gets a new group at the median of the missed cells within the radius of the
+  first one. Groups whose logic cells are all within reach of others are then taken out again,
+  and the rest are numbered from the south-west.
+- Every spare is locked in place and set dont_touch, and so is every tie net. The tie cell drives
+  every input of its group, the flip-flops' clock, data, scan data and scan enable included.
+- The stage stops if a 1.1 cell changed master, place or orientation, or a 1.1 net changed its
+  pins.
+- An incremental global route gives the tie nets guides, and the wired nets get their routed
+  guides back. Every net with M1 or M2 wiring or a V1 or V2 via over a spare loses its wires, as
+  in the routed repair, and the routed repair's route session (``flow/eco.tcl``) routes the tie
+  nets and those nets. The routed database is extracted again and timed.
+
+On the 1.1 placement the lattice has 56 points and 45 are kept. Nine groups are added for cells
+out of reach: four in deep channels (the south-west corner and three north channels) and five
+along the north edge of the band's east half, where the groups at the channel mouths had to
+spread. None is taken out again, which gives 54 groups, 1,134 cells and 140.1 um2. The estimate
+was 30 to 40 groups. It took diamonds of 25 um tiling the band without overlap, but the band is
+88 um high, and the ten macro channels and the south-west corner each need groups of their own.
+
+The goals of ``signoff/lse_eco2.toml`` follow from the count. Every added cell is a spare
+(``cells_added`` = 1,134), and nothing is removed, moved or resized. The bound on rerouted nets
+counts the 54 tie nets, 1.2 stripped nets for each of the 1,134 new cells, as in run f1d and in
+the routed repair of run r10, and a fifth more for the neighbours that the router moves:
+(54 + 1.2 x 1,134) x 1.2 = 1,698.
+
+``flow/eco2.tcl`` reads the procedures ``guide_list``, ``restore_guides``,
+``extract_database`` and ``net_signature`` from ``flow/eco.tcl`` by name, and ``box_line`` from
+``flow/finish.tcl``, and runs nothing else of those files. The route session is ``flow/eco.tcl``
+run as the 1.1 stage runs it. Its retry loop around the route session and the loops over guides
+and clock rules are copies of the 1.1 stage's, because ``flow/eco.tcl`` and ``flow/eco1.tcl``
+are inputs of the 1.0.1 and 1.1 builds and keep their code. The index of low wiring that both
+the site choice and the stripping use is the stage's own.
+
+``make eco2-final`` builds the stage, the final database, the GDS, the audit of the stage's
+checkpoints and the GDS, the layout picture and ``build/lse_eco2/eco/spares.png``, the placement
+with the spare cells marked. ``make eco2-signoff`` runs the sign-off (``signoff/lse_eco2.toml``),
+the own checks with the spare check, and the views, and compares the views' LEF, pin table and
+mode SDCs with 1.1's.
+
 Fill and stream
 ---------------
 
-The final stage reads the database of ``FINAL_FROM`` (the swap stage's) and fills every row with FILLERxp5 and FILLER cells of all three threshold
+The final stage reads the database of ``FINAL_FROM`` (the swap stage's, or the spare stage's for
+1.2) and fills every row with FILLERxp5 and FILLER cells of all three threshold
 voltages. The filler placer needs a filler of each implant type that occurs in a row, so a
 single flavour is not enough. It then runs ``global_connect`` and writes ``lse.odb``,
 ``lse.def`` and the netlist ``lse.v``.

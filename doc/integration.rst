@@ -57,6 +57,15 @@ are those of 1.0.1, so a chip built on 1.0.1's LEF abstract needs only the new n
 extraction and timing models. The tables on this page come from the build of 1.1 in run r11 (``make integration-tables
 BUILD=build/lse_eco1 RUN_NAME=r11``).
 
+Release 1.2 adds 54 groups of spare cells to the 1.1 database (Ruddy-LSE specification, Spare
+cells) and is the view set for tape-out. ``make eco2-views`` builds its views under
+``build/lse_eco2/views`` from its final database and the extraction of its sign-off run
+(``build/signoff/lse_eco2``), and then compares its LEF abstract, pin table and mode SDCs with
+1.1's byte for byte, since the spares change no port, pin or constraint. A chip built on 1.1's
+views then takes 1.2's netlist, GDS, extraction and timing models. A metal-only fix later wires
+spares of the nearest group, whose cells are named ``spare_gNN_KIND_I``, and cuts them from their
+group's tie net.
+
 The three SPEF files are the same byte for byte (runs r8, r10 and r11): sign-off's extraction
 gives the same wire parasitics at every corner (its wire capacitance figure is 87.24 pF at SS, TT
 and FF in r8, 87.30 pF in r10, 87.58 pF for 1.1 in r11), and the corners differ in the cells'

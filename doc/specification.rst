@@ -1885,6 +1885,60 @@ macros. The north edge has no pins.
 The south corner is the tightest edge. At four M5 tracks per pin it needs 123 x 0.192 = 23.6 um of the
 28.5 um. ``core_clk`` takes the pin nearest the corner.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries groups of spare cells, so that a fix found after tape-out can
+be made in metal only. A group is 20 spares and one ``TIELOx1_ASAP7_75t_L`` that drives every
+input of the group on a short net, the flip-flops' clock, data, scan data and scan enable
+included. Outputs are left open. A tied clock pin keeps the spare flip-flops off the clock tree,
+and they stay outside the 16 scan chains. A fix that uses one stitches it into a chain in metal.
+The combinational spares are LVT, since a late fix is most likely on a path with little margin
+and a change of flavour would change an implant layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+   * - AND2, OR2
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+   * - AND4, OR4
+     - ``AND4x1_ASAP7_75t_L``, ``OR4x1_ASAP7_75t_L``
+     - 1 each
+   * - AOI21, OAI21, AO22
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``, ``AO22x1_ASAP7_75t_L``
+     - 1 each
+   * - XOR2, NAND3, NOR3
+     - ``XOR2x1_ASAP7_75t_L``, ``NAND3x1_ASAP7_75t_L``, ``NOR3x1_ASAP7_75t_L``
+     - 1 each
+   * - Scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``, the kind of 13,010 of the 13,060 registers
+     - 2
+
+Every logic cell (the function's cells and the clock, repair and hold buffers, not taps, fill or
+decap) has a group within 25 um, by Manhattan distance between cell origins, and a group is
+within reach of a cell only when every one of its 21 cells is. The grid is derived from the 1.1
+placement in the back-end flow notes (Release 1.2: spare cells): 54 groups, 1,134 cells of
+140.1 um2 in all. They stand in the central band, in the ten macro channels and in the
+south-west corner, and none in the empty west-centre. A group is a compact cluster on free
+sites within 3 um of its grid point, taking sites without low signal wiring first, and no 1.1
+cell moves. The spares raise utilization from 51.30% to about 51.6%, inside the outline's 52%.
+Every spare instance and tie net is named ``spare_gNN_KIND_I`` (the tie cell
+``spare_gNN_tielo``, the net ``spare_gNN_tie``) with its group number NN, and all of them are
+dont_touch.
+
 Clock tree and power
 --------------------
 

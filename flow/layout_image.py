@@ -5,7 +5,7 @@ import pya
 picture = pya.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("lse")
-kinds = ["die", "cell", "tap", "macro", "blockage", "pin"]
+kinds = ["die", "cell", "tap", "macro", "blockage", "pin", "spare"]
 layers = {kind: picture.layer(number + 1, 0) for number, kind in enumerate(kinds)}
 with open(box_file) as boxes:
     for line in boxes:
@@ -27,6 +27,7 @@ styles = {
     "macro": ("#7a3b00", "#e0a060", 0),
     "blockage": ("#2a8a2a", "#9ad89a", 0),
     "pin": ("#b00000", "#ff3030", 0),
+    "spare": ("#c00060", "#ff40a0", 0),
 }
 for key, (frame, fill, pattern) in styles.items():
     properties = pya.LayerPropertiesNode()
