@@ -399,3 +399,94 @@ Not run or not checked
 - Release 1.0's bench on the patched RTL runs each failing run only up to its first error, as
   sign-off does; the runs to the end with a raised error limit are in the verification plan and
   were not repeated here.
+
+Targets of 1.0.1
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Throughput
+     - 1,024 cycles per slice
+     - 1,024
+     - signoff bench, r10 and r11
+   * - Cells
+     - about 50,000
+     - 45,769 synthesized at OUT_FIFO_DEPTH 16; 53,111 routed, with the clock tree and hold buffers
+     - r10 and r11
+   * - Banned cell instances
+     - 0
+     - 0 in 9 checkpoints and the GDS
+     - ``audit_cells.py``, r10 and r11
+   * - SLVT share
+     - at most 32%
+     - 3.9%
+     - ``check_slvt.py``, r10 and r11
+   * - Setup, ``core_clk``, func, SS
+     - met
+     - +13.9 ps
+     - signoff, r10 and r11
+   * - Setup, func, TT and FF
+     - met
+     - +140.3 ps and +200.6 ps
+     - signoff, r10 and r11
+   * - Hold, func and shift, FF
+     - met
+     - +8.0 ps in both modes; SS +24.1 ps (shift +23.6 ps), TT +13.0 ps
+     - signoff, r10 and r11
+   * - Clock insertion delay
+     - at most 350 ps
+     - 331.2 ps at SS, extracted
+     - ``check_clock.tcl``, r10 and r11
+   * - Clock skew, ``core_clk`` at SS
+     - at most 80 ps
+     - 66.3 ps over every sink, extracted (registers 267.3 to 331.2 ps, 63.9 ps apart; SRAM clock pins 264.9 to 309.3 ps)
+     - ``check_clock.tcl``, r10 and r11
+   * - Clock skew, sign-off's figure
+     - (reported)
+     - 77.8 ps, the largest spread over both clocks, both modes and every corner
+     - signoff, r10 and r11
+   * - Clock port skew, clock-pin slew
+     - 50 ps, 60 ps
+     - ``core_clk`` 25.8 ps at SS (``fabric_clk`` 65.4 ps against its own 200 ps), 48.1 ps
+     - signoff, r10 and r11
+   * - Slew and capacitance of data pins
+     - 320 ps, Liberty
+     - worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over
+     - signoff, r10 and r11
+   * - Port buffers
+     - every port
+     - every port
+     - signoff, r10 and r11
+   * - Outline, utilization
+     - 3:2, long side east-west, 52%
+     - die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.29%
+     - ``check_floorplan.tcl``, r10 and r11
+   * - Scan
+     - 16 chains within 2%, shifting
+     - 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file
+     - ``check_floorplan.tcl``, ``test-scan-shift``, ``test-chain-order``, r10 and r11
+   * - Routing and DRC
+     - no marker
+     - 0 router markers, 0 DRC markers in the sampled windows
+     - signoff, r10 and r11
+   * - Power at TT
+     - (reported)
+     - 103.9 mW on the sustained workload (macros 83.8 mW)
+     - signoff, r10 and r11
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.69% (11.8 mV)
+     - signoff, r10 and r11
+   * - Equivalence, RTL match, gate simulation, LVS, crossings, parasitics
+     - pass
+     - pass
+     - signoff, r10 and r11
+   * - Coverage, mutants
+     - signoff's bars
+     - pass
+     - signoff, r10 and r11

@@ -244,7 +244,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - incremental routed repair, swaps and full sign-off (PASS, 29 checks)
      - +12.8 (sign-off)
      - 0
-     - +8.0 at FF
+     - +7.99 at FF
      - 
      - 0 router, 0 DRC
      - 9,011 (routed)
@@ -289,3 +289,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 9,030 (routed)
      - ``r11_release_run.rst``
+   * - g1
+     - 93bcd47
+     - release 1.2 spare cells (lse_eco2) on the main build's 1.1 database: 54 groups, 1,134 cells, 535 nets routed to 0 markers; sign-off with ``--record``: SIGNOFF PASS (29 checks); every own check and the spare check pass; views equal 1.1's LEF, pin table and SDCs
+     - +12.9 (sign-off)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,170 (routed)
+     - ``g1_spare_groups.rst``

@@ -33,3 +33,20 @@ lse_eco1,setup_slack_ns,0.01218
 lse_eco1,synth_cells,45985
 lse_eco1,timed_endpoints,56122
 lse_eco1,wire_length_um,529489
+lse_eco2,bench_cycles,8798
+lse_eco2,bench_slice_cycles,1024
+lse_eco2,bench_steady_end_ns,7240
+lse_eco2,bench_steady_start_ns,2120
+lse_eco2,cell_area_um2,9169.78
+lse_eco2,core_area_um2,44231.6
+lse_eco2,die_area_um2,45633.1
+lse_eco2,excepted_endpoints,490
+lse_eco2,exceptions,12
+lse_eco2,hold_slack_ns,0.007985
+lse_eco2,max_delays_ns,15
+lse_eco2,period_ns,1
+lse_eco2,power_mw,103.86
+lse_eco2,setup_slack_ns,0.012925
+lse_eco2,synth_cells,45985
+lse_eco2,timed_endpoints,56122
+lse_eco2,wire_length_um,530148

@@ -14,20 +14,16 @@ ECO on the signed-off 1.0.1 database.
 
 The picture shows the routed block of release 1.1 (run r11): plane macros 15 to 8 along the north
 edge and 7 to 0 along the south edge in facing pairs, the size table and the count memory at the
-east ends, and the logic in the central band, densest by the east-edge pins. At this scale it looks
-the same as 1.0.1: the ECO's cells and rerouted nets are too few to see.
+east ends, and the logic in the central band, densest by the east-edge pins. The ECO's cells and
+rerouted nets are too few to see at this scale.
 
 ## Targets and results
 
-Release 1.1 is **signed off: SIGNOFF PASS** for both configurations in run r11, the release
-run of 1.1: `make -k signoff` from an empty build folder in a clean checkout of one commit,
-5bedaf9, with `signoff/pending` empty. It rebuilt release 1.0.1 (`lse`, the ECO's start) and
-signed it off, then built the ECO (`lse_eco1`, release 1.1) on 1.0.1's database and signed it
-off, and every own check passed on both databases. `signoff run --release` on the same build gave
-SIGNOFF PASS for both, with the record's figures compared (29 checks pass for `lse`, 30 for `lse_eco1`). Every figure below is from r11
-(`runs/r11_release_run.rst`). The runs table (`runs/runs.rst`) gives each run's commits.
-
-### Release 1.1 (`lse_eco1`)
+Release 1.1 (`lse_eco1`) is the current release. It is **signed off: SIGNOFF PASS** in run r11,
+its release run, which was `make -k signoff` from an empty build folder in a clean checkout of
+commit 5bedaf9 with `signoff/pending` empty, and `signoff run --release` on the same build passed
+too. Every figure below is from r11, whose record also gives the worst paths of each mode and the
+timing of the ECO's own path.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,103 +48,106 @@ SIGNOFF PASS for both, with the record's figures compared (29 checks pass for `l
 | Bench, coverage, mutants on the patched RTL | signoff's bars | pass (100% lines and branches) | signoff, r11 |
 | Release 1.0's bench on the patched RTL | only the check that 0x02C answers ERROR may fail | `ahb` and `random` fail, each at the read of 0x02C; the other 10 runs pass | `make eco1-bench-release10`, r11 |
 
-Release 1.1's worst setup path at SS runs in functional mode from `u_read.u_cutter.state[5]` to
-`u_read.u_cutter.fit[13]/D` (+12.2 ps), and its worst hold path at FF is the same in both modes,
-the scan hop from `plane_word[200]` into `plane_word[198]/SI` (+8.0 ps); both are the paths of
-1.0.1. The ECO's own worst path, from the fit registers through its new OR of the fit bits into
-the FIFO clock-gate enables of refinement layer 3, reads -0.80 ps after its route on the stage's
-extraction and +15.7 ps after the swap stage's one swap on it (`runs/r11_release_run.rst`).
+## Releases
 
-### Release 1.0.1 (`lse`), the ECO's start
+| Figure | 1.0.1 (`lse`), r10 and r11 | 1.1 (`lse_eco1`), r11 |
+|---|---|---|
+| Commit, release run | 449433d, r10 (rebuilt by r11) | 5bedaf9, r11 |
+| Sign-off | SIGNOFF PASS, 28 checks pass (29 with `--release`) | SIGNOFF PASS, 29 checks pass (30 with `--release`) |
+| Setup, `core_clk`, func, SS | +13.9 ps | +12.2 ps |
+| Hold, func and shift, FF | +8.0 ps | +8.0 ps |
+| Cells, synthesized and routed | 45,769 and 53,111 | 45,985 and 53,151 |
+| Die, utilization | 260.82 x 174.96 um, 51.29% | 260.82 x 174.96 um, 51.30% |
+| SLVT share | 3.9% | 3.9% |
+| Power at TT | 103.9 mW | 103.9 mW |
 
-r11 rebuilt 1.0.1 with the checksums of its release run r10 at every stage from synthesis to the
-swap checkpoint, and the same final DEF and netlist byte for byte. Its sign-off figures equal
-r10's (`runs/r10_release_run.rst`, `runs/r11_release_run.rst`):
+The full targets table of 1.1 is the one above, and that of 1.0.1 is in the record of run r11
+(Targets of 1.0.1). r11 rebuilt 1.0.1 with r10's checksums at every stage and got r10's sign-off
+figures. Release 1.0 (commit bb22967, run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps
+at FF. Since 1.0.1 the flow's aim of +10 ps setup and +5 ps hold is met at every corner in both
+modes.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r10 and r11 |
-| Cells | about 50,000 | 45,769 synthesized at OUT_FIFO_DEPTH 16; 53,111 routed, with the clock tree and hold buffers | r10 and r11 |
-| Banned cell instances | 0 | 0 in 9 checkpoints and the GDS | `audit_cells.py`, r10 and r11 |
-| SLVT share | at most 32% | 3.9% | `check_slvt.py`, r10 and r11 |
-| Setup, `core_clk`, func, SS | met | +13.9 ps | signoff, r10 and r11 |
-| Setup, func, TT and FF | met | +140.3 ps and +200.6 ps | signoff, r10 and r11 |
-| Hold, func and shift, FF | met | +8.0 ps in both modes; SS +24.1 ps (shift +23.6 ps), TT +13.0 ps | signoff, r10 and r11 |
-| Clock insertion delay | at most 350 ps | 331.2 ps at SS, extracted | `check_clock.tcl`, r10 and r11 |
-| Clock skew, `core_clk` at SS | at most 80 ps | 66.3 ps over every sink, extracted (registers 267.3 to 331.2 ps, 63.9 ps apart; SRAM clock pins 264.9 to 309.3 ps) | `check_clock.tcl`, r10 and r11 |
-| Clock skew, sign-off's figure | (reported) | 77.8 ps, the largest spread over both clocks, both modes and every corner | signoff, r10 and r11 |
-| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 25.8 ps at SS (`fabric_clk` 65.4 ps against its own 200 ps), 48.1 ps | signoff, r10 and r11 |
-| Slew and capacitance of data pins | 320 ps, Liberty | worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over | signoff, r10 and r11 |
-| Port buffers | every port | every port | signoff, r10 and r11 |
-| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.29% | `check_floorplan.tcl`, r10 and r11 |
-| Scan | 16 chains within 2%, shifting | 814 to 815 flops (0.12%); every chain shifts in simulation, in the order of its chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r10 and r11 |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r10 and r11 |
-| Power at TT | (reported) | 103.9 mW on the sustained workload (macros 83.8 mW) | signoff, r10 and r11 |
-| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | signoff, r10 and r11 |
-| Equivalence, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r10 and r11 |
-| Coverage, mutants | signoff's bars | pass | signoff, r10 and r11 |
+Release 1.1 changes the RTL (CTRL at 0x02C with DROP_EMPTY, six registers, the address decode,
+read data bit 0 and one term on `descriptor_send[3:1]`), the model and the testbench as patches in
+`eco/`, and the ECO stage `flow/eco1.tcl` edits the 1.0.1 database before fill (Back end, Release
+1.1: the functional ECO). Release 1.0's `rtl/`, `model/` and `tb/` are unchanged, so
+`make -k signoff` rebuilds and signs off both `lse` and `lse_eco1`. The views of 1.1
+(`make eco1-views`, under `build/lse_eco1/views`) have the LEF abstract, pin table and mode SDCs
+of 1.0.1.
 
-Release 1.0 (run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps at FF; releases 1.0.1
-and 1.1 meet the flow's own aim of at least +10 ps of setup and +5 ps of hold at every corner in
-both modes. The worst paths of 1.0.1 are those of 1.1 above, with setup +13.9 ps; each record
-gives each mode's paths (from `scripts/worst_paths.py`).
+Release 1.0.1 (r10, 3 h 1 min at 8 threads, repeated by run r9) changes only the physical flow and
+its checks against 1.0, so that every stage repeats and the routed repair keeps what it did not
+change (6,156 s in r8, 1,667 s in r10). The back-end flow document describes each step.
+
+Release 1.2 (`lse_eco2`) adds 54 groups of 20 LVT spare cells and a tie cell to the 1.1 database
+before fill, as an ECO with no swap stage, so that later fixes can be made in metal only
+(specification, Spare cells; back-end flow, Release 1.2: spare cells). Development run g1, on the
+main build folder's copy of the 1.1 database, signed it off (SIGNOFF PASS, 29 checks) with setup
++12.9 ps at SS and hold +7.99 ps at FF, 1,134 cells added and none moved, and every own check and
+the spare check passing. Its release run is still to come, and until then 1.1 is the current
+release. The picture below marks the spare groups on the 1.2 placement of run g1.
+
+![Spare groups on the 1.2 placement, run g1](runs/eco2_spare_groups.png)
 
 ## RTL freeze
 
-The RTL is frozen at commit 75ff3d8. It synthesizes to 45,794 standard cells (7,055 um2) at
-OUT_FIFO_DEPTH 16, and the routed design of run r3 has 56,298 standard cells with 9,232.6 um2 of
-standard-cell area. The outline that gives 52% utilization at 3:2, long side east-west, with a
-core height of whole row pairs, is a core of 257.58 x 171.72 um (51.76%) in a die of 260.82 x
-174.96 um; the derivation is in `doc/flow_physical.rst` (Outline). The flow fixes it with
-`CORE_WIDTH` and `CORE_HEIGHT`. Later RTL changes need a reason from a report, a review or a
-failing test.
+The RTL is frozen at commit 75ff3d8, which synthesizes to 45,794 standard cells (7,055 um2) at
+OUT_FIFO_DEPTH 16. A core of 257.58 x 171.72 um (51.76%) in a die of 260.82 x 174.96 um gives 52%
+utilization at 3:2, long side east-west, with whole row pairs. The physical flow document derives
+it (Outline), and the flow fixes it with `CORE_WIDTH` and `CORE_HEIGHT`. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Status
 
-Closed: the specification and interface, the RTL (frozen), the reference model and testbench with
-coverage and mutants, the four-state reset check, the cell list and its audit, constraints for
-both modes, the flow from synthesis to GDS, setup and hold in both modes at every corner, clock
-insertion and skew, slew and capacitance, port buffers,
-parasitics, power and static IR drop signed off by the command, DRC and routing markers, the
-own checks (cell audit, SLVT share, clock insertion, floorplan and scan chains, scan shift
-simulation, chain order, shift skew, static IR drop), each seen to fail on a bad input, and the
-chip-integration views (`make views`, `doc/integration.rst`). Since release 1.0 the flow writes
-stage checksums and repeats at every stage (runs d1, r9 and r10), the routed repair routes only
-what it changed and predicts its routed timing (runs e3, r9 and r10), and sign-off has the
-flow's aim of +10 ps setup and +5 ps hold margin (r10).
-
-Release 1.1 (CTRL.DROP_EMPTY) is closed: it is in the specification and interface, as patches to
-release 1.0's RTL, model and testbench in `eco/`, and as the ECO stage `flow/eco1.tcl` with its
-sign-off configuration `signoff/lse_eco1.toml` (Back end, Release 1.1: the functional ECO), and
-its release run r11 signed off both configurations with every own check passing on both
-databases.
+Closed: the specification, interface, RTL, model and testbench, the cell list, constraints, the
+flow from synthesis to GDS, every target in the table above and port buffers, the own checks (each
+seen to fail on a bad input) and the chip-integration views (`make views`). Release 1.1 is closed.
 
 Open:
+- Release 1.2 (`lse_eco2`, stage `flow/eco2.tcl`, configuration `signoff/lse_eco2.toml`, own
+  check `scripts/check_spares.tcl`) is signed off only in development run g1, on a build folder
+  whose 1.0.1 and 1.1 databases were copied. The clean release run of all three configurations,
+  `--release`, and the stage's repeat are still to come.
+- The spares come to 54 groups, 1,134 cells and 140.1 um2 against the estimate of 30 to 40
+  groups, 630 to 840 cells and 65 to 90 um2 (run g1). The band is 88 um high and the ten macro
+  channels and the south-west corner need groups of their own. Four groups stand in the
+  west-centre, which holds the `core_clk` trunk and repeaters of long nets, and each is the only
+  group within 25 um of 4 to 33 such buffers.
+- 283 of the 1,134 spare cells stand under M1 or M2 signal wiring, nearly all in the dense east
+  band, and 481 nets lost their wires over spares (run g1). Five groups spread beyond 3 um of
+  their grid points, and nine were added where the first groups left cells out of reach.
+- With the spares, setup at FF moved by -2.95 ps and the output budget of `m_layer3_tvalid` at
+  FF by +3.36 ps (run g1) without any wire of those paths moving: the SDC's port budgets count from
+  the register nearest the mean clock arrival, and that pick moved to another register 3.5 ps
+  later when the rerouted clock nets moved the mean by 0.15 ps.
+- `flow/eco2.tcl` repeats the route retry loop and the guide and clock-rule loops of
+  `flow/eco1.tcl`, which, like `flow/eco.tcl`, is an input of an earlier release and keeps its
+  code. It reads the procedures it shares with `flow/eco.tcl` from that file by name.
 - The ECO's edit is timed on placement estimates for its new nets, which missed their routed
   delay by up to 78 ps on the new OR of the fit bits (run f1b). The swap stage closes the rest
   (f1d and r11: -0.80 ps after the route, +12.18 ps after two swaps).
 - The ECO adds 52 gates against the estimate of 20 to 40: the OR of the fit bits and a second send
   gate (7 cells), which the 1.0.1 netlist did not have as a net, and whole copied decode cones
-  (`runs/f1_functional_eco.rst`). Its goals in `signoff/lse_eco1.toml` are derived from that
-  count.
+  (run f1). Its goals in `signoff/lse_eco1.toml` are derived from that count.
 - `flow/eco1.tcl` repeats procedures of `flow/eco.tcl` (guides, net signatures, wires over new
   cells, the route retry), because `flow/eco.tcl` is an input of the 1.0.1 build, which must
   rebuild unchanged.
 - The margins of 1.0.1 come from the routed repair and the swap stage. The changes ahead of the
-  route that `runs/m1_margins.rst` points at (a setup-aware skew trim in the tree stage, a
-  narrower read-select tree in the base packer, a larger hold margin at the SRAM inputs in the
-  early repairs) were not made. The global-route stage still ends with setup -3.12 ps and hold
-  -0.11 ps on its estimates, and the routed repair starts from setup -11.43 ps and hold -6.54 ps
-  (func) and -7.67 ps (shift) on the route's extraction (r10).
-- The detailed-route stage takes 1 h 31 min to 2 h 10 min (r10 5,474 s; r11 6,867 s; r9 7,820 s
-  on a shared machine), with the same result each time. The routed repair routes only the nets it changed and the nets whose wires cross its
-  new cells (2,754 nets in r10, 18 min 42 s of route, 1,667 s for the stage), but a pin that loses its access
-  point (DRT-1231) still costs it a second route session, as it did once on r8's route (run e3).
-- Kept clock nets with a non-default rule are routed without the rule during the routed
-  repair, so new wires beside them keep only the layer's spacing. At global route no spread of
-  the placement beat the current density (run p5); the M2 hot spot is the read crossbar.
+  route that run m1 points at (a setup-aware skew trim in the tree stage, a narrower read-select
+  tree in the base packer, a larger hold margin at the SRAM inputs in the early repairs) were not
+  made. The global-route stage still ends with setup -3.12 ps and hold -0.11 ps on its estimates,
+  and the routed repair starts from setup -11.43 ps and hold -6.54 ps (func) and -7.67 ps (shift)
+  on the route's extraction (r10).
+- The detailed-route stage takes 1 h 31 min to 2 h 10 min (r10 5,474 s, r11 6,867 s, r9 7,820 s
+  on a shared machine), with the same result each time. The routed repair routes only the nets it
+  changed and the nets whose wires cross its new cells (2,754 nets in r10, 18 min 42 s of route,
+  1,667 s for the stage), but a pin that loses its access point (DRT-1231) still costs it a second
+  route session, as it did once on r8's route (run e3).
+- Kept clock nets with a non-default rule are routed without the rule during the routed repair,
+  so new wires beside them keep only the layer's spacing. At global route no spread of the
+  placement beat the current density (run p5), and the M2 hot spot is the read crossbar.
 - The routed repair's hold view after its own hold repair reads SRAM input pins it did not touch
-  as mended (run m1); the swap stage, on the extraction, closes what is left (r10: -0.22 ps to
+  as mended (run m1). The swap stage, on the extraction, closes what is left (r10: -0.22 ps to
   +8.00 ps).
 - Sign-off's SS, TT and FF extractions are one file (one set of RC rules serves every corner),
   and the own IR stand-in finds 75 nets without parasitics in sign-off's TT extraction.
@@ -156,56 +155,6 @@ Open:
   r11), and the ECO's by r11 against development run f1d, at 8 threads only.
 
 There is one level, so no flat timing across a hierarchy is needed.
-
-## Release
-
-Release 1.1 is commit 5bedaf9, built by run r11: `make -k signoff` from an empty build folder in
-a clean checkout (5 h 34 min at 8 threads), which rebuilt release 1.0.1 with r10's checksums at every
-stage, signed it off, ran its own checks and views, and then built the ECO on 1.0.1's swap
-checkpoint, signed it off, ran every own check on the ECO's database, built the views of 1.1 and
-ran release 1.0's bench on the patched RTL. Verdicts: `lse` SIGNOFF PASS (28 checks pass) and
-`lse_eco1` SIGNOFF PASS (29 checks pass), and `signoff run --release` on the same build: SIGNOFF
-PASS for both (29 checks pass for `lse`, 30 for `lse_eco1`). The ECO stage repeated development run f1d's checksums, and
-the record gives what changed in the netlist, the route time, timing before and after and the
-frozen check's figures (`runs/r11_release_run.rst`).
-
-Release 1.1 changes, against 1.0.1, the RTL (the register CTRL at 0x02C with DROP_EMPTY, six
-registers, the address decode, read data bit 0 and one term on `descriptor_send[3:1]`), the
-reference model and the testbench, each as a patch in `eco/` that make applies to copies under
-`build/lse_eco1/source`, and adds the ECO stage `flow/eco1.tcl`, which edits the 1.0.1 database
-before fill: 61 cells added, 21 removed, 2 resized by the swap stage, none moved, 259 nets
-rerouted. Release 1.0's `rtl/`, `model/` and `tb/` are unchanged, so the same commit still
-rebuilds 1.0.1, and `make -k signoff` builds and signs off both: `lse` (1.0.1, the ECO's start)
-and `lse_eco1` (1.1). The hand-off views of 1.1 come from the ECO's database (`make eco1-views`,
-under `build/lse_eco1/views`); its LEF abstract, pin table and mode SDCs equal 1.0.1's. Setup at
-SS went from +13.9 to +12.2 ps, hold at FF stayed at +8.0 ps, and the routed cells went from
-53,111 to 53,151.
-
-Release 1.0.1 is commit 449433d, built by run r10: `make -k signoff` from an empty build folder
-in a clean checkout, which rebuilt every result, the views included, and ran the sign-off command
-and every own check (3 h 1 min at 8 threads). Verdict: SIGNOFF PASS (28 checks pass), and
-`signoff run signoff/lse.toml --release` on the same build: SIGNOFF PASS, 29 checks pass. Every
-own check passed, and the views and the abstract check built. Run r9, a second full build of the
-same flow, gave the same netlist and DEF checksums at every stage from synthesis to the final
-database, the same sign-off figures and the same views (`runs/r10_release_run.rst`). The
-targets table of 1.0.1 gives this clean build's figures.
-
-What changed since 1.0 (bb22967, run r8) is the physical flow and its checks; the RTL, reference
-model and testbench are release 1.0's:
-- every stage writes checksums of its netlist and DEF into its summary and `checksums.txt`;
-- placement and the tree stage end on an unmirrored checkpoint, and cell mirroring runs in a
-  session of its own; the scan stitch sorts net names instead of object handles;
-- the routed repair keeps unchanged cells where they are, keeps the wires of every net it did
-  not change, routes incrementally, and times itself on the route's extraction; its skew trim
-  counts the SRAM clock pins as sinks;
-- the swap stage keeps clock-tree cells' flavours and swaps to margins of 10 ps setup and 8 ps
-  hold;
-- the own clock check counts the 18 SRAM clock pins as core clock sinks and reports the register
-  spread beside them.
-
-Setup at SS went from +3.0 to +13.9 ps, hold at FF from +2.1 to +8.0 ps, the routed cells from
-52,934 to 53,111 and the routed repair from 6,156 s to 1,667 s. What stays open is in the list
-above. Release 1.0's record is `runs/r8_release_run.rst`.
 
 ## Use
 
@@ -218,12 +167,18 @@ It runs the cell-audit self-test, the four-state reset check in Icarus
 the flow through placement and scan with the floorplan checks (`make ci-flow`),
 `signoff run --early` on the placed database, the self-tests of the own target checks
 (`make test-checks`), the bad-input cases of the integration tables (`make test-integration-tables`),
-and for release 1.1 `signoff run signoff/lse_eco1.toml --only lock,design,bench,coverage` on the
-patched copies (`make test-function-eco1`). Release 1.1's mutants run in the release run only,
-to keep CI near 20 minutes. The release run rebuilds everything from a clean checkout and runs the full
-sign-off, every own check and the views:
+for release 1.1 `signoff run signoff/lse_eco1.toml --only lock,design,bench,coverage` on the
+patched copies (`make test-function-eco1`), and for release 1.2 `signoff run
+signoff/lse_eco2.toml --only lock,design` (`make test-function-eco2`) and the spare check's
+self-test, whose database with one group removed must fail (`make test-check-spares`). Release
+1.1's mutants and every check of 1.2 on its database run in the release run only, to keep CI near
+20 minutes. So CI runs for `lse` the lock, design, bench, coverage and mutant checks and the early
+checks on the placed database, for `lse_eco1` the lock, design, bench and coverage checks, and for
+`lse_eco2` the lock and design checks. The release run rebuilds everything from a clean checkout
+and runs the full sign-off, every own check and the views of all three releases, each release's
+sign-off beside the build of the next:
 
-    make -k signoff
+    make -k -j 2 signoff
 
 `BUILD` and `SIGNOFF_OUT` move a run to other folders (`make -k signoff BUILD=build/lse5
 SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
@@ -245,19 +200,14 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 | `make eco1-source`, `make eco1-synth` | release 1.1's patched copies under `build/lse_eco1/source` and their netlist `build/lse_eco1/synth/lse.v` |
 | `make eco1`, `make eco1-final` | the ECO on the 1.0.1 swap checkpoint (`build/lse_eco1/eco`), then its swap, fill, netlist and GDS |
 | `make eco1-signoff` | `signoff run signoff/lse_eco1.toml`, every own check on the ECO's database and its views |
+| `make eco2`, `make eco2-final` | the spare cells on the 1.1 swap checkpoint (`build/lse_eco2/eco`, with `spares.png`), then fill, netlist and GDS |
+| `make eco2-signoff` | `signoff run signoff/lse_eco2.toml`, every own check with the spare check on the 1.2 database, its views and their comparison with 1.1's |
+| `make check-spares`, `make test-check-spares` | the spare groups' count, mix, ties and open outputs and the 25 um rule, after a case that must fail |
 | `make views` | under `build/lse/views`: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty model per corner, pin table `lse_pins.csv` and the abstract check `abstract_check.rst` |
 
-A stage reruns only when the content of its inputs changes. `THREADS` (default 8) pins the thread
-count. Each stage writes checksums of its netlist and DEF into its summary, with a line after each
-step in `checksums.txt`. Two builds of one commit from empty folders give equal checksums at every
-checkpoint from synthesis to global route (run d1, `runs/d1_repeatable_build.rst`), and two full
-builds of the flow (r9 and r10) give equal checksums at every stage to the final database, with
-the same sign-off figures and views (`runs/r10_release_run.rst`). No command was found to vary
-with the thread count pinned. Builds up to
-release 1.0 (runs r6 to r8) did not repeat, because placement's mirroring followed the order of
-objects in memory, and the scan stitch sorted object handles, whose order is that of their
-addresses. They differed first in placement, not at global route as the stage figures
-suggested. Mirroring now runs in a session of its own, and the stitch sorts names.
+A stage reruns only when the content of its inputs changes, and `THREADS` (default 8) pins the
+thread count. Each stage writes checksums of its netlist and DEF into its summary and
+`checksums.txt`, which repeat at every stage in full builds (r9, r10 and r11).
 
 ## Tools
 
@@ -274,3 +224,4 @@ suggested. Mirroring now runs in a session of its own, and the stitch sorts name
 - `doc/verification.rst`: the testbench, its runs and the own checks
 - `doc/integration.rst`: what the chip top needs: views, pins, clocks, resets, power, scan and the timing abstract
 - `doc/flow_synthesis.rst`, `doc/flow_physical.rst`, `doc/flow_backend.rst`: the flow
+- `runs/`: one record per run, and the runs table `runs/runs.rst` with each run's commits
