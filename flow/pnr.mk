@@ -96,6 +96,10 @@ $(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/lse.odb flow/report_timing.tcl
 $(PLACE_DIR)/layout.png: $(PLACE_DIR)/lse.odb flow/layout_image.py
 	$(KLAYOUT) -zz -rd box_file=$(PLACE_DIR)/layout_boxes.txt -rd png_file=$@ -r flow/layout_image.py
 
+# The placement DEF comes with the database, and is named here so that the
+# audit can wait for it in a parallel make.
+$(PLACE_DIR)/lse.def: $(PLACE_DIR)/lse.odb ;
+
 AUDIT_FILES += $(PLACE_DIR)/lse.def
 
 # TRIAL CLOCK TREE
