@@ -90,7 +90,8 @@ which had no row for ``lse_eco2`` in ``runs/signoff.csv`` yet. The frozen check 
 items with 0 changes outside the ``spare_`` names (its notes: the except list allows 1,134
 netlist changes and 108 clock-tree changes, the spare flip-flops). Goals: cells_added 1,134
 (exactly 1,134), cells_removed, cells_moved and cells_resized 0, nets_rerouted 505 (at most
-1,698). ``make eco2-signoff-run`` then wrote the row, and its run is the one whose figures are
+1,698). The 505 are 24 more than the 481 stripped nets, so the router moved the wires of about
+two dozen neighbours; the tie nets are new and fall under the ``spare_`` pattern. ``make eco2-signoff-run`` then wrote the row, and its run is the one whose figures are
 below.
 
 Timing of 1.2 against 1.1 (r11), every sign-off slack that moved by 0.1 ps or more:
