@@ -299,3 +299,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 9,170 (routed)
      - ``g1_spare_groups.rst``
+   * - r12
+     - 34af9cd
+     - release run 1.2 in parts: part 1 (13:47 to 16:45) rebuilt 1.0.1 to its final stage with r11's checksums at every stage; part 2 (the ECOs of 1.1 and 1.2, the three sign-offs, own checks and views, ``--release``) to come
+     - not yet signed off
+     - not yet
+     - not yet
+     - 0
+     - 0 router
+     - 9,024 (1.0.1, final)
+     - ``r12_release_run.rst``

@@ -84,8 +84,9 @@ before fill, as an ECO with no swap stage, so that later fixes can be made in me
 (specification, Spare cells; back-end flow, Release 1.2: spare cells). Development run g1, on the
 main build folder's copy of the 1.1 database, signed it off (SIGNOFF PASS, 29 checks) with setup
 +12.9 ps at SS and hold +7.99 ps at FF, 1,134 cells added and none moved, and every own check and
-the spare check passing. Its release run is still to come, and until then 1.1 is the current
-release. The picture below marks the spare groups on the 1.2 placement of run g1.
+the spare check passing. Its release run, r12, is made in parts from commit 34af9cd: part 1 rebuilt
+1.0.1 to its final stage with r11's checksums at every stage, and part 2 is still to come. Until
+then 1.1 is the current release. The picture below marks the spare groups on the 1.2 placement of run g1.
 
 ![Spare groups on the 1.2 placement, run g1](runs/eco2_spare_groups.png)
 
@@ -106,8 +107,9 @@ seen to fail on a bad input) and the chip-integration views (`make views`). Rele
 Open:
 - Release 1.2 (`lse_eco2`, stage `flow/eco2.tcl`, configuration `signoff/lse_eco2.toml`, own
   check `scripts/check_spares.tcl`) is signed off only in development run g1, on a build folder
-  whose 1.0.1 and 1.1 databases were copied. The clean release run of all three configurations,
-  `--release`, and the stage's repeat are still to come.
+  whose 1.0.1 and 1.1 databases were copied. Part 2 of the release run r12 (the ECOs of 1.1 and
+  1.2, the three sign-offs, own checks and views, and `--release`) and with it the stage's repeat
+  are still to come.
 - The spares come to 54 groups, 1,134 cells and 140.1 um2 against the estimate of 30 to 40
   groups, 630 to 840 cells and 65 to 90 um2 (run g1). The band is 88 um high and the ten macro
   channels and the south-west corner need groups of their own. Four groups stand in the
