@@ -149,6 +149,13 @@ eco1-own-checks eco1-views: | eco1-signoff-run
 eco2-own-checks eco2-views: | eco2-signoff-run
 eco2-views: | eco1-views
 
+# The views copy the extraction that the sign-off run writes. Named here as
+# that run's output, it is waited for; as a prerequisite of the views alone
+# it was found missing at the start of a parallel run (r12, part 2), and
+# 1.0.1's views were not built.
+$(VIEWS_SPEF): signoff-run
+	@test -s $@ || { echo "views: the sign-off run wrote no $@"; exit 1; }
+
 # An ECO stage takes 37 GB with its route session and a sign-off run 22 GB,
 # so each ECO waits for the sign-off of the release before it and runs
 # beside that release's own checks and views instead.
