@@ -276,7 +276,8 @@ metal-only ECOs were read for faults across the change, and nothing was run for 
      - Every channel that holds logic cells gets a group. The rule counts logic cells only
        (function cells, clock, repair and hold buffers), not taps, fill or decap.
      - the spare check (``scripts/check_spares.tcl``) on the 1.2 database in the release run, and
-       its self-test in CI, where a database with one group removed must fail the rule
+       its self-test in CI, where a database with one group removed must fail the rule; passed in
+       runs g1 and r12 (worst 24.948 um)
    * - SR2
      - The bound on rerouted nets left out the stripped nets. The ECO stage strips every net with
        M1 or M2 wiring or a V1 or V2 via over a new cell, which came to 70 nets for 61 cells in
@@ -287,7 +288,8 @@ metal-only ECOs were read for faults across the change, and nothing was run for 
      - The bound is derived from the tie nets, about 1.2 stripped nets per new cell and a fifth
        more for moved neighbours. The stage prefers free sites with no low signal wiring above
        them.
-     - ``signoff`` frozen check of ``lse_eco2``, goal nets_rerouted
+     - ``signoff`` frozen check of ``lse_eco2``, goal nets_rerouted: 505 of at most 1,698 in
+       runs g1 and r12 (481 nets stripped, 0.42 per new cell)
    * - SR3
      - A swap stage after the spares would break the frozen netlist. Release 1.1 signs off with
        hold at FF of exactly +8.00 ps in both modes, which is the swap stage's own hold margin.
@@ -297,7 +299,8 @@ metal-only ECOs were read for faults across the change, and nothing was run for 
      - high
      - The spare stage goes straight to fill, with no swap. The flow's aim of +10 ps setup and
        +5 ps hold still applies, and any drift is recorded against 1.1.
-     - ``signoff`` frozen and slack checks of ``lse_eco2``
+     - ``signoff`` frozen and slack checks of ``lse_eco2``: 0 cells resized, hold at FF +7.99 ps in
+       both modes in runs g1 and r12
    * - SR4
      - RVT spares cannot carry a fix on a tight path. The OR of the fit bits in 1.1 needed LVT x2
        gates beside their loads, and it closed only after one buffer went to SLVT (-0.80 to
@@ -308,3 +311,4 @@ metal-only ECOs were read for faults across the change, and nothing was run for 
      - medium
      - Combinational spares are LVT, and every group also has an AND4 and an OR4 for wide terms.
      - the cell audit and the SLVT check on the 1.2 database, and the mix item of the spare check
+       (runs g1 and r12)

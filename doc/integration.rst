@@ -55,7 +55,7 @@ eco1-views`` under ``build/lse_eco1/views`` from the ECO's final database and th
 the ECO's sign-off run (``build/signoff/lse_eco1``). Its ports, pins, outline, grid and clock tree
 are those of 1.0.1, so a chip built on 1.0.1's LEF abstract needs only the new netlist, GDS,
 extraction and timing models. The tables on this page come from the build of 1.1 in run r11 (``make integration-tables
-BUILD=build/lse_eco1 RUN_NAME=r11``).
+BUILD=build/lse_eco1 RUN_NAME=r11``); run r12 rebuilt 1.1 with the same views byte for byte.
 
 Release 1.2 adds 54 groups of spare cells to the 1.1 database (Ruddy-LSE specification, Spare
 cells) and is the view set for tape-out. ``make eco2-views`` builds its views under
@@ -66,10 +66,17 @@ views then takes 1.2's netlist, GDS, extraction and timing models. A metal-only 
 spares of the nearest group, whose cells are named ``spare_gNN_KIND_I``, and cuts them from their
 group's tie net.
 
-The three SPEF files are the same byte for byte (runs r8, r10 and r11): sign-off's extraction
+The tables' figures of 1.2 are in the record of run r12, where they differ from 1.1's: clock
+insertion 331.6 ps and skew 66.5 ps at SS (1.1: 331.3 and 66.3 ps), 54,285 placed cells, and the
+cell audit of the spare stage's two databases, the final netlist and the GDS (0 banned). The
+abstract check of 1.2 passed within 5 ps at SS and FF, and the IR stand-in gave 1.1's drops
+(1.58% and 1.46%). The tables' generator does not read a 1.2 build folder yet: that folder has no
+synthesis stage, since its netlist is 1.1's.
+
+The three SPEF files are the same byte for byte (runs r8, r10, r11 and r12): sign-off's extraction
 gives the same wire parasitics at every corner (its wire capacitance figure is 87.24 pF at SS, TT
-and FF in r8, 87.30 pF in r10, 87.58 pF for 1.1 in r11), and the corners differ in the cells'
-Liberty views only.
+and FF in r8, 87.30 pF in r10, 87.58 pF for 1.1 in r11, 87.69 pF for 1.2 in r12), and the corners
+differ in the cells' Liberty views only.
 
 Pins
 ----

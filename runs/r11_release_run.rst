@@ -490,3 +490,96 @@ Targets of 1.0.1
      - signoff's bars
      - pass
      - signoff, r10 and r11
+
+Targets of 1.1
+--------------
+
+The targets of release 1.1, from this run. Run r12 rebuilt 1.1 with the same checksums and sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Throughput
+     - 1,024 cycles per slice
+     - 1,024
+     - signoff bench, r11
+   * - Cells
+     - about 50,000
+     - 45,985 synthesized from the patched RTL at OUT_FIFO_DEPTH 16; 53,151 routed, with the clock tree and hold buffers
+     - r11
+   * - ECO size
+     - the ECO's goals: at most 78 cells added, 41 removed, none moved, 450 nets rerouted
+     - 61 added (6 registers, the renamed send register, 52 gates, 2 hold buffers), 21 removed, 0 moved, 2 resized, 259 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 28 listed cells
+     - signoff frozen, r11
+   * - Banned cell instances
+     - 0
+     - 0 in the patched netlist, the ECO, swap and final checkpoints and the GDS (5 inputs)
+     - ``audit_cells.py``, r11
+   * - SLVT share
+     - at most 32%
+     - 3.9%
+     - ``check_slvt.py``, r11
+   * - Setup, ``core_clk``, func, SS
+     - met
+     - +12.2 ps
+     - signoff, r11
+   * - Setup, func, TT and FF
+     - met
+     - +138.6 ps and +202.0 ps
+     - signoff, r11
+   * - Hold, func and shift, FF
+     - met
+     - +8.0 ps in both modes; SS +24.1 ps (shift +23.8 ps), TT +13.0 ps
+     - signoff, r11
+   * - Clock insertion delay
+     - at most 350 ps
+     - 331.3 ps at SS, extracted
+     - ``check_clock.tcl``, r11
+   * - Clock skew, ``core_clk`` at SS
+     - at most 80 ps
+     - 66.3 ps over every sink, extracted
+     - ``check_clock.tcl``, r11
+   * - Clock port skew, clock-pin slew
+     - 50 ps, 60 ps
+     - ``core_clk`` 25.8 ps at SS (``fabric_clk`` 65.1 ps against its own 200 ps), 48.1 ps
+     - signoff, r11
+   * - Slew and capacitance of data pins
+     - 320 ps, Liberty
+     - worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over
+     - signoff, r11
+   * - Outline, utilization
+     - 3:2, long side east-west, 52%
+     - die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.30%
+     - ``check_floorplan.tcl``, r11
+   * - Scan
+     - 16 chains within 2%, shifting
+     - 814 to 818 flops (0.49%); every chain shifts in simulation, in the order of the ECO's chain file
+     - ``check_floorplan.tcl``, ``test-scan-shift``, ``test-chain-order``, r11
+   * - Routing and DRC
+     - no marker
+     - 0 router markers, 0 DRC markers in the sampled windows
+     - signoff, r11
+   * - Power at TT
+     - (reported)
+     - 103.9 mW on the sustained workload (macros 83.8 mW)
+     - signoff, r11
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.69% (11.8 mV); own stand-in 1.58% (VDD), 1.46% (VSS)
+     - signoff, ``ir_drop.tcl``, r11
+   * - Equivalence with the patched RTL, RTL match, gate simulation, LVS, crossings, parasitics
+     - pass
+     - pass
+     - signoff, r11
+   * - Bench, coverage, mutants on the patched RTL
+     - signoff's bars
+     - pass (100% lines and branches)
+     - signoff, r11
+   * - Release 1.0's bench on the patched RTL
+     - only the check that 0x02C answers ERROR may fail
+     - ``ahb`` and ``random`` fail, each at the read of 0x02C; the other 10 runs pass
+     - ``make eco1-bench-release10``, r11

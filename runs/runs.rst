@@ -301,11 +301,11 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - ``g1_spare_groups.rst``
    * - r12
      - 34af9cd
-     - release run 1.2 in parts: part 1 (13:47 to 16:45) rebuilt 1.0.1 to its final stage with r11's checksums at every stage; part 2 (the ECOs of 1.1 and 1.2, the three sign-offs, own checks and views, ``--release``) to come
-     - not yet signed off
-     - not yet
-     - not yet
+     - release run 1.2 in three parts of ``make -k -j 2 signoff`` on one build folder: every stage of 1.0.1, 1.1 and 1.2 with the checksums of r11 and g1; SIGNOFF PASS for ``lse`` (28 checks), ``lse_eco1`` and ``lse_eco2`` (29 each), and with ``--release`` for all three; frozen check of 1.2 with 0 changes outside ``spare_``; every own check and the spare check pass; 1.0.1's SPEF-based views built in part 3
+     - +12.9 (1.2, sign-off)
      - 0
-     - 0 router
-     - 9,024 (1.0.1, final)
+     - +7.99 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,170 (1.2, final)
      - ``r12_release_run.rst``

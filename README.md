@@ -8,87 +8,97 @@ has a fixed size set over AHB-Lite, and three refinement layers follow byte budg
 sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block is one flat level,
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list. Release 1.1 adds the register
 CTRL, whose bit DROP_EMPTY leaves out refinement packets that would carry no coding plane, as an
-ECO on the signed-off 1.0.1 database.
+ECO on the signed-off 1.0.1 database. Release 1.2 adds groups of spare cells to the 1.1 database,
+so that a later fix can be made in metal only; it is the database for tape-out.
 
-![Routed block of release 1.1, run r11](runs/eco1_routed_layout.png)
+![Routed block of release 1.2, run r12](runs/eco2_routed_layout.png)
 
-The picture shows the routed block of release 1.1 (run r11): plane macros 15 to 8 along the north
+The picture shows the routed block of release 1.2 (run r12): plane macros 15 to 8 along the north
 edge and 7 to 0 along the south edge in facing pairs, the size table and the count memory at the
-east ends, and the logic in the central band, densest by the east-edge pins. The ECO's cells and
-rerouted nets are too few to see at this scale.
+east ends, and the logic in the central band, densest by the east-edge pins. The spare groups are
+too small to see at this scale; the picture under Releases marks them.
 
 ## Targets and results
 
-Release 1.1 (`lse_eco1`) is the current release. It is **signed off: SIGNOFF PASS** in run r11,
-its release run, which was `make -k signoff` from an empty build folder in a clean checkout of
-commit 5bedaf9 with `signoff/pending` empty, and `signoff run --release` on the same build passed
-too. Every figure below is from r11, whose record also gives the worst paths of each mode and the
-timing of the ECO's own path.
+Release 1.2 (`lse_eco2`) is the current release. It is **signed off: SIGNOFF PASS** in run r12,
+its release run: `make -k -j 2 signoff` in two parts from an empty build folder in a clean
+checkout of commit 34af9cd with `signoff/pending` empty, a third part (`make -k views`) for the
+views of 1.0.1 that the second left out, all on that one folder, and then `signoff run --release`
+on the same build, which passed for all three configurations (29, 30 and 30 checks). Every figure
+below is from r12, whose record also gives every sign-off slack of 1.2 against 1.1 and says where
+each part began and ended. The spare stage's grid and groups are recorded in run g1, whose
+checksums r12 repeated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r11 |
-| Cells | about 50,000 | 45,985 synthesized from the patched RTL at OUT_FIFO_DEPTH 16; 53,151 routed, with the clock tree and hold buffers | r11 |
-| ECO size | the ECO's goals: at most 78 cells added, 41 removed, none moved, 450 nets rerouted | 61 added (6 registers, the renamed send register, 52 gates, 2 hold buffers), 21 removed, 0 moved, 2 resized, 259 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 28 listed cells | signoff frozen, r11 |
-| Banned cell instances | 0 | 0 in the patched netlist, the ECO, swap and final checkpoints and the GDS (5 inputs) | `audit_cells.py`, r11 |
-| SLVT share | at most 32% | 3.9% | `check_slvt.py`, r11 |
-| Setup, `core_clk`, func, SS | met | +12.2 ps | signoff, r11 |
-| Setup, func, TT and FF | met | +138.6 ps and +202.0 ps | signoff, r11 |
-| Hold, func and shift, FF | met | +8.0 ps in both modes; SS +24.1 ps (shift +23.8 ps), TT +13.0 ps | signoff, r11 |
-| Clock insertion delay | at most 350 ps | 331.3 ps at SS, extracted | `check_clock.tcl`, r11 |
-| Clock skew, `core_clk` at SS | at most 80 ps | 66.3 ps over every sink, extracted | `check_clock.tcl`, r11 |
-| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 25.8 ps at SS (`fabric_clk` 65.1 ps against its own 200 ps), 48.1 ps | signoff, r11 |
-| Slew and capacitance of data pins | 320 ps, Liberty | worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over | signoff, r11 |
-| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.30% | `check_floorplan.tcl`, r11 |
-| Scan | 16 chains within 2%, shifting | 814 to 818 flops (0.49%); every chain shifts in simulation, in the order of the ECO's chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r11 |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r11 |
-| Power at TT | (reported) | 103.9 mW on the sustained workload (macros 83.8 mW) | signoff, r11 |
-| Static IR drop | at most 3% per rail | 1.69% (11.8 mV); own stand-in 1.58% (VDD), 1.46% (VSS) | signoff, `ir_drop.tcl`, r11 |
-| Equivalence with the patched RTL, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r11 |
-| Bench, coverage, mutants on the patched RTL | signoff's bars | pass (100% lines and branches) | signoff, r11 |
-| Release 1.0's bench on the patched RTL | only the check that 0x02C answers ERROR may fail | `ahb` and `random` fail, each at the read of 0x02C; the other 10 runs pass | `make eco1-bench-release10`, r11 |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r12 |
+| Cells | about 50,000 | 45,985 synthesized from the patched RTL at OUT_FIFO_DEPTH 16; 54,285 placed, with the clock tree, hold buffers and 1,134 spare cells | r12 |
+| Spare cells | every logic cell within 25 um of a group of 20 spares and a tie cell | 54 groups, 1,134 cells, 140.1 um2; worst distance 24.948 um; mix, ties and open outputs as specified | `check_spares.tcl`, r12 |
+| ECO size | the goals: exactly 1,134 cells added, none removed, moved or resized, at most 1,698 nets rerouted | 1,134 added, 0 removed, 0 moved, 0 resized, 505 nets rerouted; ports, pins, pin order, outline, placement, clock tree and netlist kept but for the `spare_` cells and nets | signoff frozen, r12 |
+| Banned cell instances | 0 | 0 in the stage's two checkpoints, the final netlist and the GDS | `audit_cells.py`, r12 |
+| SLVT share | at most 32% | 3.8% | `check_slvt.py`, r12 |
+| Setup, `core_clk`, func, SS | met | +12.9 ps | signoff, r12 |
+| Setup, func, TT and FF | met | +139.1 ps and +199.1 ps | signoff, r12 |
+| Hold, func and shift, FF | met | +7.99 ps in both modes; SS +24.1 ps (shift +23.9 ps), TT +13.0 ps | signoff, r12 |
+| Clock insertion delay | at most 350 ps | 331.6 ps at SS, extracted | `check_clock.tcl`, r12 |
+| Clock skew, `core_clk` at SS | at most 80 ps | 66.5 ps over every sink, extracted | `check_clock.tcl`, r12 |
+| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 25.9 ps at SS (`fabric_clk` 65.1 ps against its own 200 ps), 48.1 ps | signoff, r12 |
+| Slew and capacitance of data pins | 320 ps, Liberty | worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over | signoff, r12 |
+| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.62% | `check_floorplan.tcl`, r12 |
+| Scan | 16 chains within 2%, shifting | 814 to 818 flops (0.49%), the 108 spare flip-flops outside; every chain shifts in simulation, in the order of the chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r12 |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r12 |
+| Power at TT | (reported) | 103.9 mW on the sustained workload (macros 83.8 mW, leakage 2.49 mW) | signoff, r12 |
+| Static IR drop | at most 3% per rail | 1.69% (11.8 mV); own stand-in 1.58% (VDD), 1.46% (VSS) | signoff, `ir_drop.tcl`, r12 |
+| Equivalence with the patched RTL, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r12 |
+| Bench, coverage, mutants on the patched RTL | signoff's bars | pass (100% lines and branches, 28 of 30 mutants) | signoff, r12 |
+| Release 1.0's bench on the patched RTL | only the check that 0x02C answers ERROR may fail | `ahb` and `random` fail, each at the read of 0x02C; the other 10 runs pass | `make eco1-bench-release10`, r12 |
+| Views for chip integration | abstract check within 5 ps | pass; LEF, pin table and both mode SDCs equal 1.1's byte for byte | `make eco2-views`, r12 |
 
 ## Releases
 
-| Figure | 1.0.1 (`lse`), r10 and r11 | 1.1 (`lse_eco1`), r11 |
-|---|---|---|
-| Commit, release run | 449433d, r10 (rebuilt by r11) | 5bedaf9, r11 |
-| Sign-off | SIGNOFF PASS, 28 checks pass (29 with `--release`) | SIGNOFF PASS, 29 checks pass (30 with `--release`) |
-| Setup, `core_clk`, func, SS | +13.9 ps | +12.2 ps |
-| Hold, func and shift, FF | +8.0 ps | +8.0 ps |
-| Cells, synthesized and routed | 45,769 and 53,111 | 45,985 and 53,151 |
-| Die, utilization | 260.82 x 174.96 um, 51.29% | 260.82 x 174.96 um, 51.30% |
-| SLVT share | 3.9% | 3.9% |
-| Power at TT | 103.9 mW | 103.9 mW |
+| Figure | 1.0.1 (`lse`) | 1.1 (`lse_eco1`) | 1.2 (`lse_eco2`) |
+|---|---|---|---|
+| Commit, release run | 449433d, r10 (rebuilt by r11 and r12) | 5bedaf9, r11 (rebuilt by r12) | 34af9cd, r12 |
+| Sign-off | SIGNOFF PASS, 28 checks (29 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) |
+| Setup, `core_clk`, func, SS | +13.9 ps | +12.2 ps | +12.9 ps |
+| Hold, func and shift, FF | +8.0 ps | +8.0 ps | +7.99 ps |
+| Cells, synthesized and placed | 45,769 and 53,111 | 45,985 and 53,151 | 45,985 and 54,285 |
+| Die, utilization | 260.82 x 174.96 um, 51.29% | 260.82 x 174.96 um, 51.30% | 260.82 x 174.96 um, 51.62% |
+| SLVT share | 3.9% | 3.9% | 3.8% |
+| Power at TT | 103.9 mW | 103.9 mW | 103.9 mW |
 
-The full targets table of 1.1 is the one above, and that of 1.0.1 is in the record of run r11
-(Targets of 1.0.1). r11 rebuilt 1.0.1 with r10's checksums at every stage and got r10's sign-off
-figures. Release 1.0 (commit bb22967, run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps
-at FF. Since 1.0.1 the flow's aim of +10 ps setup and +5 ps hold is met at every corner in both
-modes.
+The full targets tables of 1.0.1 and 1.1 are in the record of run r11 (Targets of 1.0.1, Targets
+of 1.1); r12 rebuilt both with r11's checksums at every stage and got r11's sign-off figures.
+Release 1.0 (commit bb22967, run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps at FF.
+Since 1.0.1 the flow's aim of +10 ps setup and +5 ps hold is met at every corner in both modes.
+
+Release 1.2 changes, against 1.1, only the physical database and what checks it. The stage
+`flow/eco2.tcl` adds 54 groups of 20 LVT spare cells (two inverters, two buffers, two each of
+NAND2 and NOR2, one each of AND2, OR2, AND4, OR4, AOI21, OAI21, AO22, XOR2, NAND3 and NOR3, and
+two scan flip-flops) and a tie-low cell to 1.1's swap checkpoint before fill, with every input
+tied, every output open and every 1.1 cell locked, strips and reroutes the 481 nets with wiring
+over them, and fills; there is no swap stage (specification, Spare cells; back-end flow,
+Release 1.2: spare cells). Its configuration `signoff/lse_eco2.toml` freezes ports, pins, pin
+order, outline, placement, clock tree and netlist against 1.1 but for the `spare_` cells and nets,
+and the own check `scripts/check_spares.tcl` judges the groups. The RTL, the model, the testbench,
+the constraints and the views' LEF, pin table and SDCs are those of 1.1; the views of 1.2
+(`make eco2-views`, under `build/lse_eco2/views`) take its netlist, GDS, extraction and timing
+models. Setup moved by at most +0.75 ps and hold by -0.02 ps, but for two port budgets at FF
+(-2.95 ps and +3.36 ps) whose reference register moved with the mean clock arrival (r12 record).
 
 Release 1.1 changes the RTL (CTRL at 0x02C with DROP_EMPTY, six registers, the address decode,
 read data bit 0 and one term on `descriptor_send[3:1]`), the model and the testbench as patches in
 `eco/`, and the ECO stage `flow/eco1.tcl` edits the 1.0.1 database before fill (Back end, Release
 1.1: the functional ECO). Release 1.0's `rtl/`, `model/` and `tb/` are unchanged, so
-`make -k signoff` rebuilds and signs off both `lse` and `lse_eco1`. The views of 1.1
-(`make eco1-views`, under `build/lse_eco1/views`) have the LEF abstract, pin table and mode SDCs
-of 1.0.1.
+`make -k signoff` rebuilds and signs off `lse`, `lse_eco1` and `lse_eco2`. Release 1.0.1 (r10)
+changes only the physical flow and its checks against 1.0, so that every stage repeats and the
+routed repair keeps what it did not change. The back-end flow document describes each step.
 
-Release 1.0.1 (r10, 3 h 1 min at 8 threads, repeated by run r9) changes only the physical flow and
-its checks against 1.0, so that every stage repeats and the routed repair keeps what it did not
-change (6,156 s in r8, 1,667 s in r10). The back-end flow document describes each step.
+![Spare groups on the 1.2 placement, runs g1 and r12](runs/eco2_spare_groups.png)
 
-Release 1.2 (`lse_eco2`) adds 54 groups of 20 LVT spare cells and a tie cell to the 1.1 database
-before fill, as an ECO with no swap stage, so that later fixes can be made in metal only
-(specification, Spare cells; back-end flow, Release 1.2: spare cells). Development run g1, on the
-main build folder's copy of the 1.1 database, signed it off (SIGNOFF PASS, 29 checks) with setup
-+12.9 ps at SS and hold +7.99 ps at FF, 1,134 cells added and none moved, and every own check and
-the spare check passing. Its release run, r12, is made in parts from commit 34af9cd: part 1 rebuilt
-1.0.1 to its final stage with r11's checksums at every stage, and part 2 is still to come. Until
-then 1.1 is the current release. The picture below marks the spare groups on the 1.2 placement of run g1.
-
-![Spare groups on the 1.2 placement, run g1](runs/eco2_spare_groups.png)
+The spare groups (pink) on the 1.2 placement: the lattice points, the groups in the macro channels
+and along the band's north edge, and the south-west corner's. Runs g1 and r12 drew the same
+picture.
 
 ## RTL freeze
 
@@ -102,24 +112,28 @@ reason from a report, a review or a failing test.
 
 Closed: the specification, interface, RTL, model and testbench, the cell list, constraints, the
 flow from synthesis to GDS, every target in the table above and port buffers, the own checks (each
-seen to fail on a bad input) and the chip-integration views (`make views`). Release 1.1 is closed.
+seen to fail on a bad input) and the chip-integration views (`make views`). Releases 1.1 and 1.2
+are closed.
 
 Open:
-- Release 1.2 (`lse_eco2`, stage `flow/eco2.tcl`, configuration `signoff/lse_eco2.toml`, own
-  check `scripts/check_spares.tcl`) is signed off only in development run g1, on a build folder
-  whose 1.0.1 and 1.1 databases were copied. Part 2 of the release run r12 (the ECOs of 1.1 and
-  1.2, the three sign-offs, own checks and views, and `--release`) and with it the stage's repeat
-  are still to come.
+- The release target `make -k -j 2 signoff` of commit 34af9cd, the commit of release 1.2, does
+  not build 1.0.1's views that read the sign-off extraction (SPEF copies, Liberty models, mode
+  SDCs, abstract check) when that extraction is missing at its start, as on an empty build
+  folder: in a parallel make the extraction was looked at before the sign-off run wrote it (r12,
+  part 2). r12's part 3 built them with `make -k views`. The Makefile now names the extraction as
+  the sign-off run's output under the `signoff` goal; a try on a copy of r12's 1.0.1 build
+  without its sign-off folder then built every view of 1.0.1 after the sign-off run (status 0,
+  r12 record). No release run has used the fix yet.
 - The spares come to 54 groups, 1,134 cells and 140.1 um2 against the estimate of 30 to 40
-  groups, 630 to 840 cells and 65 to 90 um2 (run g1). The band is 88 um high and the ten macro
+  groups, 630 to 840 cells and 65 to 90 um2 (runs g1 and r12). The band is 88 um high and the ten macro
   channels and the south-west corner need groups of their own. Four groups stand in the
   west-centre, which holds the `core_clk` trunk and repeaters of long nets, and each is the only
   group within 25 um of 4 to 33 such buffers.
 - 283 of the 1,134 spare cells stand under M1 or M2 signal wiring, nearly all in the dense east
-  band, and 481 nets lost their wires over spares (run g1). Five groups spread beyond 3 um of
+  band, and 481 nets lost their wires over spares (runs g1 and r12). Five groups spread beyond 3 um of
   their grid points, and nine were added where the first groups left cells out of reach.
 - With the spares, setup at FF moved by -2.95 ps and the output budget of `m_layer3_tvalid` at
-  FF by +3.36 ps (run g1) without any wire of those paths moving: the SDC's port budgets count from
+  FF by +3.36 ps (runs g1 and r12) without any wire of those paths moving: the SDC's port budgets count from
   the register nearest the mean clock arrival, and that pick moved to another register 3.5 ps
   later when the rerouted clock nets moved the mean by 0.15 ps.
 - `flow/eco2.tcl` repeats the route retry loop and the guide and clock-rule loops of
@@ -140,8 +154,8 @@ Open:
   made. The global-route stage still ends with setup -3.12 ps and hold -0.11 ps on its estimates,
   and the routed repair starts from setup -11.43 ps and hold -6.54 ps (func) and -7.67 ps (shift)
   on the route's extraction (r10).
-- The detailed-route stage takes 1 h 31 min to 2 h 10 min (r10 5,474 s, r11 6,867 s, r9 7,820 s
-  on a shared machine), with the same result each time. The routed repair routes only the nets it
+- The detailed-route stage takes 1 h 31 min to 2 h 10 min (r10 5,474 s, r11 6,867 s, r12 7,073 s,
+  r9 7,820 s on a shared machine), with the same result each time. The routed repair routes only the nets it
   changed and the nets whose wires cross its new cells (2,754 nets in r10, 18 min 42 s of route,
   1,667 s for the stage), but a pin that loses its access point (DRT-1231) still costs it a second
   route session, as it did once on r8's route (run e3).
@@ -152,9 +166,11 @@ Open:
   as mended (run m1). The swap stage, on the extraction, closes what is left (r10: -0.22 ps to
   +8.00 ps).
 - Sign-off's SS, TT and FF extractions are one file (one set of RC rules serves every corner),
-  and the own IR stand-in finds 75 nets without parasitics in sign-off's TT extraction.
-- The repeat of the detailed route and later stages is shown by three full builds (r9, r10 and
-  r11), and the ECO's by r11 against development run f1d, at 8 threads only.
+  and the own IR stand-in finds 75 nets without parasitics in sign-off's TT extraction of 1.1,
+  and 1,155 in 1.2's (the 1,080 more are the spares' open outputs, which have no net).
+- The repeat of the detailed route and later stages is shown by four full builds (r9, r10, r11
+  and r12), the 1.1 ECO's by r11 and r12 against development run f1d, and the spare stage's by
+  r12 against development run g1, at 8 threads only.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
@@ -209,7 +225,7 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 
 A stage reruns only when the content of its inputs changes, and `THREADS` (default 8) pins the
 thread count. Each stage writes checksums of its netlist and DEF into its summary and
-`checksums.txt`, which repeat at every stage in full builds (r9, r10 and r11).
+`checksums.txt`, which repeat at every stage in full builds (r9, r10, r11 and r12).
 
 ## Tools
 
