@@ -124,6 +124,9 @@ Open:
   the sign-off run's output under the `signoff` goal; a try on a copy of r12's 1.0.1 build
   without its sign-off folder then built every view of 1.0.1 after the sign-off run (status 0,
   r12 record). No release run has used the fix yet.
+- The integration notes' generated tables are those of 1.1's build (r11, repeated by r12), since
+  the generator (`scripts/integration_tables.py`) does not read a 1.2 build folder, which has no
+  synthesis stage; the notes give 1.2's differing figures from the r12 record.
 - The spares come to 54 groups, 1,134 cells and 140.1 um2 against the estimate of 30 to 40
   groups, 630 to 840 cells and 65 to 90 um2 (runs g1 and r12). The band is 88 um high and the ten macro
   channels and the south-west corner need groups of their own. Four groups stand in the
