@@ -83,8 +83,9 @@ order, outline, placement, clock tree and netlist against 1.1 but for the `spare
 and the own check `scripts/check_spares.tcl` judges the groups. The RTL, the model, the testbench,
 the constraints and the views' LEF, pin table and SDCs are those of 1.1; the views of 1.2
 (`make eco2-views`, under `build/lse_eco2/views`) take its netlist, GDS, extraction and timing
-models. Setup moved by at most +0.75 ps and hold by -0.02 ps, but for two port budgets at FF
-(-2.95 ps and +3.36 ps) whose reference register moved with the mean clock arrival (r12 record).
+models. Every sign-off slack moved by less than 1 ps (setup func SS +0.75 ps, hold FF -0.02 ps)
+but two port budgets at FF (-2.95 ps and +3.36 ps), whose reference register moved with the mean
+clock arrival (r12 record).
 
 Release 1.1 changes the RTL (CTRL at 0x02C with DROP_EMPTY, six registers, the address decode,
 read data bit 0 and one term on `descriptor_send[3:1]`), the model and the testbench as patches in
@@ -96,8 +97,8 @@ routed repair keeps what it did not change. The back-end flow document describes
 
 ![Spare groups on the 1.2 placement, runs g1 and r12](runs/eco2_spare_groups.png)
 
-The spare groups (pink) on the 1.2 placement: the lattice points, the groups in the macro channels
-and along the band's north edge, and the south-west corner's. Runs g1 and r12 drew the same
+The spare groups (pink) on the 1.2 placement: on a lattice over the band, in the macro channels,
+along the band's north edge and in the south-west corner. Runs g1 and r12 drew the same
 picture.
 
 ## RTL freeze
