@@ -114,6 +114,7 @@ foreach {kind master count} $mix {
 }
 set groups [dict create]
 set misnamed {}
+set misnamed_cells {}
 foreach inst $spares {
     set name [$inst getName]
     if {[regexp {^spare_g(\d\d)_(?:([a-z0-9]+)_([1-9]\d*)|tielo)$} $name -> number kind index]
@@ -122,6 +123,7 @@ foreach inst $spares {
         dict set groups [scan $number %d] $slot $inst
     } else {
         lappend misnamed $name
+        lappend misnamed_cells $inst
     }
 }
 set present [lsort -integer [dict keys $groups]]
@@ -170,6 +172,82 @@ result groups [expr {[llength $problems] == 0}] [expr {[llength $problems] > 0
     ? "[llength $present] groups, $expected expected: [shorten $problems 10]"
     : "$expected groups of $spare_count spare cells and a tie-low cell"}]
 
+# USED SPARES
+# A spare is used once its output is connected or one of its inputs is on a
+# net other than its group's tie net. A floating input is no sign of use, so
+# that an unused spare with one fails the ties item. A used gate may keep an
+# input on the tie net, as a 3-input gate wired as a 2-input one does, so
+# such inputs are listed but pass.
+set tie_net [dict create]
+foreach number $present {
+    dict set tie_net $number [$block findNet [format spare_g%02d_tie $number]]
+}
+set used {}
+set unused {}
+set idle [dict create]
+set used_groups [dict create]
+set kept {}
+set problems {}
+foreach number $present {
+    set tie [dict get $tie_net $number]
+    foreach {slot inst} [dict get $groups $number] {
+        if {$slot eq "tielo"} {
+            continue
+        }
+        set wiring {}
+        set connected 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[is_input $iterm]} {
+                if {$net ne "NULL" && $net ne $tie} {
+                    set connected 1
+                }
+            } elseif {[is_output $iterm]} {
+                if {$net ne "NULL"} {
+                    set connected 1
+                }
+            } else {
+                continue
+            }
+            lappend wiring [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]
+        }
+        if {!$connected} {
+            lappend unused $inst
+            dict set idle $inst $number
+            continue
+        }
+        lappend used $inst
+        dict lappend used_groups $number $inst
+        puts [format "used       %s %s group %02d: %s" [$inst getName] [[$inst getMaster] getName] $number [join $wiring " "]]
+        foreach iterm [$inst getITerms] {
+            if {![is_input $iterm]} {
+                continue
+            }
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm getNet] eq "NULL"} {
+                lappend problems $pin
+            } elseif {[$iterm getNet] eq $tie} {
+                lappend kept $pin
+            }
+        }
+    }
+}
+if {[llength $used] == 0} {
+    set detail "no spare used"
+} else {
+    set shares [lmap number [dict keys $used_groups] {
+        format "spare_g%02d %d" $number [llength [dict get $used_groups $number]]
+    }]
+    set detail "[llength $used] spares used in [dict size $used_groups] groups ([join $shares {, }])"
+    if {[llength $kept] > 0} {
+        append detail ", inputs left on the tie net: [join $kept {, }]"
+    }
+}
+if {[llength $problems] > 0} {
+    append detail ", inputs floating: [shorten $problems]"
+}
+result used [expr {[llength $problems] == 0}] $detail
+
 # TIES
 # A tie net may carry the tie-low output and signal inputs of its own group
 # only. Scan and clock pins of the flip-flops are inputs like any other.
@@ -179,7 +257,7 @@ set tie_nets {}
 foreach number $present {
     set prefix [format spare_g%02d $number]
     set members [dict get $groups $number]
-    set net [$block findNet ${prefix}_tie]
+    set net [dict get $tie_net $number]
     if {$net eq "NULL" || $net eq ""} {
         lappend problems "${prefix}_tie missing"
         continue
@@ -207,19 +285,16 @@ foreach number $present {
             }
         } elseif {![is_input $iterm]} {
             lappend problems "${prefix}_tie reaches output $pin"
+        } else {
+            incr tied
         }
     }
     foreach {slot inst} $members {
-        if {$slot eq "tielo"} {
+        if {![dict exists $idle $inst]} {
             continue
         }
         foreach iterm [$inst getITerms] {
-            if {![is_input $iterm]} {
-                continue
-            }
-            if {[$iterm getNet] eq $net} {
-                incr tied
-            } else {
+            if {[is_input $iterm] && [$iterm getNet] ne $net} {
                 lappend problems "[$inst getName]/[[$iterm getMTerm] getName] not on ${prefix}_tie"
             }
         }
@@ -232,17 +307,24 @@ foreach net [$block getNets] {
 }
 result ties [expr {[llength $problems] == 0}] [expr {[llength $problems] > 0
     ? [shorten $problems 10]
-    : "[llength $tie_nets] tie nets on their tie-low outputs, $tied inputs of their own groups only"}]
+    : "[llength $tie_nets] tie nets on their tie-low outputs, $tied inputs of their own groups only, every input of the [llength $unused] unused spares tied"}]
 
 # OUTPUTS
+# Every output of a used spare must reach another pin or a port, since an
+# output on a net of its own is open all the same.
 set problems {}
-set tielos [lmap number $present {
-    expr {[dict exists $groups $number tielo] ? [dict get $groups $number tielo] : [continue]}
-}]
-foreach inst $spares {
-    if {$inst in $tielos} {
-        continue
+foreach inst $used {
+    foreach iterm [$inst getITerms] {
+        if {![is_output $iterm]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0)} {
+            lappend problems "used [$inst getName]/[[$iterm getMTerm] getName] open"
+        }
     }
+}
+foreach inst $misnamed_cells {
     foreach iterm [$inst getITerms] {
         if {[is_output $iterm] && [$iterm getNet] ne "NULL"} {
             lappend problems "[$inst getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
@@ -250,8 +332,8 @@ foreach inst $spares {
     }
 }
 result outputs [expr {[llength $problems] == 0}] [expr {[llength $problems] > 0
-    ? "connected spare outputs [shorten $problems]"
-    : "no spare output connected"}]
+    ? [shorten $problems]
+    : "[llength $unused] unused spares with open outputs, [llength $used] used ones driving logic"}]
 
 # DONT TOUCH
 set problems {}
@@ -276,13 +358,45 @@ result placement [expr {[llength $problems] == 0}] [expr {[llength $problems] > 
     : "[llength $spares] spare cells placed"}]
 
 # REACH
+# The rule is judged on the spares left: a group counts while it holds an
+# unused cell, and its reach is measured to its unused cells and its tie
+# cell. A group that has lost every cell of a kind is named with the kinds,
+# since a later fix can no longer find them there. Used spares are logic
+# cells like any other.
+set lost {}
+set counted {}
+foreach number $present {
+    set members [dict get $groups $number]
+    set missing {}
+    foreach {kind master count} $mix {
+        set left 0
+        for {set index 1} {$index <= $count} {incr index} {
+            if {[dict exists $members ${kind}_$index] && [dict exists $idle [dict get $members ${kind}_$index]]} {
+                incr left
+            }
+        }
+        if {$left == 0} {
+            lappend missing $kind
+        }
+    }
+    if {[llength $missing] > 0} {
+        lappend lost [format "spare_g%02d without %s" $number [join $missing {, }]]
+    }
+    if {[llength $missing] < [llength $mix] / 3} {
+        lappend counted $number
+    }
+}
+
 # The farthest cell of a group from a point follows from the extremes of
 # x+y and x-y over the group, so each group is reduced to four numbers.
 set bounds {}
-foreach number $present {
+foreach number $counted {
     set sums {}
     set differences {}
-    foreach inst [dict values [dict get $groups $number]] {
+    foreach {slot inst} [dict get $groups $number] {
+        if {$slot ne "tielo" && ![dict exists $idle $inst]} {
+            continue
+        }
         lassign [$inst getLocation] x y
         lappend sums [expr {$x + $y}]
         lappend differences [expr {$x - $y}]
@@ -295,6 +409,7 @@ foreach number $present {
 # worst cell so far, because the cell can then be neither out of reach nor
 # the worst. The group nearest to the previous cell is tried first, because
 # it is often within reach of the next cell as well.
+set logic [concat $logic $used]
 set worst -1
 set worst_name ""
 set far {}
@@ -324,12 +439,14 @@ foreach inst $logic {
 }
 
 set cells [llength $logic]
+set detail "$cells logic cells ([llength $used] used spares), [llength $counted] of [llength $present] groups counted"
+if {[llength $lost] > 0} {
+    append detail " ([join $lost {; }])"
+}
 if {[llength $bounds] == 0} {
-    set detail "$cells logic cells and no spare group"
-} elseif {$cells == 0} {
-    set detail "no logic cells"
-} else {
-    set detail "$cells logic cells, worst [um $worst] um at $worst_name"
+    append detail ", no group to reach"
+} elseif {$cells > 0} {
+    append detail ", worst [um $worst] um at $worst_name"
 }
 if {[llength $far] > 0} {
     set names [lmap item [lrange [lsort -integer -decreasing -index 0 $far] 0 4] {lindex $item 1}]
