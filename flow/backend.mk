@@ -106,12 +106,22 @@ $(CTS_DIR)/clock.rpt: $(CTS_DIR)/lse.odb scripts/clock_report.tcl
 		$(call run_openroad,$(CTS_DIR)/clock_report.log) scripts/clock_report.tcl
 	cat $@
 
-# Placement parasitics after the tree, extracted ones after routing.
-$(CTS_DIR)/timing_%.rpt: $(CTS_DIR)/lse.odb flow/stage_timing.tcl
+# Placement parasitics after the tree, extracted ones after routing. The
+# timing reports and the pictures have fingerprints of their own, in a
+# folder beside them, so that they follow content as the stages do.
+STAGE_TIMING_FILES := flow/common.tcl flow/backend.tcl flow/stage_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(CTS_DIR)/timing/inputs.sha: $(CTS_DIR)/lse.odb FORCE
+	$(call fingerprint,$(CTS_DIR)/timing,$(STAGE_TIMING_FILES) $(CTS_DIR)/lse.odb,placement $(THREADS))
+
+$(CTS_DIR)/timing_%.rpt: $(CTS_DIR)/timing/inputs.sha
 	TIMING_MODE=$* TIMING_DIR=$(CTS_DIR) TIMING_PARASITICS=placement \
 		$(call run_openroad,$(CTS_DIR)/timing_$*.log) flow/stage_timing.tcl
 
-$(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/lse.odb flow/stage_timing.tcl
+$(FINAL_DIR)/timing/inputs.sha: $(FINAL_DIR)/lse.odb FORCE
+	$(call fingerprint,$(FINAL_DIR)/timing,$(STAGE_TIMING_FILES) $(FINAL_DIR)/lse.odb,extracted $(THREADS))
+
+$(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/timing/inputs.sha
 	TIMING_MODE=$* TIMING_DIR=$(FINAL_DIR) TIMING_PARASITICS=extracted \
 		$(call run_openroad,$(FINAL_DIR)/timing_$*.log) flow/stage_timing.tcl
 
@@ -182,7 +192,11 @@ $(FINAL_DIR)/lse.gds: $(FINAL_DIR)/lse.def
 $(FINAL_DIR)/audit.txt: $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds $(BANNED_FILE)
 	$(AUDIT) $(FINAL_DIR)/lse.v $(FINAL_DIR)/lse.gds | tee $@
 
-$(FINAL_DIR)/layout.png: $(FINAL_DIR)/lse.odb flow/layout_image.py
+# The picture is drawn from the boxes that the stage writes with its database.
+$(FINAL_DIR)/picture/inputs.sha: $(FINAL_DIR)/lse.odb FORCE
+	$(call fingerprint,$(FINAL_DIR)/picture,flow/layout_image.py $(FINAL_DIR)/layout_boxes.txt)
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/picture/inputs.sha
 	$(KLAYOUT) -zz -rd box_file=$(FINAL_DIR)/layout_boxes.txt -rd png_file=$@ -r flow/layout_image.py
 
 # The routed repair's database is audited when the final stage reads it.

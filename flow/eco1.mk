@@ -82,10 +82,16 @@ $(ECO1_FINAL_DIR)/lse.gds: $(ECO1_FINAL_DIR)/lse.def
 $(ECO1_FINAL_DIR)/audit.txt: $(ECO1_DIR)/lse.odb $(ECO1_SWAP_DIR)/lse.odb $(ECO1_FINAL_DIR)/lse.v $(ECO1_FINAL_DIR)/lse.gds $(BANNED_FILE)
 	$(AUDIT) $(ECO1_NETLIST) $(ECO1_DIR)/lse.odb $(ECO1_SWAP_DIR)/lse.odb $(ECO1_FINAL_DIR)/lse.v $(ECO1_FINAL_DIR)/lse.gds | tee $@
 
-$(ECO1_FINAL_DIR)/layout.png: $(ECO1_FINAL_DIR)/lse.odb flow/layout_image.py
+$(ECO1_FINAL_DIR)/picture/inputs.sha: $(ECO1_FINAL_DIR)/lse.odb FORCE
+	$(call fingerprint,$(ECO1_FINAL_DIR)/picture,flow/layout_image.py $(ECO1_FINAL_DIR)/layout_boxes.txt)
+
+$(ECO1_FINAL_DIR)/layout.png: $(ECO1_FINAL_DIR)/picture/inputs.sha
 	$(KLAYOUT) -zz -rd box_file=$(ECO1_FINAL_DIR)/layout_boxes.txt -rd png_file=$@ -r flow/layout_image.py
 
-$(ECO1_FINAL_DIR)/timing_%.rpt: $(ECO1_FINAL_DIR)/lse.odb flow/stage_timing.tcl
+$(ECO1_FINAL_DIR)/timing/inputs.sha: $(ECO1_FINAL_DIR)/lse.odb FORCE
+	$(call fingerprint,$(ECO1_FINAL_DIR)/timing,$(STAGE_TIMING_FILES) $(ECO1_FINAL_DIR)/lse.odb,extracted $(THREADS))
+
+$(ECO1_FINAL_DIR)/timing_%.rpt: $(ECO1_FINAL_DIR)/timing/inputs.sha
 	TIMING_MODE=$* TIMING_DIR=$(ECO1_FINAL_DIR) TIMING_PARASITICS=extracted \
 		$(call run_openroad,$(ECO1_FINAL_DIR)/timing_$*.log) flow/stage_timing.tcl
 endif

@@ -48,13 +48,23 @@ $(ECO2_FINAL_DIR)/lse.gds: $(ECO2_FINAL_DIR)/lse.def
 $(ECO2_FINAL_DIR)/audit.txt: $(ECO2_DIR)/lse.odb $(ECO2_FINAL_DIR)/lse.v $(ECO2_FINAL_DIR)/lse.gds $(BANNED_FILE)
 	$(AUDIT) $(ECO2_DIR)/unrouted.odb $(ECO2_DIR)/lse.odb $(ECO2_FINAL_DIR)/lse.v $(ECO2_FINAL_DIR)/lse.gds | tee $@
 
-$(ECO2_FINAL_DIR)/layout.png: $(ECO2_FINAL_DIR)/lse.odb flow/layout_image.py
+$(ECO2_FINAL_DIR)/picture/inputs.sha: $(ECO2_FINAL_DIR)/lse.odb FORCE
+	$(call fingerprint,$(ECO2_FINAL_DIR)/picture,flow/layout_image.py $(ECO2_FINAL_DIR)/layout_boxes.txt)
+
+$(ECO2_FINAL_DIR)/layout.png: $(ECO2_FINAL_DIR)/picture/inputs.sha
 	$(KLAYOUT) -zz -rd box_file=$(ECO2_FINAL_DIR)/layout_boxes.txt -rd png_file=$@ -r flow/layout_image.py
 
-$(ECO2_DIR)/spares.png: $(ECO2_DIR)/lse.odb flow/layout_image.py
+# The spare picture's boxes are written by the spare stage.
+$(ECO2_DIR)/picture/inputs.sha: $(ECO2_DIR)/lse.odb FORCE
+	$(call fingerprint,$(ECO2_DIR)/picture,flow/layout_image.py $(ECO2_DIR)/spare_boxes.txt)
+
+$(ECO2_DIR)/spares.png: $(ECO2_DIR)/picture/inputs.sha
 	$(KLAYOUT) -zz -rd box_file=$(ECO2_DIR)/spare_boxes.txt -rd png_file=$@ -r flow/layout_image.py
 
-$(ECO2_FINAL_DIR)/timing_%.rpt: $(ECO2_FINAL_DIR)/lse.odb flow/stage_timing.tcl
+$(ECO2_FINAL_DIR)/timing/inputs.sha: $(ECO2_FINAL_DIR)/lse.odb FORCE
+	$(call fingerprint,$(ECO2_FINAL_DIR)/timing,$(STAGE_TIMING_FILES) $(ECO2_FINAL_DIR)/lse.odb,extracted $(THREADS))
+
+$(ECO2_FINAL_DIR)/timing_%.rpt: $(ECO2_FINAL_DIR)/timing/inputs.sha
 	TIMING_MODE=$* TIMING_DIR=$(ECO2_FINAL_DIR) TIMING_PARASITICS=extracted \
 		$(call run_openroad,$(ECO2_FINAL_DIR)/timing_$*.log) flow/stage_timing.tcl
 endif

@@ -4,6 +4,7 @@
 INTEGRATION_TABLES := $(PYTHON_EXE) scripts/integration_tables.py
 INTEGRATION_TABLES_TEST_DIR ?= $(BUILD)/tests/integration_tables
 INTEGRATION_TABLES_CASE := tests/cases/integration_abstract_check_no_ff_inputs.rst
+INTEGRATION_TABLES_GOOD_CHECK := tests/cases/integration_abstract_check.rst
 
 .PHONY: integration-tables test-integration-tables
 
@@ -25,15 +26,21 @@ define expect_tables_failure
 @echo "test-integration-tables: case $(1) failed as expected"
 endef
 
-# The bad cases need no build. The tables are generated from BUILD as well
-# when it is given on the command line, and must then hold every part that
-# the notes include.
+# The bad cases need no build. A folder of 1.2 with no 1.1 beside it must
+# fail, since 1.2's synthesis audit is kept in 1.1's folder. The tables are
+# generated from BUILD as well when it is given on the command line, and must
+# then hold every part that the notes include.
 test-integration-tables:
 	rm -rf $(INTEGRATION_TABLES_TEST_DIR)
 	mkdir -p $(INTEGRATION_TABLES_TEST_DIR)/empty $(INTEGRATION_TABLES_TEST_DIR)/missing_section/views
 	cp $(INTEGRATION_TABLES_CASE) $(INTEGRATION_TABLES_TEST_DIR)/missing_section/views/abstract_check.rst
 	$(call expect_tables_failure,empty,views/abstract_check.rst: missing)
 	$(call expect_tables_failure,missing_section,views/abstract_check.rst: no table 'Inputs at FF, worst port, ps')
+	mkdir -p $(INTEGRATION_TABLES_TEST_DIR)/not_a_release/views $(INTEGRATION_TABLES_TEST_DIR)/eco2_alone/lse_eco2/views
+	cp $(INTEGRATION_TABLES_GOOD_CHECK) $(INTEGRATION_TABLES_TEST_DIR)/not_a_release/views/abstract_check.rst
+	cp $(INTEGRATION_TABLES_GOOD_CHECK) $(INTEGRATION_TABLES_TEST_DIR)/eco2_alone/lse_eco2/views/abstract_check.rst
+	$(call expect_tables_failure,not_a_release,not_a_release: not the build folder of a release)
+	$(call expect_tables_failure,eco2_alone/lse_eco2,eco2_alone/lse_eco1/synth/audit.txt: missing)
 ifneq ($(filter command line environment,$(origin BUILD)),)
 	$(INTEGRATION_TABLES) $(BUILD) $(or $(RUN_NAME),check) --out $(INTEGRATION_TABLES_TEST_DIR)/tables.rst
 	@markers=$$(sed -n 's/^ *:\(start-after\|end-before\): //p' doc/integration.rst); \

@@ -89,11 +89,19 @@ $(PLACE_DIR)/lse.odb: $(PLACE_DIR)/inputs.sha
 	! grep -E 'STA-[0-9]+\].* not found' $(PLACE_DIR)/place.log
 	$(call mirror,$(PLACE_DIR),place,place.rpt,14)
 
-$(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/lse.odb flow/report_timing.tcl
+# Timing and picture of the placement, each with a fingerprint of its own
+$(PLACE_DIR)/timing/inputs.sha: $(PLACE_DIR)/lse.odb FORCE
+	$(call fingerprint,$(PLACE_DIR)/timing,flow/common.tcl flow/report_timing.tcl $(PLACE_DIR)/lse.odb \
+		$(SDC_FUNC) $(SDC_SHIFT),$(THREADS))
+
+$(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/timing/inputs.sha
 	TIMING_MODE=$* TIMING_DIR=$(PLACE_DIR) $(call run_openroad,$(PLACE_DIR)/timing_$*.log) flow/report_timing.tcl
 	! grep -E 'STA-[0-9]+\].* not found' $(PLACE_DIR)/timing_$*.log
 
-$(PLACE_DIR)/layout.png: $(PLACE_DIR)/lse.odb flow/layout_image.py
+$(PLACE_DIR)/picture/inputs.sha: $(PLACE_DIR)/lse.odb FORCE
+	$(call fingerprint,$(PLACE_DIR)/picture,flow/layout_image.py $(PLACE_DIR)/layout_boxes.txt)
+
+$(PLACE_DIR)/layout.png: $(PLACE_DIR)/picture/inputs.sha
 	$(KLAYOUT) -zz -rd box_file=$(PLACE_DIR)/layout_boxes.txt -rd png_file=$@ -r flow/layout_image.py
 
 # The placement DEF comes with the database, and is named here so that the

@@ -16,8 +16,22 @@ CHECKED_CORNERS = ["SS", "FF"]
 HOLD_CORNER = "FF"
 CLOCKS = ["core_clk", "fabric_clk"]
 RAILS = ["VDD", "VSS"]
-AUDIT_STAGES = ["synth", "floorplan", "place", "cts", "groute", "route", "eco", "final"]
+STAGES = ["synth", "floorplan", "place", "cts", "groute", "route", "eco", "swap", "final"]
+CHECKPOINT_KINDS = {".v": "netlist", ".def": "DEF", ".odb": "database", ".gds": "GDS"}
 NUMBER = re.compile(r"[-+]?\d+(?:\.\d+)?")
+
+# RELEASES
+# Build folder of each release, with its release number and the build folder
+# that holds its synthesis. Release 1.2 has no synthesis of its own, since
+# its netlist is 1.1's. Release 1.3 synthesizes its patched RTL only as the
+# reference of the equivalence check, and its database comes from 1.2's.
+RELEASES = {
+    "lse": ("1.0.1", "lse"),
+    "lse_eco1": ("1.1", "lse_eco1"),
+    "lse_eco2": ("1.2", "lse_eco1"),
+    "lse_eco3": ("1.3", "lse_eco3"),
+}
+REFERENCE_ONLY = {"lse_eco3"}
 
 
 class SourceError(Exception):
@@ -579,18 +593,32 @@ def describe_elements(elements):
 
 
 # CELL AUDIT
+def release_of(build):
+    folder = Path(os.path.abspath(build)).name
+    if folder not in RELEASES:
+        raise SourceError(f"{build}: not the build folder of a release ({', '.join(RELEASES)})")
+    return folder
+
+
+def audit_files(build):
+    """The audit files of the release's synthesis and final stages, where the release keeps them."""
+    folder = release_of(build)
+    synth_folder = RELEASES[folder][1]
+    synth = build / "synth" if synth_folder == folder else build.parent / synth_folder / "synth"
+    return [synth / "audit.txt", build / "final" / "audit.txt"]
+
+
 def read_audits(build):
+    """Returns (release folder, stage, file name, instances, banned) of every audited file."""
     rows = []
-    for stage in AUDIT_STAGES:
-        path = build / stage / "audit.txt"
-        if not path.exists() and stage not in ("synth", "final"):
-            continue
+    for path in audit_files(build):
         lines = read_lines(path)
         found = []
         for line_number, line in enumerate(lines, 1):
             match = re.fullmatch(r"(\S+): (\d+) instances, (\d+) banned", line)
             if match:
-                found.append((match.group(1), int(match.group(2)), int(match.group(3))))
+                found.append((audited_place(path, line_number, match.group(1)),
+                              int(match.group(2)), int(match.group(3))))
             elif not re.match(r"  BANNED |audit_cells: ", line):
                 raise SourceError(f"{path}:{line_number}: cannot parse '{line}'")
         summary = only_match(r"^audit_cells: (PASS no banned instances in (\d+) inputs|FAIL (\d+) banned instances "
@@ -599,21 +627,36 @@ def read_audits(build):
         banned = int(summary.group(3) or 0)
         if inputs != len(found) or banned != sum(item[2] for item in found):
             raise SourceError(f"{path}: the summary does not match the {len(found)} counted inputs")
-        for name, instances, banned in found:
-            rows.append((stage, name, instances, banned))
+        if path.parent.name == "synth" and any(place[1] != "synth" for place, _, _ in found):
+            raise SourceError(f"{path}: the synthesis audit counts a file outside synth/")
+        for place, instances, banned in found:
+            rows.append((*place, instances, banned))
     return rows
 
 
-def checkpoint_name(stage, name):
-    kinds = {".v": "netlist", ".def": "DEF", ".odb": "database", ".gds": "GDS"}
-    suffix = Path(name).suffix
-    if suffix not in kinds:
-        raise SourceError(f"{build_relative(stage, name)}: unknown checkpoint kind")
-    return f"{stage} {kinds[suffix]}"
+# A row is labelled by the folder of the file it counts, which is not the
+# folder of the audit file: the final stage of 1.1 also audits the netlist,
+# the ECO and the swap databases.
+def audited_place(path, line_number, name):
+    parts = Path(name).parts
+    if len(parts) < 3 or parts[-2] not in STAGES or parts[-3] not in RELEASES:
+        raise SourceError(f"{path}:{line_number}: '{name}' is not a stage file of a release build folder")
+    if Path(name).suffix not in CHECKPOINT_KINDS:
+        raise SourceError(f"{path}:{line_number}: '{name}' is of no known checkpoint kind")
+    return parts[-3], parts[-2], parts[-1]
 
 
-def build_relative(stage, name):
-    return f"{stage}/{Path(name).name}"
+def checkpoint_name(release, folder, stage, name):
+    label = f"{stage} {CHECKPOINT_KINDS[Path(name).suffix]}"
+    if folder != release:
+        label += f" of {RELEASES[folder][0]}"
+    if stage == "synth" and folder in REFERENCE_ONLY:
+        label += ", reference only"
+    return label
+
+
+def build_relative(release, folder, stage, name):
+    return f"{stage}/{name}" if folder == release else f"../{folder}/{stage}/{name}"
 
 
 # M1 IN THE ROUTE
@@ -751,9 +794,10 @@ def chain_table(run, chains):
                       table)
 
 
-def audit_table(run, audits):
-    rows = [[checkpoint_name(stage, name), f"``{build_relative(stage, name)}``", f"{instances:,}", str(banned)]
-            for stage, name, instances, banned in audits]
+def audit_table(run, release, audits):
+    rows = [[checkpoint_name(release, folder, stage, name), f"``{build_relative(release, folder, stage, name)}``",
+             f"{instances:,}", str(banned)]
+            for folder, stage, name, instances, banned in audits]
     return list_table(f"{run}-audit", f"Banned cell instances, run {run}",
                       ["Checkpoint", "File", "Instances", "Banned"], rows)
 
@@ -809,20 +853,22 @@ def view_limit_table(run, inputs, gap, lef):
 
 def generate(build, run):
     latency, inputs, outputs, tolerance, result = read_abstract_check(build)
+    release = release_of(build)
+    audits = read_audits(build)
     swapped = read_swapped(build)
     gap = earliest_output_gap(build)
     lef = read_lef(build)
     clock_check = read_clock_check(build)
     ir = read_ir_drop(build)
     skew = read_scan_skew(build)
-    audits = read_audits(build)
     m1_counts, m1_vias = read_m1_shapes(build)
     chains = read_scan_chains(build)
 
     latency_table, tree_table = clock_tables(run, latency, clock_check)
     power_table, drop_table = ir_tables(run, ir)
     lines = [
-        f".. Generated by scripts/integration_tables.py from the build folder of run {run} ({build}).",
+        f".. Generated by scripts/integration_tables.py from the build folder of release {RELEASES[release][0]} "
+        f"in run {run} ({build}).",
         "   Do not edit this file by hand. Regenerate it with make integration-tables.",
         "",
     ]
@@ -832,7 +878,7 @@ def generate(build, run):
     lines += section("clock-tree", [tree_table])
     lines += section("scan-skew", [scan_skew_table(run, skew)])
     lines += section("scan-chains", [chain_table(run, chains)])
-    lines += section("cell-audit", [audit_table(run, audits)])
+    lines += section("cell-audit", [audit_table(run, release, audits)])
     lines += section("abstract-check", [abstract_tables(run, inputs, outputs),
                                         abstract_summary_table(run, inputs, outputs, tolerance, result, swapped)])
     lines += section("view-limits", [view_limit_table(run, inputs, gap, lef)])
