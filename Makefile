@@ -71,7 +71,10 @@ synth: $(NETLIST)
 -include flow/integration.mk
 -include flow/eco1.mk
 -include flow/eco2.mk
+-include flow/eco3.mk
+-include flow/eco3_bench.mk
 -include flow/spare_check.mk
+-include flow/layers.mk
 
 # CELL AUDIT
 # The physical stages add their checkpoints to AUDIT_FILES in flow/pnr.mk, as
@@ -102,7 +105,7 @@ test-audit: $(BANNED_FILE)
 # PROJECT TESTS
 # The test command of the README and of CI. signoff exits 0 when every check
 # that it ran passed or is listed in signoff/pending.
-.PHONY: test test-function test-function-eco1 test-function-eco2 test-early test-reset-xcheck
+.PHONY: test test-function test-function-eco1 test-function-eco2 test-function-eco3 test-early test-reset-xcheck
 
 test-reset-xcheck:
 	scripts/reset_xcheck.sh
@@ -110,26 +113,32 @@ test-reset-xcheck:
 test-function:
 	signoff run signoff/lse.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j $(THREADS)
 
-# Release 1.1's bench on the patched copies. Its mutants run in the release
-# run only, to keep CI near 20 minutes.
+# Release 1.3's RTL holds 1.1's change, so 1.1's and 1.2's bench, coverage
+# and mutants run in the release run only, and CI reads their
+# configurations. This keeps CI near 20 minutes.
 test-function-eco1: eco1-source
-	signoff run signoff/lse_eco1.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci-function-eco1 -j $(THREADS)
+	signoff run signoff/lse_eco1.toml --only lock,design --out $(SIGNOFF_OUT)/ci-function-eco1 -j $(THREADS)
 
-# Release 1.2's function is 1.1's, so CI reads only its configuration.
 test-function-eco2: eco1-source
 	signoff run signoff/lse_eco2.toml --only lock,design --out $(SIGNOFF_OUT)/ci-function-eco2 -j $(THREADS)
+
+# Release 1.3's bench on its patched copies. Its mutants run in the release
+# run only.
+test-function-eco3: eco3-source
+	signoff run signoff/lse_eco3.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci-function-eco3 -j $(THREADS)
 
 test-early: $(PLACE_DIR)/lse.odb
 	signoff run signoff/lse.toml --early $(PLACE_DIR)/lse.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
 
-test: test-audit test-reset-xcheck test-function test-function-eco1 test-function-eco2 ci-flow test-early test-checks \
-	test-check-spares test-integration-tables
-	@echo "test: 10 passed, 0 failed"
+test: test-audit test-reset-xcheck test-function test-function-eco1 test-function-eco2 test-function-eco3 ci-flow \
+	test-early test-checks test-check-spares test-eco3-wires test-layer-report test-integration-tables
+	@echo "test: 13 passed, 0 failed"
 
 # RELEASE RUN
 # Rebuilds the block to GDS, runs the full sign-off and every own check,
-# for release 1.0.1, for the ECO of release 1.1 on its database and for the
-# spare cells of release 1.2 on 1.1's. Run it as 'make -k -j 2 signoff', so
+# for release 1.0.1, for the ECO of release 1.1 on its database, for the
+# spare cells of release 1.2 on 1.1's and for the metal-only fix of
+# release 1.3 on 1.2's. Run it as 'make -k -j 2 signoff', so
 # that one failing check does not hide the others, and so that the own
 # checks and views of each release run beside the build of the next. The
 # clock check reads the slow-corner extraction of the sign-off run. The
@@ -137,7 +146,7 @@ test: test-audit test-reset-xcheck test-function test-function-eco1 test-functio
 # with the run's record.
 .PHONY: signoff signoff-run own-checks check-floorplan-final
 
-signoff: signoff-run own-checks views eco1-signoff eco2-signoff
+signoff: signoff-run own-checks views eco1-signoff eco2-signoff eco3-signoff
 
 # The own checks and the views read the extraction and activity of their
 # release's sign-off run, so with -j they wait for it. Those of 1.1 and 1.2
@@ -148,6 +157,8 @@ own-checks views audit check-floorplan-final check-slvt check-clock test-checks 
 eco1-own-checks eco1-views: | eco1-signoff-run
 eco2-own-checks eco2-views: | eco2-signoff-run
 eco2-views: | eco1-views
+eco3-own-checks eco3-views eco3-layer-report: | eco3-signoff-run
+eco3-views: | eco2-views
 
 # The views copy the extraction that the sign-off run writes. Named here as
 # that run's output, it is waited for; as a prerequisite of the views alone
@@ -161,6 +172,7 @@ $(VIEWS_SPEF): signoff-run
 # beside that release's own checks and views instead.
 $(ECO1_DIR)/lse.odb: | signoff-run
 $(ECO2_DIR)/lse.odb: | eco1-signoff-run
+$(ECO3_FINAL_DIR)/lse.odb: | eco2-signoff-run
 endif
 
 signoff-run: final
