@@ -103,7 +103,7 @@ ECO3_MAKE = $(MAKE) --no-print-directory $(foreach file,lse.odb lse.v lse.def ls
 
 .PHONY: eco3-signoff eco3-signoff-run eco3-own-checks eco3-views eco3-views-compare
 
-eco3-signoff: eco3-signoff-run eco3-own-checks eco3-views eco3-layer-report
+eco3-signoff: eco3-signoff-run eco3-own-checks eco3-views eco3-layer-report eco3-bench-release11 eco3-hand-mutants
 
 eco3-signoff-run: eco3-final
 	signoff run signoff/lse_eco3.toml -D build=$(ECO3_BUILD) --record --out $(ECO3_SIGNOFF_RUN) -j $(THREADS)
