@@ -157,7 +157,7 @@ own-checks views audit check-floorplan-final check-slvt check-clock test-checks 
 eco1-own-checks eco1-views: | eco1-signoff-run
 eco2-own-checks eco2-views: | eco2-signoff-run
 eco2-views: | eco1-views
-eco3-own-checks eco3-views eco3-layer-report: | eco3-signoff-run
+eco3-own-checks eco3-views eco3-layer-report eco3-paths: | eco3-signoff-run
 eco3-views: | eco2-views
 
 # The views copy the extraction that the sign-off run writes. Named here as

@@ -103,7 +103,7 @@ ECO3_MAKE = $(MAKE) --no-print-directory $(foreach file,lse.odb lse.v lse.def ls
 
 .PHONY: eco3-signoff eco3-signoff-run eco3-own-checks eco3-views eco3-views-compare
 
-eco3-signoff: eco3-signoff-run eco3-own-checks eco3-views eco3-layer-report eco3-bench-release11 eco3-hand-mutants
+eco3-signoff: eco3-signoff-run eco3-own-checks eco3-views eco3-layer-report eco3-paths eco3-bench-release11 eco3-hand-mutants
 
 eco3-signoff-run: eco3-final
 	signoff run signoff/lse_eco3.toml -D build=$(ECO3_BUILD) --record --out $(ECO3_SIGNOFF_RUN) -j $(THREADS)
@@ -143,3 +143,23 @@ test-eco3-wires:
 	@if [ "$$(cat $(ECO3_WIRES_DIR)/lines.txt)" != '$(ECO3_WIRES_EXPECTED)' ]; then \
 		cat $(ECO3_WIRES_DIR)/eco3_wires.log; echo "test-eco3-wires: got '$$(cat $(ECO3_WIRES_DIR)/lines.txt)'"; exit 1; fi
 	@echo "test-eco3-wires: 6 cases as expected"
+
+# CHANGED PATHS
+# The paths that the fix changes, at SS, TT and FF on each release's
+# sign-off extraction, one corner a session, for 1.2 and 1.3.
+ECO3_PATHS_DIR := $(ECO3_FINAL_DIR)/paths
+
+.PHONY: eco3-paths
+
+eco3-paths: $(ECO3_FINAL_DIR)/lse.odb
+	@mkdir -p $(ECO3_PATHS_DIR)
+	for release in eco2:$(ECO2_FINAL_DIR):$(ECO2_SIGNOFF_RUN) eco3:$(ECO3_FINAL_DIR):$(ECO3_SIGNOFF_RUN); do \
+		IFS=: read -r name stage run <<< "$$release"; \
+		for corner in SS TT FF; do \
+			out=$(ECO3_PATHS_DIR)/lse_$${name}_$$corner.txt; \
+			PATHS_CORNER=$$corner PATHS_ODB=$$stage/lse.odb PATHS_SPEF=$$run/parasitics/$$corner.spef PATHS_OUT=$$out \
+				SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) -no_init -no_splash -exit scripts/eco3_paths.tcl \
+				> $$out.log 2>&1 || { tail -n 5 $$out.log; exit 1; }; \
+		done; \
+	done
+	cat $(ECO3_PATHS_DIR)/lse_eco2_*.txt $(ECO3_PATHS_DIR)/lse_eco3_*.txt | tee $(ECO3_FINAL_DIR)/paths.txt

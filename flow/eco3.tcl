@@ -221,22 +221,33 @@ if {[info exists ::env(ECO3_SCRATCH)]} {
     set touched [read $channel]
     close $channel
 
-    set held 0
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getName] in $touched} {
-            continue
+    proc wire_shapes {net} {
+        set shapes {}
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        set iterator [odb::dbWirePathItr]
+        $iterator begin [$net getWire]
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                lappend shapes [$path_shape cget -shape]
+            }
         }
-        $net clearGuides
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            set special [odb::dbSWire_create $net ROUTED]
-            set iterator [odb::dbWirePathItr]
-            $iterator begin $wire
-            while {[$iterator getNextPath $path]} {
-                while {[$iterator getNextShape $path_shape]} {
-                    set shape [$path_shape cget -shape]
+        return $shapes
+    }
+
+    # Held nets get their shapes as special wires and lose them again for
+    # the rule check, which must see them as the final database has them.
+    proc hold_nets {block touched} {
+        set held {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getName] in $touched} {
+                continue
+            }
+            $net clearGuides
+            set special ""
+            if {[$net getWire] ne "NULL"} {
+                set special [odb::dbSWire_create $net ROUTED]
+                foreach shape [wire_shapes $net] {
                     if {[$shape isVia]} {
                         lassign [$shape getViaXY] x y
                         set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
@@ -247,16 +258,98 @@ if {[info exists ::env(ECO3_SCRATCH)]} {
                     }
                 }
             }
+            $net setSpecial
+            lappend held [list $net $special]
         }
-        $net setSpecial
-        incr held
+        return $held
     }
-    puts "eco3: $held nets held as special wiring, [llength $touched] nets to route"
 
+    proc release_nets {held} {
+        foreach entry $held {
+            lassign $entry net special
+            if {$special ne ""} {
+                odb::dbSWire_destroy $special
+            }
+            $net clearSpecial
+        }
+    }
+
+    # The router's own rule check over each touched net's wiring, 1 um
+    # around it. Only markers that name a touched net count.
+    proc touched_markers {block touched report} {
+        set dbu [$block getDbUnitsPerMicron]
+        set markers {}
+        foreach name $touched {
+            set net [$block findNet $name]
+            set boxes [lmap shape [wire_shapes $net] {list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]}]
+            set x1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $dbu}]
+            set y1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $dbu}]
+            set x2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $dbu}]
+            set y2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $dbu}]
+            file delete $report
+            drt::check_drc_cmd $report $x1 $y1 $x2 $y2 ""
+            set channel [open $report]
+            set text [read $channel]
+            close $channel
+            foreach {match kind sources a1 b1 a2 b2 layer} [regexp -all -inline \
+                    {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+                set nets [lmap source $sources {regsub {^net:} $source {}}]
+                set involved [lmap net $nets {expr {$net in $touched ? $net : [continue]}}]
+                if {[llength $involved] > 0} {
+                    lappend markers [list $kind $layer [expr {round($a1 * $dbu)}] [expr {round($b1 * $dbu)}] \
+                        [expr {round($a2 * $dbu)}] [expr {round($b2 * $dbu)}] $nets $involved]
+                }
+            }
+        }
+        return [lsort -unique $markers]
+    }
+
+    # The router does not hold its corner spacing against special wiring, so
+    # the touched nets are checked once the held nets are plain again. A
+    # touched net with a marker is routed again with the marker's area
+    # blocked on its layer, at most three times.
+    set held [hold_nets $block $touched]
+    puts "eco3: [llength $held] nets held as special wiring, [llength $touched] nets to route"
     set_routing_layers -signal $::env(ECO3_SIGNAL_LAYERS) -clock $::env(ECO3_CLOCK_LAYERS)
     global_route -verbose -congestion_report_file $out_dir/congestion.rpt
     detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 1 \
         -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set margin [expr {[$block getDbUnitsPerMicron] / 20}]
+    set rounds 0
+    set channel [open $out_dir/markers.txt w]
+    while {1} {
+        release_nets $held
+        set markers [touched_markers $block $touched $out_dir/check.rpt]
+        foreach marker $markers {
+            puts $channel "round $rounds: [join $marker { }]"
+        }
+        if {[llength $markers] == 0} {
+            break
+        }
+        if {[incr rounds] > 3} {
+            error "eco3: [llength $markers] rule markers on touched nets after three reroutes"
+        }
+        set held [hold_nets $block $touched]
+        set blockages {}
+        foreach marker $markers {
+            lassign $marker kind layer x1 y1 x2 y2 nets involved
+            lappend blockages [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+                [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+            foreach name $involved {
+                set net [$block findNet $name]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        global_route -verbose -congestion_report_file $out_dir/congestion.rpt
+        detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 1 \
+            -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+        foreach blockage $blockages {
+            odb::dbObstruction_destroy $blockage
+        }
+    }
+    close $channel
 
     # Decoder opcodes: 0 path, 1 junction, 2 short, 4 point, 5 point with
     # extension, 6 via, 7 tech via, 8 rect, 9 and 10 pin, 11 rule, 12 end.
@@ -272,7 +365,7 @@ if {[info exists ::env(ECO3_SCRATCH)]} {
     }
     close $channel
     set channel [open $out_dir/route_result.txt w]
-    puts $channel "[detailed_route_num_drvs] [peak_memory_gb]"
+    puts $channel "[detailed_route_num_drvs] [peak_memory_gb] $rounds"
     close $channel
     exit
 }
@@ -775,7 +868,7 @@ exec -ignorestderr env ECO3_SCRATCH=1 openroad -no_init -no_splash -threads $::e
     -log $out_dir/route.log -exit $flow_dir/eco3.tcl >@ stdout 2>@ stderr
 set route_seconds [expr {[clock seconds] - $route_start}]
 set channel [open $out_dir/route_result.txt]
-lassign [read $channel] violations route_memory
+lassign [read $channel] violations route_memory reroutes
 close $channel
 
 set channel [open $out_dir/routed_wires.txt]
@@ -919,7 +1012,7 @@ foreach mode {func shift} {
     }
 }
 puts $summary "spares      [llength $taken_spares] used in groups [join $used_groups {, }]: [join [lmap inst $taken_spares {$inst getName}] {, }]"
-puts $summary "route       [llength $touched] touched nets, $violations router violations, $route_seconds s, [format %.1f $route_memory] GB; every other net's wire unchanged"
+puts $summary "route       [llength $touched] touched nets, $violations router violations, $reroutes reroutes for rule markers, $route_seconds s, [format %.1f $route_memory] GB; every other net's wire unchanged"
 puts $summary [format "cells       %d, %.1f um2, SLVT %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
 puts $summary "checksum    $checksum"
 puts $summary "run time    [expr {[clock seconds] - $start_time}] s, peak memory [peak_memory_gb] GB"
