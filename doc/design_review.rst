@@ -312,3 +312,64 @@ metal-only ECOs were read for faults across the change, and nothing was run for 
      - Combinational spares are LVT, and every group also has an AND4 and an OR4 for wide terms.
      - the cell audit and the SLVT check on the 1.2 database, and the mix item of the spare check
        (runs g1 and r12)
+
+Release 1.3 change review
+-------------------------
+
+Release 1.3 makes two register fixes in metal only on the spares of 1.2. The requirements, the
+change plan, the 1.2 spare stage as made (its stage, sign-off configuration and records), the RTL
+of the coefficient input and the AHB registers, the scan section of the specification and the
+sign-off command's notes on metal-only ECOs were read for faults across the change, and nothing
+was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR1
+     - A touched net rerouted below M6 changes the held layers. Routing a touched net whole deletes
+       its wires, and clock nets route on M4 to M7 and signals on M2 to M7, so a clock leaf, reset
+       branch or scan-enable branch with wiring on M6 loses shapes that M6 to M9 and V5 to V9 must
+       keep.
+     - high
+     - Every tap is chosen among the nets of its signal with no wiring on M6 or V5 and above, and
+       the route allows signals M2 to M5 and clocks M4 to M5. The stage stops if a touched net
+       reaches the held layers before or after the route, and if any other net's wire changes by
+       one word. None of the 17 touched nets needed the fallback of a branch drawn onto kept M4 or
+       M5 wiring, which the stage therefore does not have.
+     - ``signoff`` frozen check of ``lse_eco3`` with layers M6 to M9 and V5 to V9; the touched
+       nets' layers before and after in the stage's ``touched_layers.txt``; ``make
+       test-eco3-wires`` (run h1)
+   * - MR2
+     - A ``--release`` run beside a route session runs out of memory. In r12 the ``--release``
+       run of 1.0.1 started while no route ran, and the 1.2 route session began beside it
+       (46.7 of 47 GB).
+     - medium
+     - No ``--release`` run overlaps any route session: the 1.3 stage follows the 1.2 sign-off
+       run in the release target, and the ``--release`` runs start after the 1.3 route ends.
+     - the release run's record, with each part's and each run's start and end
+   * - MR3
+     - The nearest chain neighbour can be a fabric flip-flop or a chain end. Chains start and end
+       at the south-west scan pins beside the fabric flip-flops, so a spare stitched by distance
+       alone could make a core-to-fabric hop without the lockup flop or drive ``scan_out`` from
+       ``core_clk``.
+     - medium
+     - The spare joins only a link between two flip-flops on its own clock leaf whose neighbours
+       on both sides are ``core_clk`` flip-flops (chain 7, ``frame_error`` to
+       ``u_coef_in.ready``).
+     - chain order, shift simulation and the shift-skew check at +-4.5 ns on the 1.3 database
+       (run h1)
+   * - MR4
+     - The request misstated what 1.2 stores. A BASE_SIZE write without lane 0 stores 17 when
+       the addressed bytes are zero and 48 otherwise, not always 48, so driver notes and the
+       bench's expectations of 1.2 would have carried the error.
+     - medium
+     - The interface gives both cases for releases 1.0 to 1.2, and the directed cases write zero
+       and non-zero bytes to lanes 1 to 3.
+     - the BASE_SIZE directed cases of the 1.3 bench, and release 1.2's bench on the 1.3 RTL with
+       its differing checks named (run h1)

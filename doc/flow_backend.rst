@@ -377,11 +377,126 @@ with the spare cells marked. ``make eco2-signoff`` runs the sign-off (``signoff/
 the own checks with the spare check, and the views, and compares the views' LEF, pin table and
 mode SDCs with 1.1's.
 
+Release 1.3: metal-only fixes
+-----------------------------
+
+Release 1.3 makes two register fixes (Ruddy-LSE interface, Input framing and Registers) in metal
+only, on 1.2's final database after fill. Every cell, fill and taps included, keeps its master,
+place and orientation, so 1.2's base-layer masks serve again, and M6 to M9 with V5 to V9 keep every
+shape. ``flow/eco3.tcl`` is one stage from ``build/lse_eco2/final/lse.odb`` to
+``build/lse_eco3/final``. It adds, removes, moves, resizes and swaps no cell, and no fill, swap or
+repair stage follows, since each would change a base layer. The stage takes these steps:
+
+- The start is extracted in a session of its own and timed in both modes, and every net's wire is
+  kept word for word.
+- Objects are found by query from named anchors, and the stage stops if a cell on the way is not
+  the kind that it expects. The framing flop ``frame_error`` is driven by an OAI21 whose inputs
+  are the last-beat decode, the inverted TLAST-and-accept and the inverted "beat 1,023 accepted
+  without TLAST". The OR2 that drives the second gives the inverted beat accept. BASE_SIZE's
+  clock gate ``u_ahb_regs.u_base_gate.u_icg`` is enabled by the inverse of an OA21 whose A1 must
+  carry the inverted write phase.
+- Each fix takes the nearest spare group, by the distance from its anchor to the group's centre,
+  that still holds the kinds it needs unused: group 17 for the framing fix (a flip-flop, an
+  inverter, a NAND2, an AOI21 and an OR2) and group 9 for the BASE_SIZE fix (an OR2).
+- A tap is a net of the signal's buffer tree, found through buffers from the tree's root. Of the
+  tree's nets with no wiring on M6 or V5 and above, the one with a pin nearest the group is taken.
+  The core reset, scan enable, inverted write phase and inverted ``phase_lanes[0]`` are taps. The
+  spare flip-flop's clock is the framing flop's own ungated ``core_clk`` leaf, and the stage stops
+  if that net reaches the held layers.
+- The scan hop is found in the chain file: a link between two flip-flops on that clock leaf whose
+  neighbours on both sides are ``core_clk`` flip-flops too, so that it is inside a core segment,
+  away from the chain ends and the lockup flop. The nearest such link is taken, and its second
+  flop's scan input is checked to be the first one's QN in the database. The spare takes the first
+  flop's QN and drives the second flop's scan input.
+- The used spares and their tie nets lose dont_touch for the edit and get it back after it. The
+  used spares leave their tie nets, and the mapping connects their pins. Three existing pins move
+  to new nets: A2 of the framing OAI21, the scan input of the hop's second flop and A1 of the
+  BASE_SIZE OA21.
+- The touched nets are the new nets and every net whose pins changed. The stage stops if one has
+  wiring on the held layers, then deletes their wires and guides.
+- The route runs in a session of its own on the DEF of the edited database, because the router
+  stops at its end (DRT-0300) on a database that keeps an earlier route's access points. There,
+  every other net becomes a special net whose wires are fixed shapes, and the touched nets are
+  routed with signals on M2 to M5 and clocks on M4 to M5 (``ECO3_SIGNAL_LAYERS``,
+  ``ECO3_CLOCK_LAYERS``). The session writes only the touched nets' wires, as lists of codes that
+  name layers, vias and pins, and the stage writes them into its own database.
+- The stage stops if any other net's wire differs from the start by one word, or a touched net
+  reached the held layers. It writes the chain file with the spare flip-flop after the hop's first
+  flop, the database, DEF, netlist, the mapping table, the taps with their nearest candidates, the
+  touched nets with their layers before and after, the two pictures and the extraction.
+
+The held-net method follows the sign-off notes on metal-only ECOs, with two changes that this
+database needs: the scratch session reads the DEF, and the wires come back as codes rather than
+as a spliced DEF, so that the 1.2 database keeps every other word. The copy of codes was tried on
+every one of the 54,730 wired nets of 1.2 (each wire written back from its codes gave the same
+words), and ``make test-eco3-wires`` checks the copy, the held-wire comparison and the layer
+levels on a hand-drawn wire.
+
+The mapping (``build/lse_eco3/final/mapping.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Pin
+     - Net
+     - Function
+   * - ``spare_g17_sdff_1``
+     - CLK, D, SE, SI, QN
+     - ``net6571``, ``eco3_tlast_missing_next``, ``net6228``, ``_13098_``, ``eco3_tlast_missing_n``
+     - ungated ``core_clk`` leaf of ``frame_error``, next state, scan-enable branch, scan input from
+       ``frame_error``, ``tlast_missing`` inverted
+   * - ``spare_g17_inv_1``
+     - A, Y
+     - ``eco3_tlast_missing_n``, ``eco3_tlast_missing``
+     - ``tlast_missing``
+   * - ``spare_g17_nand2_1``
+     - A, B, Y
+     - ``_41719_``, ``eco3_tlast_missing``, ``eco3_tlast_missing_hold_n``
+     - inverted beat accept in, flag held while no beat is accepted (inverted) out
+   * - ``spare_g17_aoi21_1``
+     - A1, A2, B, Y
+     - ``_41721_``, ``eco3_tlast_missing_hold_n``, ``net5856``, ``eco3_tlast_missing_next``
+     - inverted "beat 1,023 accepted without TLAST", hold term, core-reset branch, next state
+   * - ``spare_g17_or2_1``
+     - A, B, Y
+     - ``_41720_``, ``eco3_tlast_missing``, ``eco3_tlast_counted_n``
+     - inverted TLAST-and-accept, flag, the TLAST that counts as a framing error (inverted)
+   * - ``spare_g09_or2_1``
+     - A, B, Y
+     - ``net5876``, ``net5091``, ``eco3_base_write_n``
+     - inverted write phase, inverted ``phase_lanes[0]``, BASE_SIZE write with lane 0 (inverted)
+   * - ``_74125_`` (OAI21), ``u_coef_in.ready``, ``_74284_`` (OA21)
+     - A2, SI, A1
+     - ``eco3_tlast_counted_n``, ``eco3_tlast_missing_n``, ``eco3_base_write_n``
+     - moved from ``_41720_``, ``_13098_`` and ``net5876``
+
+The AOI21 gives ``~rst & ((last & ~tlast & accept) | (~accept & tlast_missing))``, the flag's next
+state, and the OR2 on the framing OAI21 turns its output into
+``accept & (tlast ^ last) & ~(tlast_missing & tlast)``. The estimate was one flip-flop and 4 to 8
+gates from one or two west groups and one or two gates from the south-west group: the fix takes
+five gates and the flip-flop from group 17 near the coefficient logic, and one gate from group 9,
+the group nearest the BASE_SIZE enable, which lies 36 um east of the AHB flops in the south-west.
+
+The touched nets are 17: the six new ``eco3_`` nets, the three nets that lose a pin to a new net
+(``_13098_``, ``_41720_``, ``net5876``), the six taps and terms that gain one (``_41719_``,
+``_41721_``, ``net5856``, ``net6228``, ``net6571``, ``net5091``) and the two tie nets
+``spare_g09_tie`` and ``spare_g17_tie``. So the goal ``nets_rerouted`` of
+``signoff/lse_eco3.toml`` is at most 17, and ``cells_added``, ``cells_removed``, ``cells_moved``
+and ``cells_resized`` are at most 0. The estimate was 15 to 30 touched nets.
+
+``make eco3-final`` builds the stage, the GDS, the audit, the layout picture, the fix picture
+``build/lse_eco3/final/fix.png`` (used spares drawn larger, touched nets' wires drawn wider) and
+the timing reports. ``make eco3-signoff`` runs the sign-off (``signoff/lse_eco3.toml``), the own
+checks with the spare check, the views and their comparison with 1.2's, and the layer report
+``build/lse_eco3/final/layers.txt`` (``scripts/gds_layers.py``), which compares the 1.2 and 1.3
+GDS layer by layer and fails if a base layer differs.
+
 Fill and stream
 ---------------
 
 The final stage reads the database of ``FINAL_FROM`` (the swap stage's, or the spare stage's for
-1.2) and fills every row with FILLERxp5 and FILLER cells of all three threshold
+1.2; 1.3 is not filled again) and fills every row with FILLERxp5 and FILLER cells of all three threshold
 voltages. The filler placer needs a filler of each implant type that occurs in a row, so a
 single flavour is not enough. It then runs ``global_connect`` and writes ``lse.odb``,
 ``lse.def`` and the netlist ``lse.v``.

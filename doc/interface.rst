@@ -10,10 +10,13 @@ over AHB-Lite on the fabric clock.
 Everything on this page can be seen at the ports. The unit structure and the derivation of the
 sizes are in the specification.
 
-This page describes release 1.1. It adds the register CTRL, whose bit DROP_EMPTY leaves out the
-refinement packets that would carry no coding plane. With DROP_EMPTY at 0, its reset value, the
-block behaves exactly as releases 1.0 and 1.0.1, beat for beat, except that 0x02C now answers
-OKAY.
+This page describes release 1.3. Release 1.1 added the register CTRL, whose bit DROP_EMPTY leaves
+out the refinement packets that would carry no coding plane. With DROP_EMPTY at 0, its reset value,
+the block behaves exactly as releases 1.0 and 1.0.1, beat for beat, except that 0x02C answers OKAY.
+Release 1.2 has 1.1's behaviour. Release 1.3 changes two things, both noted where they apply: a
+TLAST one beat late counts once in FRAME_ERRORS (Input framing), and a write to BASE_SIZE that does
+not address byte lane 0 changes nothing (Registers). The block ID is the same in every release, so
+a driver tells 1.3 from 1.2 by the chip's revision register.
 
 Ports
 -----
@@ -298,8 +301,31 @@ expected on beat 1,023 and nowhere else.
   next beat accepted is beat 0 of the next slice.
 * Beat 1,023 without ``s_coef_tlast`` is a framing error, and the slice ends there all the same.
 
-Each such beat adds one to FRAME_ERRORS. A late TLAST is therefore counted twice: once as the
-missing one on beat 1,023, and once as an early one in the next slice.
+Each such beat adds one to FRAME_ERRORS, with one exception from release 1.3. If the slice ended
+without TLAST on beat 1,023 and the next beat accepted, beat 0 of the next slice, carries TLAST, that
+TLAST is the late end of the slice before and adds nothing. The beat is still beat 0, and beats 1 to
+1,023 are zero-filled as after any early TLAST. The missing TLAST is remembered across any stall
+before beat 0, and a core reset forgets it. TLAST on a later beat of that slice, or on beat 0 after a
+slice that ended with TLAST, counts as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TLAST of a slice
+     - FRAME_ERRORS, releases 1.0 to 1.2
+     - FRAME_ERRORS from release 1.3
+   * - On beat 1,023
+     - \+0
+     - \+0
+   * - One beat late (beat 0 of the next slice)
+     - \+2
+     - \+1
+   * - Two or more beats late
+     - \+2
+     - \+2
+   * - Missing, next slice ends correctly
+     - \+1
+     - \+1
 
 Registers
 ---------
@@ -364,9 +390,24 @@ and answer OKAY. A read in the cycle after a write to the same register returns 
        Bits 31:1 read 0
 
 A write to BASE_SIZE forms a 32-bit value from the addressed byte lanes, with the other lanes zero,
-and stores it clamped to 17 to 48. Writing 5 stores 17, writing 200 stores 48, and a byte write of
-1 at address 0x005 (the value 256) stores 48. The clamped value reads back. A write to LAYER_EN or
-CTRL that does not address byte lane 0 changes nothing.
+and stores it clamped to 17 to 48. Writing 5 stores 17, writing 200 stores 48, and a halfword write
+of 0x0100 at address 0x004 (the value 256) stores 48. The clamped value reads back. A write to
+LAYER_EN or CTRL that does not address byte lane 0 changes nothing, and from release 1.3 neither
+does such a write to BASE_SIZE. Every write to one of the three still sends the configuration to
+the core again, which STATUS.CONFIG_PENDING shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BASE_SIZE write without lane 0 (bytes at 0x005 to 0x007, halfword at 0x006)
+     - Releases 1.0 to 1.2
+     - From release 1.3
+   * - Addressed bytes all zero
+     - stores 17
+     - unchanged
+   * - Some addressed byte non-zero
+     - stores 48
+     - unchanged
 
 CTRL is new in release 1.1. Releases 1.0 and 1.0.1 answer ERROR at 0x02C, so no driver written for
 them writes CTRL, and such a driver keeps the released behaviour. LAYER_EN is unchanged, and its

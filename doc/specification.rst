@@ -13,11 +13,14 @@ at 1.0 GHz and an AHB-Lite register slave on ``fabric_clk`` at 250 MHz.
 What is seen at the ports (packets, cut rule, rate words, registers, configuration and resets) is
 defined in Interface and is not repeated here.
 
-This is release 1.1. Release 1.0.1 changed only the flow, and release 1.1 adds one configuration
+This is release 1.3. Release 1.0.1 changed only the flow, and release 1.1 adds one configuration
 bit, CTRL.DROP_EMPTY, which leaves out refinement packets that would carry no coding plane. The bit
 follows LAYER_EN through every configuration copy, and the cutter gains one gate on
 ``descriptor_send[3:1]``. With the bit at 0 the block is release 1.0 beat for beat, apart from the
-new register itself.
+new register itself. Release 1.2 adds spare cells and keeps 1.1's function. Release 1.3 changes two
+register behaviours in metal only, on 1.2's spares: a TLAST one beat late counts as one framing
+error, and a BASE_SIZE write without byte lane 0 leaves the register as it is (Spare cells, Release
+1.3).
 
 Data format
 -----------
@@ -259,7 +262,11 @@ on beat 63, to keep every carry chain short. Framing follows Interface, Input fr
 * A beat with ``s_coef_tlast`` whose index is below 1,023 starts a zero fill of the rest of the
   slice. The fill enters one zero beat per cycle while ``s_coef_tready`` is low, and it waits in
   front of a precinct whose rows are still owned by the read side.
-* ``frame_error`` pulses for every accepted beat whose TLAST does not match index 1,023.
+* ``frame_error`` pulses for every accepted beat whose TLAST does not match index 1,023, except a
+  TLAST while ``tlast_missing`` is set (from release 1.3). That flop is set when beat 1,023 is
+  accepted without TLAST and cleared at the next accepted beat, which is beat 0 of the next slice.
+  It is on the ungated core clock with the synchronous core reset, so it holds across a stall and a
+  core reset clears it. The fill and the ready prediction do not read it.
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +554,8 @@ index and byte lanes. A write updates its register at the end of the data phase,
 the register through a mux in the data phase. A read right after a write to the same register
 therefore sees the new value. ``ahb_hrdata`` is forced to zero outside ``read_phase``. A write to
 BASE_SIZE, LAYER_EN or CTRL pulses ``config_write`` in its data phase, whatever its byte lanes.
+From release 1.3 the enable of BASE_SIZE's clock gate is ``(base_write & phase_lanes[0]) | rst``,
+as LAYER_EN's is, so that a write without lane 0 keeps the register.
 
 CTRL (index 11) is new in release 1.1, and release 1.0 answered ERROR above index 10. Its one flop
 loads from byte lane 0 only, like LAYER_EN.
@@ -1938,6 +1947,39 @@ cell moves. The spares raise utilization from 51.30% to about 51.6%, inside the 
 Every spare instance and tie net is named ``spare_gNN_KIND_I`` (the tie cell
 ``spare_gNN_tielo``, the net ``spare_gNN_tie``) with its group number NN, and all of them are
 dont_touch.
+
+Release 1.3
+^^^^^^^^^^^
+
+Release 1.3 uses six spares of two groups, wired in metal only (back-end flow notes, Release 1.3:
+metal-only fixes). Every used spare keeps its name. Terms that 1.2 already has as nets are taken
+from them: the inverted beat accept, the inverted TLAST-and-accept, the inverted term for beat
+1,023 accepted without TLAST, the inverted write phase and the inverted ``phase_lanes[0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Implements
+   * - ``spare_g17_sdff_1``
+     - ``u_coef_in.tlast_missing``, its QN the inverted flag; clocked from the framing flop's
+       ungated ``core_clk`` leaf, and stitched into chain 7 between ``frame_error`` and
+       ``u_coef_in.ready``
+   * - ``spare_g17_inv_1``
+     - ``tlast_missing`` from the flop's QN
+   * - ``spare_g17_nand2_1``, ``spare_g17_aoi21_1``
+     - the flag's next state: cleared by the core reset, loaded with "beat 1,023 without TLAST" on an
+       accepted beat, else held
+   * - ``spare_g17_or2_1``
+     - ``~(tlast_missing & s_coef_tlast)`` in the next state of ``frame_error``, on the A2 input
+       of its OAI21
+   * - ``spare_g09_or2_1``
+     - ``phase_lanes[0]`` in the write term of BASE_SIZE's clock-gate enable, on the A1 input of its
+       OA21
+
+Chain 7 grows from 818 to 819 flops, and its polarity from ``scan_in[7]`` to ``scan_out[7]``
+flips, since every SDFHx1 in a chain inverts. The other 105 spare flip-flops stay outside the
+chains.
 
 Clock tree and power
 --------------------

@@ -473,6 +473,201 @@ Not covered
 * The counts of empty layers leave out slices whose setting is still open. Joined runs stop at
   the first error, so a failure in the release 1.0 test hides the release 1.1 test after it.
 
+Release 1.3: late TLAST and BASE_SIZE lanes
+-------------------------------------------
+
+Release 1.3 changes two behaviours of release 1.2, whose function is that of release 1.1 (Ruddy-LSE
+interface, Input framing and Registers). A TLAST one beat late now counts once in FRAME_ERRORS,
+and a BASE_SIZE write that does not address byte lane 0 stores nothing. The model and bench of
+release 1.3 are patches on top of the release 1.1 copies, applied after them by ``make
+eco3-source``, and ``design_eco3.json`` names the patched copies.
+
+Model and scoreboard
+~~~~~~~~~~~~~~~~~~~~
+
+* The model keeps the framing flag that beat 1,023 without TLAST sets. The next accepted beat
+  clears it, however long the input stalls before that beat, and the bench clears it at a core
+  reset. A TLAST on beat 0 while the flag is set ends the slice and starts the zero fill as
+  before, but adds nothing to FRAME_ERRORS. A TLAST on any later beat, or on beat 0 with the flag
+  clear, counts as an early TLAST.
+* A BASE_SIZE write without lane 0 keeps the stored value. With lane 0 the addressed lanes form the
+  value, which is clamped as before, so a halfword write of 0x0100 at 0x004 stores 48.
+* Every write to BASE_SIZE, LAYER_EN or CTRL sends the configuration to the core, whatever lanes
+  it addresses. The register model therefore expects STATUS.CONFIG_PENDING after each of them,
+  including one held back by a core reset.
+* The model self-test adds the hand-worked framing cases (beat 1,023 with and without TLAST, beat 0
+  and beat 1 with TLAST, with and without the flag) and six BASE_SIZE writes, among them the
+  halfword 0x0100 at 0x004 and writes of zero and non-zero data without lane 0.
+
+Two release 1.1 tests change with the register. ``base_size`` and ``ahb`` now expect the stored
+value to stay after a byte write at 0x005 or 0x007 and after a halfword write at 0x006, and
+``ahb`` adds the halfword write of 0x0100 at 0x004. ``random`` draws its BASE_SIZE writes at every
+size and byte offset, so some of them leave out lane 0.
+
+Runs
+~~~~
+
+Both new tests are joined to existing runs, so the bench keeps its twelve runs:
+``+test=base_size+drop_all_empty+base_lanes`` and ``+test=framing+late_tlast+drop_config_edges``.
+``framing`` checks its counts from power-up, so ``late_tlast`` follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it drives
+     - What it checks
+   * - ``late_tlast``
+     - TLAST one beat late, two beats late, one beat late followed by a second TLAST on beat 0,
+       two slices in a row without TLAST and then TLAST on beat 0, and TLAST on beat 0 after a
+       slice that ended with TLAST. Then one beat late with the source idle for 1,500 cycles
+       between beat 1,023 and beat 0, one beat late with every layer held so that
+       ``s_coef_tready`` is low at beat 0 for 1,000 cycles, and a core reset between a missing
+       TLAST and beat 0. A whole slice follows every case.
+     - FRAME_ERRORS goes up by 1, 2, 2, 2, 1, 1 and 1, then by 1 before and 1 after the core
+       reset, as worked out by hand and as the model counts. SLICES_IN goes up by the slices of each case. Both
+       registers are read after 64 idle fabric cycles. The packets of the following slice show
+       that the input realigned.
+   * - ``base_lanes``
+     - BASE_SIZE at 30, then byte writes at 0x005, 0x006 and 0x007 and halfword writes at 0x006,
+       each with zero and non-zero data, then byte and halfword writes at 0x004 with zero and
+       non-zero data (0x00, 0x2A, 0x0000, 0x0100, 0x0016) and a word write of 0x25. The lanes that
+       a transfer leaves out carry random data. A byte write at 0x009 and a halfword write at
+       0x02E follow.
+     - After every write, STATUS reads CONFIG_PENDING high directly after it and BASE_SIZE reads 30
+       after each write without lane 0 and 17, 42, 17, 48, 22 and 37 after the others. A dense
+       slice then has to be scored under that one value. LAYER_EN and CTRL keep their values and
+       show CONFIG_PENDING.
+   * - ``random``
+     - Ten frames in random order, among them at least one each with an early TLAST, a missing
+       TLAST, a TLAST one beat late and a TLAST 2 to 40 beats late. BASE_SIZE writes at every size
+       and offset.
+     - FRAME_ERRORS, read once the ports are idle, equals the model's count since the last core
+       reset, besides the counter checks of every run.
+
+The twelve runs take 4.0 s of simulation together on the release 1.3 RTL on an idle machine
+(sign-off's figure, 6.8 s under a load of 9), and the longest (``resets+drop_resets``) takes about 1.4 s. ``random`` passes at seeds 1 to 40,
+``late_tlast`` and ``base_lanes`` alone at seeds 1 to 20, and the runs that join them or hold the
+changed ``ahb`` at seeds 1 to 10.
+
+Release 1.1 bench on the release 1.3 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``design_eco3_bench11.json`` pairs the release 1.3 RTL with the release 1.1 model and bench and
+its twelve runs, which are also those of release 1.2. ``make eco3-bench-release11`` runs them with
+``signoff run signoff/lse_eco3.toml -D design=design_eco3_bench11.json --only lock,design,bench``.
+It passes only when lock and design pass, the ``base_size`` and ``ahb`` runs fail, and every
+failing run stops at a BASE_SIZE read where release 1.1 expects 17 or 48, or at a FRAME_ERRORS read
+below the release 1.1 count. It was seen to fail on the report of the release 1.3 bench, where
+those two runs pass, and on copies of the report with a packet mismatch in ``core_reset``, a
+release 1.1 expectation other than 17 or 48, and FRAME_ERRORS above the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - First failing check
+   * - ``base_size+drop_all_empty``
+     - fail
+     - AHB read of 0x004 returned 00000011, expected 00000030
+   * - ``ahb+ctrl_lanes+ctrl_error``
+     - fail
+     - AHB read of 0x004 returned 00000028, expected 00000030
+   * - the other ten
+     - pass
+     -
+
+Both failures are BASE_SIZE writes without lane 0, where release 1.1 forms the value with lane 0 at
+zero and stores 17 for zero data and 48 otherwise. Repeated with
+``+verilator+error+limit+10000``, ``ahb`` reports six errors at three reads: a byte of 1 at 0x005
+and a byte of 0 at 0x007 after 40 (release 1.1 expects 48 and 17), and a halfword of 0 at 0x006
+after 26 (expects 17). ``base_size`` reports two reads, a byte of 1 at 0x005 and a halfword of 1 at
+0x006, each after 17 where release 1.1 expects 48. The slice after the second is then cut with
+BASE_SIZE 17 while the release 1.1 model predicts 48, which gives 40 packet mismatches and 16
+precincts with their planes not delivered. There are no other errors.
+
+No release 1.1 check of FRAME_ERRORS fails, because its runs have no TLAST one beat late.
+``framing`` sends one six beats late, and ``random`` would need a missing TLAST followed by a
+one-beat frame. Release 1.1's ``random`` passes on the release 1.3 RTL at seeds 1 to 40.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lse_eco3.toml --only lock,design,bench,coverage,mutants`` on the release
+1.3 RTL gives these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - Lines
+     - 820 of 820 (100%)
+     - 90%
+   * - Branches
+     - 390 of 390 (100%)
+     - 90%
+   * - Mutants over all modules
+     - 28 of 30 (93.3%)
+     - 85%
+   * - Mutants in control logic
+     - 16 of 20 (80%)
+     - 70%
+
+The six survivors are those of release 1.1 under the same numbers: RATE_WORDS bit 31 (13),
+``ce_in`` of plane memory 12 (19), the hold path of ``send`` in the cutter (91), bit 2 of
+``count_index`` in the base packer (103), the core reset of ``stage1_valid`` in the layer 2 packer
+(106) and the hold path of ``config_needed`` (108). The draw has no mutant in the framing flag or
+the BASE_SIZE enable. ``frame_error`` inverted (27), whose next state holds the new term, is
+caught in ``ahb+ctrl_lanes+ctrl_error``.
+
+Ten more mutants were made by hand in the new logic. ``tests/cases/eco3_hand_mutants.sh
+SCRATCH_DIR`` writes each into a copy of the release 1.3 RTL, builds the release 1.3 bench on it
+and runs ``late_tlast``, ``base_lanes`` and ``random``. The script exits non-zero when the
+unchanged RTL fails a test, when a text to change is not found exactly once, or when a mutant
+passes all three. With ``late_tlast`` made empty in a copy of the bench, the flag without its reset
+survives and the script fails. All ten fail at least one test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Failing tests
+   * - flag never set
+     - ``late_tlast``, ``random``
+   * - flag not cleared by the core reset
+     - ``late_tlast`` (beat 0 after the core reset)
+   * - flag cleared only by a TLAST
+     - ``late_tlast`` (two beats late), ``random``
+   * - flag set on every beat without TLAST
+     - ``late_tlast``, ``base_lanes``, ``random``
+   * - flag loaded in every cycle, not only at an accepted beat
+     - ``late_tlast`` (source idle before beat 0)
+   * - the new term of ``frame_error`` dropped
+     - ``late_tlast``, ``random``
+   * - the term taken from beat 0 instead of the flag
+     - ``late_tlast`` (a second TLAST on beat 0)
+   * - lane 0 dropped from the BASE_SIZE enable
+     - ``base_lanes``, ``random``
+   * - lane 1 in place of lane 0 in the enable
+     - ``base_lanes``
+   * - the configuration not sent after a write without lane 0
+     - ``base_lanes`` (CONFIG_PENDING)
+
+In the RTL, ``& s_coef_tlast`` in the new term of ``frame_error`` changes nothing. The flag is
+set only at the beat 1,023 that the counter leaves, and the zero fill cannot start there, so the
+flag is never set outside beat 0, where a mismatch means exactly that TLAST is high.
+
+Not covered
+~~~~~~~~~~~
+
+* The input stall at beat 0 with every layer held depends on where the writer stops. The test
+  fails, and does not skip, when the input stops elsewhere.
+* A late TLAST across a fabric reset is not tried. The flag is in the core domain.
+* A core reset in the same cycle as the beat 0 that follows a missing TLAST is not tried.
+
 Reset X-check
 -------------
 
@@ -592,8 +787,26 @@ check fails (insertion 460.2 ps, skew 96.3 ps).
    * - ``scripts/integration_tables.py``
      - every run figure of the integration notes is read from the build folder, or the tables
        are not written
-     - an empty folder, and an abstract check with its FF input table removed
-       (``make test-integration-tables``, part of ``make test``)
+     - an empty folder, a folder that is no release's, a 1.2 folder without 1.1's beside it, and
+       an abstract check with its FF input table removed (``make test-integration-tables``, part
+       of ``make test``)
+   * - ``scripts/check_spares.tcl``
+     - the spare groups' count and mix, ties and open outputs of the unused spares, used spares
+       listed with their nets and counted apart, dont_touch, and every logic cell within 25 um of
+       a group's unused cells
+     - a group removed, a used spare with an open output or a floating input, an unused spare
+       with a floating input (``make test-check-spares``, part of ``make test``)
+   * - ``scripts/gds_layers.py``
+     - which GDS layers differ between two releases, base or wiring, and no base layer under
+       ``--expect-wiring-only``
+     - one cell moved by one site, a relabelled well pin, an unnamed layer, missing, truncated
+       and non-GDS files (``make test-layer-report``, part of ``make test``); on 1.2's GDS with
+       one cell moved it names the 14 base layers that the cell draws
+   * - ``flow/eco3.tcl`` (held wires)
+     - every net that the fix does not touch keeps its wire word for word, and no touched net
+       reaches M6 or V5
+     - a wire with one point moved, and a via from M5 to M6 (``make test-eco3-wires``, part of
+       ``make test``)
 
 Not covered
 -----------
