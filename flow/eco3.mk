@@ -126,12 +126,12 @@ eco3-views-compare:
 	done
 
 # STAGE SELF-TEST
-# The wire copy, the held-wire comparison and the layer levels of the
-# stage, on a hand-drawn wire: a copy must keep every word, a wire with
-# one point moved must be found, and a via from M5 must count as a held
-# layer.
+# The wire copy, the held-wire comparison, the layer levels and the
+# holding of the stage, on hand-drawn wires: a copy must keep every word,
+# a wire with one point moved must be found, a via from M5 must count as a
+# held layer, and a held net's special boxes must be its wire's shapes.
 ECO3_WIRES_DIR := $(BUILD)/tests/eco3_wires
-ECO3_WIRES_EXPECTED := copy: same codes|held: 0 changed|moved: link changed|skipped: 0 changed|layers: M2, top level 2.0|high: M5 M6 V5, top level 6.0
+ECO3_WIRES_EXPECTED := copy: same codes|held: 0 changed|moved: link changed|skipped: 0 changed|layers: M2, top level 2.0|high: M5 M6 V5, top level 6.0|hold: 2 nets, same shapes|release: 0 special
 
 .PHONY: test-eco3-wires
 
@@ -139,10 +139,10 @@ test-eco3-wires:
 	@mkdir -p $(ECO3_WIRES_DIR)
 	ECO3_WIRES_DIR=$(ECO3_WIRES_DIR) $(OPENROAD) -no_init -no_splash -exit tests/cases/eco3_wires.tcl \
 		> $(ECO3_WIRES_DIR)/eco3_wires.log 2>&1 || { tail -n 5 $(ECO3_WIRES_DIR)/eco3_wires.log; exit 1; }
-	@grep -E '^(copy|held|moved|skipped|layers|high):' $(ECO3_WIRES_DIR)/eco3_wires.log | paste -sd '|' > $(ECO3_WIRES_DIR)/lines.txt
+	@grep -E '^(copy|held|moved|skipped|layers|high|hold|release):' $(ECO3_WIRES_DIR)/eco3_wires.log | paste -sd '|' > $(ECO3_WIRES_DIR)/lines.txt
 	@if [ "$$(cat $(ECO3_WIRES_DIR)/lines.txt)" != '$(ECO3_WIRES_EXPECTED)' ]; then \
 		cat $(ECO3_WIRES_DIR)/eco3_wires.log; echo "test-eco3-wires: got '$$(cat $(ECO3_WIRES_DIR)/lines.txt)'"; exit 1; fi
-	@echo "test-eco3-wires: 6 cases as expected"
+	@echo "test-eco3-wires: 8 cases as expected"
 
 # CHANGED PATHS
 # The paths that the fix changes, at SS, TT and FF on each release's

@@ -204,6 +204,94 @@ proc codes_to_wire {net codes} {
     $encoder end
 }
 
+# A wire's shapes as {via VIA X Y} or {rect LAYER X1 Y1 X2 Y2}. They are
+# read at once, since the iterator reuses one shape object.
+proc wire_shapes {net} {
+    set shapes {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                lappend shapes [list via $via {*}[$shape getViaXY] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            } else {
+                lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Held nets get their shapes as special wires and lose them again for
+# the rule check, which must see them as the final database has them.
+proc hold_nets {block touched} {
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getName] in $touched} {
+            continue
+        }
+        $net clearGuides
+        set special ""
+        if {[$net getWire] ne "NULL"} {
+            set special [odb::dbSWire_create $net ROUTED]
+            foreach shape [wire_shapes $net] {
+                if {[lindex $shape 0] eq "via"} {
+                    odb::dbSBox_create $special {*}[lrange $shape 1 3] NONE
+                } else {
+                    odb::dbSBox_create $special {*}[lrange $shape 1 end] NONE
+                }
+            }
+        }
+        $net setSpecial
+        lappend held [list $net $special]
+    }
+    return $held
+}
+
+proc release_nets {held} {
+    foreach entry $held {
+        lassign $entry net special
+        if {$special ne ""} {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+    }
+}
+
+# The router's own rule check over each touched net's wiring, 1 um
+# around it. Only markers that name a touched net count.
+proc touched_markers {block touched report} {
+    set dbu [$block getDbUnitsPerMicron]
+    set markers {}
+    foreach name $touched {
+        set net [$block findNet $name]
+        set boxes [lmap shape [wire_shapes $net] {lrange $shape end-3 end}]
+        set x1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $dbu}]
+        set y1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $dbu}]
+        set x2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $dbu}]
+        set y2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $dbu}]
+        file delete $report
+        drt::check_drc_cmd $report $x1 $y1 $x2 $y2 ""
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        foreach {match kind sources a1 b1 a2 b2 layer} [regexp -all -inline \
+                {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+            set nets [lmap source $sources {regsub {^net:} $source {}}]
+            set involved [lmap net $nets {expr {$net in $touched ? $net : [continue]}}]
+            if {[llength $involved] > 0} {
+                lappend markers [list $kind $layer [expr {round($a1 * $dbu)}] [expr {round($b1 * $dbu)}] \
+                    [expr {round($a2 * $dbu)}] [expr {round($b2 * $dbu)}] $nets $involved]
+            }
+        }
+    }
+    return [lsort -unique $markers]
+}
+
 # SCRATCH ROUTE SESSION
 # Run from the DEF of the edited database, since the router stops at its end
 # (DRT-0300) on a database that keeps the access points of an earlier route.
@@ -220,89 +308,6 @@ if {[info exists ::env(ECO3_SCRATCH)]} {
     set channel [open $out_dir/touched.txt]
     set touched [read $channel]
     close $channel
-
-    proc wire_shapes {net} {
-        set shapes {}
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        set iterator [odb::dbWirePathItr]
-        $iterator begin [$net getWire]
-        while {[$iterator getNextPath $path]} {
-            while {[$iterator getNextShape $path_shape]} {
-                lappend shapes [$path_shape cget -shape]
-            }
-        }
-        return $shapes
-    }
-
-    # Held nets get their shapes as special wires and lose them again for
-    # the rule check, which must see them as the final database has them.
-    proc hold_nets {block touched} {
-        set held {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getName] in $touched} {
-                continue
-            }
-            $net clearGuides
-            set special ""
-            if {[$net getWire] ne "NULL"} {
-                set special [odb::dbSWire_create $net ROUTED]
-                foreach shape [wire_shapes $net] {
-                    if {[$shape isVia]} {
-                        lassign [$shape getViaXY] x y
-                        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                        odb::dbSBox_create $special $via $x $y NONE
-                    } else {
-                        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                            [$shape xMax] [$shape yMax] NONE
-                    }
-                }
-            }
-            $net setSpecial
-            lappend held [list $net $special]
-        }
-        return $held
-    }
-
-    proc release_nets {held} {
-        foreach entry $held {
-            lassign $entry net special
-            if {$special ne ""} {
-                odb::dbSWire_destroy $special
-            }
-            $net clearSpecial
-        }
-    }
-
-    # The router's own rule check over each touched net's wiring, 1 um
-    # around it. Only markers that name a touched net count.
-    proc touched_markers {block touched report} {
-        set dbu [$block getDbUnitsPerMicron]
-        set markers {}
-        foreach name $touched {
-            set net [$block findNet $name]
-            set boxes [lmap shape [wire_shapes $net] {list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]}]
-            set x1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $dbu}]
-            set y1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $dbu}]
-            set x2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $dbu}]
-            set y2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $dbu}]
-            file delete $report
-            drt::check_drc_cmd $report $x1 $y1 $x2 $y2 ""
-            set channel [open $report]
-            set text [read $channel]
-            close $channel
-            foreach {match kind sources a1 b1 a2 b2 layer} [regexp -all -inline \
-                    {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
-                set nets [lmap source $sources {regsub {^net:} $source {}}]
-                set involved [lmap net $nets {expr {$net in $touched ? $net : [continue]}}]
-                if {[llength $involved] > 0} {
-                    lappend markers [list $kind $layer [expr {round($a1 * $dbu)}] [expr {round($b1 * $dbu)}] \
-                        [expr {round($a2 * $dbu)}] [expr {round($b2 * $dbu)}] $nets $involved]
-                }
-            }
-        }
-        return [lsort -unique $markers]
-    }
 
     # The router does not hold its corner spacing against special wiring, so
     # the touched nets are checked once the held nets are plain again. A

@@ -1,4 +1,4 @@
-# Wire copy and held-wire checks of flow/eco3.tcl on a two-cell block.
+# Wire copy, held-wire and holding checks of flow/eco3.tcl on a two-cell block.
 # Prints one line a case; the make target compares them.
 
 # PROCEDURES UNDER TEST
@@ -6,7 +6,8 @@ set channel [open [file dirname [info script]]/../../flow/eco3.tcl]
 set text [read $channel]
 close $channel
 set command ""
-set wanted {layer_level wire_layers top_level wire_to_codes layer_rule codes_to_wire wire_codes changed_wires}
+set wanted {layer_level wire_layers top_level wire_to_codes layer_rule codes_to_wire wire_codes changed_wires
+    wire_shapes hold_nets release_nets}
 set found {}
 foreach line [split $text \n] {
     append command $line \n
@@ -91,3 +92,35 @@ $encoder addTechVia [lindex [lmap via [$tech getVias] {expr {[[$via getBottomLay
 $encoder addPoint 4000 9000
 $encoder end
 puts "high: [join [wire_layers $high] { }], top level [top_level $high]"
+
+# Held nets carry their wires' shapes as special boxes, one for one, and
+# are plain again once released.
+proc box_set {boxes} {
+    return [lsort [lmap box $boxes {join $box ,}]]
+}
+proc drawn_boxes {net} {
+    set boxes {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $boxes
+}
+set wired [concat [drawn_boxes $net] [drawn_boxes $high]]
+set held [hold_nets $block {}]
+set special {}
+foreach entry $held {
+    lassign $entry held_net swire
+    foreach box [$swire getWires] {
+        lappend special [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+puts "hold: [llength $held] nets, [expr {[box_set $wired] eq [box_set $special] ? "same shapes" : "shapes differ"}]"
+release_nets $held
+puts "release: [llength [lmap held_net [$block getNets] {expr {[$held_net isSpecial] ? 1 : [continue]}}]] special"
