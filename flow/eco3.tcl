@@ -309,52 +309,13 @@ if {[info exists ::env(ECO3_SCRATCH)]} {
     set touched [read $channel]
     close $channel
 
-    # The router does not hold its corner spacing against special wiring, so
-    # the touched nets are checked once the held nets are plain again. A
-    # touched net with a marker is routed again with the marker's area
-    # blocked on its layer, at most three times.
     set held [hold_nets $block $touched]
     puts "eco3: [llength $held] nets held as special wiring, [llength $touched] nets to route"
     set_routing_layers -signal $::env(ECO3_SIGNAL_LAYERS) -clock $::env(ECO3_CLOCK_LAYERS)
     global_route -verbose -congestion_report_file $out_dir/congestion.rpt
     detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 1 \
         -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-    set margin [expr {[$block getDbUnitsPerMicron] / 20}]
-    set rounds 0
-    set channel [open $out_dir/markers.txt w]
-    while {1} {
-        release_nets $held
-        set markers [touched_markers $block $touched $out_dir/check.rpt]
-        foreach marker $markers {
-            puts $channel "round $rounds: [join $marker { }]"
-        }
-        if {[llength $markers] == 0} {
-            break
-        }
-        if {[incr rounds] > 3} {
-            error "eco3: [llength $markers] rule markers on touched nets after three reroutes"
-        }
-        set held [hold_nets $block $touched]
-        set blockages {}
-        foreach marker $markers {
-            lassign $marker kind layer x1 y1 x2 y2 nets involved
-            lappend blockages [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
-                [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-            foreach name $involved {
-                set net [$block findNet $name]
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
-        global_route -verbose -congestion_report_file $out_dir/congestion.rpt
-        detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 1 \
-            -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-        foreach blockage $blockages {
-            odb::dbObstruction_destroy $blockage
-        }
-    }
-    close $channel
+    release_nets $held
 
     # Decoder opcodes: 0 path, 1 junction, 2 short, 4 point, 5 point with
     # extension, 6 via, 7 tech via, 8 rect, 9 and 10 pin, 11 rule, 12 end.
@@ -370,7 +331,27 @@ if {[info exists ::env(ECO3_SCRATCH)]} {
     }
     close $channel
     set channel [open $out_dir/route_result.txt w]
-    puts $channel "[detailed_route_num_drvs] [peak_memory_gb] $rounds"
+    puts $channel "[detailed_route_num_drvs] [peak_memory_gb]"
+    close $channel
+    exit
+}
+
+# RULE CHECK SESSION
+# The router's own rule check of the touched nets on the database as it
+# will be written. It runs in a fresh session, because in the route session
+# the router still sees the held nets as special wiring, and it does not
+# hold its corner spacing against special wiring.
+if {[info exists ::env(ECO3_CHECK)]} {
+    read_db $out_dir/check.odb
+    set block [ord::get_db_block]
+    set_thread_count $::env(THREADS)
+    set channel [open $out_dir/touched.txt]
+    set touched [read $channel]
+    close $channel
+    set channel [open $out_dir/markers_found.txt w]
+    foreach marker [touched_markers $block $touched $out_dir/check.rpt] {
+        puts $channel $marker
+    }
     close $channel
     exit
 }
@@ -867,23 +848,65 @@ close $channel
 # ROUTE
 # In a session of its own on the DEF (see the scratch session above), and
 # the touched nets' wires are then written into this database code by code.
-write_def $out_dir/unrouted.def
+# A touched net with a rule marker is routed again with the marker's area
+# blocked on its layer, at most three times.
+set margin [expr {$dbu / 20}]
+set marker_boxes {}
+set reroutes 0
 set route_start [clock seconds]
-exec -ignorestderr env ECO3_SCRATCH=1 openroad -no_init -no_splash -threads $::env(THREADS) \
-    -log $out_dir/route.log -exit $flow_dir/eco3.tcl >@ stdout 2>@ stderr
+set marker_log [open $out_dir/markers.txt w]
+while {1} {
+    set blockages {}
+    foreach box $marker_boxes {
+        lassign $box layer x1 y1 x2 y2
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    write_def $out_dir/unrouted.def
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    exec -ignorestderr env ECO3_SCRATCH=1 openroad -no_init -no_splash -threads $::env(THREADS) \
+        -log $out_dir/route_$reroutes.log -exit $flow_dir/eco3.tcl >@ stdout 2>@ stderr
+    set channel [open $out_dir/routed_wires.txt]
+    set routed [read $channel]
+    close $channel
+    foreach entry [split [string trim $routed] \n] {
+        lassign $entry name codes
+        codes_to_wire [$block findNet $name] $codes
+    }
+
+    write_db $out_dir/check.odb
+    exec -ignorestderr env ECO3_CHECK=1 openroad -no_init -no_splash -threads $::env(THREADS) \
+        -log $out_dir/check_$reroutes.log -exit $flow_dir/eco3.tcl >@ stdout 2>@ stderr
+    file delete $out_dir/check.odb
+    set channel [open $out_dir/markers_found.txt]
+    set markers [split [string trim [read $channel]] \n]
+    close $channel
+    foreach marker $markers {
+        puts $marker_log "route $reroutes: [join $marker { }]"
+    }
+    if {[llength $markers] == 0} {
+        break
+    }
+    if {[incr reroutes] > 3} {
+        error "eco3: [llength $markers] rule markers on touched nets after three reroutes, see markers.txt"
+    }
+    foreach marker $markers {
+        lappend marker_boxes [lrange $marker 1 5]
+    }
+}
+close $marker_log
 set route_seconds [expr {[clock seconds] - $route_start}]
 set channel [open $out_dir/route_result.txt]
-lassign [read $channel] violations route_memory reroutes
+lassign [read $channel] violations route_memory
 close $channel
-
-set channel [open $out_dir/routed_wires.txt]
-set routed [read $channel]
-close $channel
-foreach entry [split [string trim $routed] \n] {
-    lassign $entry name codes
-    set net [$block findNet $name]
-    codes_to_wire $net $codes
-}
 checkpoint route
 
 # HELD WIRING
