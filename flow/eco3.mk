@@ -157,7 +157,7 @@ eco3-paths: $(ECO3_FINAL_DIR)/lse.odb
 		IFS=: read -r name stage run <<< "$$release"; \
 		for corner in SS TT FF; do \
 			out=$(ECO3_PATHS_DIR)/lse_$${name}_$$corner.txt; \
-			PATHS_CORNER=$$corner PATHS_ODB=$$stage/lse.odb PATHS_SPEF=$$run/parasitics/$$corner.spef PATHS_OUT=$$out \
+			PATHS_RELEASE=lse_$$name PATHS_CORNER=$$corner PATHS_ODB=$$stage/lse.odb PATHS_SPEF=$$run/parasitics/$$corner.spef PATHS_OUT=$$out \
 				SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) -no_init -no_splash -exit scripts/eco3_paths.tcl \
 				> $$out.log 2>&1 || { tail -n 5 $$out.log; exit 1; }; \
 		done; \

@@ -1,8 +1,8 @@
 source [file dirname [info script]]/../flow/common.tcl
 
 # The paths that release 1.3 changes, timed at one corner on the sign-off
-# extraction. A path whose pins the database lacks (release 1.2 has no
-# spare flip-flop in use) is reported as absent.
+# extraction. On 1.2's database, where the spare flip-flop is tied, a path
+# that does not exist is reported as none; on 1.3's every path must exist.
 set corner $::env(PATHS_CORNER)
 read_db $::env(PATHS_ODB)
 read_timing_views $corner
@@ -45,10 +45,13 @@ foreach mode {func shift} {
         set slacks {}
         foreach kind {max min} {
             set found [find_timing_paths {*}$arguments -path_delay $kind -group_path_count 1]
-            if {[llength $found] == 0} {
+            if {[llength $found] > 0} {
+                lappend slacks [format %.2f [expr {[get_property [lindex $found 0] slack] * 1.0}]]
+            } elseif {$::env(PATHS_RELEASE) eq "lse_eco2"} {
+                lappend slacks none
+            } else {
                 error "eco3_paths: no $kind path for $label"
             }
-            lappend slacks [format %.2f [expr {[get_property [lindex $found 0] slack] * 1.0}]]
         }
         puts $report [format "%-6s %-32s %-4s %10s %10s" $mode $label $corner {*}$slacks]
     }
