@@ -309,3 +309,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 9,170 (1.2, final)
      - ``r12_release_run.rst``
+   * - h1
+     - 6007e8c
+     - development of release 1.3's metal-only fix on the main build (1.2 database with r12's checksums): six spares of groups 17 and 9, 17 touched nets routed on M2 to M5 with every other net held, two reroutes around rule markers; SIGNOFF PASS for ``lse_eco3`` (29 checks), frozen check with 0 changes in base layers, placement, clock tree and M6 to M9 with V5 to V9, no cell added, removed, moved or resized
+     - +12.9 (1.3, sign-off)
+     - 0
+     - +7.99 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,170 (1.3, final)
+     - ``h1_metal_only_fix.rst``

@@ -50,3 +50,20 @@ lse_eco2,setup_slack_ns,0.012925
 lse_eco2,synth_cells,45985
 lse_eco2,timed_endpoints,56122
 lse_eco2,wire_length_um,530148
+lse_eco3,bench_cycles,8798
+lse_eco3,bench_slice_cycles,1024
+lse_eco3,bench_steady_end_ns,7240
+lse_eco3,bench_steady_start_ns,2120
+lse_eco3,cell_area_um2,9169.78
+lse_eco3,core_area_um2,44231.6
+lse_eco3,die_area_um2,45633.1
+lse_eco3,excepted_endpoints,490
+lse_eco3,exceptions,12
+lse_eco3,hold_slack_ns,0.007985
+lse_eco3,max_delays_ns,15
+lse_eco3,period_ns,1
+lse_eco3,power_mw,103.862
+lse_eco3,setup_slack_ns,0.012925
+lse_eco3,synth_cells,46028
+lse_eco3,timed_endpoints,56126
+lse_eco3,wire_length_um,530305

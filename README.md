@@ -9,7 +9,11 @@ sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list. Release 1.1 adds the register
 CTRL, whose bit DROP_EMPTY leaves out refinement packets that would carry no coding plane, as an
 ECO on the signed-off 1.0.1 database. Release 1.2 adds groups of spare cells to the 1.1 database,
-so that a later fix can be made in metal only; it is the database for tape-out.
+so that a later fix can be made in metal only; it is the signed-off database for tape-out.
+Release 1.3 makes two register fixes in metal only on 1.2's spares (a TLAST one beat late counts
+once in FRAME_ERRORS, and a BASE_SIZE write without byte lane 0 changes nothing), reusing every
+base-layer mask of 1.2; it is signed off in development run h1, and its release run r13 has
+begun (Release 1.3 below).
 
 ![Routed block of release 1.2, run r12](runs/eco2_routed_layout.png)
 
@@ -54,23 +58,60 @@ checksums r12 repeated.
 | Release 1.0's bench on the patched RTL | only the check that 0x02C answers ERROR may fail | `ahb` and `random` fail, each at the read of 0x02C; the other 10 runs pass | `make eco1-bench-release10`, r12 |
 | Views for chip integration | abstract check within 5 ps | pass; LEF, pin table and both mode SDCs equal 1.1's byte for byte | `make eco2-views`, r12 |
 
+### Release 1.3 (development run h1)
+
+Release 1.3 (`lse_eco3`) is **SIGNOFF PASS in development run h1**, on the main build folder,
+whose 1.0.1, 1.1 and 1.2 databases carry r12's checksums at every stage. Its release run r13
+(`make -k -j 2 signoff` from a clean checkout of commit 6007e8c) began in this session and is not
+finished; until it is, the figures below are h1's (runs/h1_metal_only_fix.rst), and 1.2 stays the
+signed-off release.
+
+| Target | Limit | Measured (h1) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`make -k eco3-signoff`) |
+| Metal only | no cell added, removed, moved or resized; base layers, placement, clock tree (but for the new sink), M6 to M9 and V5 to V9 kept | frozen check: 0 changes in ports, pins, pin order, outline, placement, base layers, clock tree and each of M6 to M9 and V5 to V9; cells added, removed, moved, resized 0 |
+| Touched nets | the 17 that the flow notes list | 17 nets rerouted (at most 17), every other net's wire word for word as in 1.2 |
+| Spares used | one flip-flop and 4 to 8 gates near the coefficient logic, 1 or 2 gates near the AHB registers | `spare_g17_sdff_1` and 4 gates of group 17, one OR2 of group 9 |
+| Masks to remake | wiring masks only | M1, V1, M2, V2, M3, V3, M4, V4 and M5 differ from 1.2; every base layer, V5 to V9 and M6 to M9 equal (`make eco3-layer-report`, 43 layers) |
+| Setup and hold | +10 ps and +5 ps aim at every corner in both modes | setup func SS +12.93 ps, TT +139.06 ps, FF +201.13 ps; hold FF +7.99 ps in both modes; every slack within 1 ps of 1.2's but two FF port budgets (+2.04 ps and -2.00 ps, reference register moved) |
+| Scan | chains within 2%, shifting in order | 814 to 819 flops (0.61%), chain 7 grown by the spare and inverted; shift simulation, chain order and shift skew at +-4.5 ns pass |
+| Clock | 350 ps insertion, 80 ps skew | 331.6 ps and 66.5 ps with the new sink |
+| Spare check | used spares apart, 25 um rule on the rest | 6 used in 2 groups, 1,074 unused tied with open outputs, worst 24.948 um |
+| Power at TT | (reported) | 103.86 mW (1.2: 103.86 mW) |
+| Bench | 1.3 bench passes; 1.2's bench fails only at the changed behaviours | 12 of 12 runs, 100% lines and branches, 28 of 30 mutants, 10 of 10 hand mutants; 1.2's bench fails only `base_size` and `ahb`, each at a BASE_SIZE read after a write without lane 0 |
+
 ## Releases
 
-| Figure | 1.0.1 (`lse`) | 1.1 (`lse_eco1`) | 1.2 (`lse_eco2`) |
-|---|---|---|---|
-| Commit, release run | 449433d, r10 (rebuilt by r11 and r12) | 5bedaf9, r11 (rebuilt by r12) | 34af9cd, r12 |
-| Sign-off | SIGNOFF PASS, 28 checks (29 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) |
-| Setup, `core_clk`, func, SS | +13.9 ps | +12.2 ps | +12.9 ps |
-| Hold, func and shift, FF | +8.0 ps | +8.0 ps | +7.99 ps |
-| Cells, synthesized and placed | 45,769 and 53,111 | 45,985 and 53,151 | 45,985 and 54,285 |
-| Die, utilization | 260.82 x 174.96 um, 51.29% | 260.82 x 174.96 um, 51.30% | 260.82 x 174.96 um, 51.62% |
-| SLVT share | 3.9% | 3.9% | 3.8% |
-| Power at TT | 103.9 mW | 103.9 mW | 103.9 mW |
+| Figure | 1.0.1 (`lse`) | 1.1 (`lse_eco1`) | 1.2 (`lse_eco2`) | 1.3 (`lse_eco3`) |
+|---|---|---|---|---|
+| Commit, release run | 449433d, r10 (rebuilt by r11 and r12) | 5bedaf9, r11 (rebuilt by r12) | 34af9cd, r12 | 6007e8c, r13 under way (figures of development run h1) |
+| Sign-off | SIGNOFF PASS, 28 checks (29 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (h1; `--release` not yet run) |
+| Setup, `core_clk`, func, SS | +13.9 ps | +12.2 ps | +12.9 ps | +12.9 ps |
+| Hold, func and shift, FF | +8.0 ps | +8.0 ps | +7.99 ps | +7.99 ps |
+| Cells, synthesized and placed | 45,769 and 53,111 | 45,985 and 53,151 | 45,985 and 54,285 | 46,028 (reference only) and 54,285, 6 spares in use |
+| Die, utilization | 260.82 x 174.96 um, 51.29% | 260.82 x 174.96 um, 51.30% | 260.82 x 174.96 um, 51.62% | 260.82 x 174.96 um, 51.62% |
+| SLVT share | 3.9% | 3.9% | 3.8% | 3.8% |
+| Power at TT | 103.9 mW | 103.9 mW | 103.9 mW | 103.9 mW |
 
 The full targets tables of 1.0.1 and 1.1 are in the record of run r11 (Targets of 1.0.1, Targets
 of 1.1); r12 rebuilt both with r11's checksums at every stage and got r11's sign-off figures.
 Release 1.0 (commit bb22967, run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps at FF.
 Since 1.0.1 the flow's aim of +10 ps setup and +5 ps hold is met at every corner in both modes.
+
+Release 1.3 changes two register behaviours in metal only (interface, Input framing and
+Registers). Its RTL, model and bench are patches in `eco/1.3` on top of 1.1's copies. The stage
+`flow/eco3.tcl` maps the patch onto six spares of 1.2's final database by query (groups 17 and 9),
+picks every tap among nets with no wiring on M6 or V5 and above, routes the 17 touched nets on M2
+to M5 in a session of its own with every other net held as fixed wiring, copies their wires back
+word for word, checks them with the router's rule check in a fresh session and routes again around
+any marker; no cell is added, moved or swapped, and no fill, swap or repair stage follows (back-end
+flow, Release 1.3: metal-only fixes). The spare flip-flop joins chain 7 between two `core_clk`
+flip-flops on its own clock leaf. `signoff/lse_eco3.toml` keeps base layers, placement, clock tree
+and M6 to M9 with V5 to V9 against 1.2, and `scripts/gds_layers.py` reports which GDS layers differ.
+The views' LEF, pin table and SDCs are expected to equal 1.2's; chain 7 is one flop longer and
+inverted. The picture shows the used spares (pink) and the touched nets' wires (red):
+
+![Release 1.3 fix on the 1.2 placement, run h1](runs/eco3_fix.png)
 
 Release 1.2 changes, against 1.1, only the physical database and what checks it. The stage
 `flow/eco2.tcl` adds 54 groups of 20 LVT spare cells (two inverters, two buffers, two each of
@@ -114,20 +155,29 @@ reason from a report, a review or a failing test.
 Closed: the specification, interface, RTL, model and testbench, the cell list, constraints, the
 flow from synthesis to GDS, every target in the table above and port buffers, the own checks (each
 seen to fail on a bad input) and the chip-integration views (`make views`). Releases 1.1 and 1.2
-are closed.
+are closed. Release 1.3 is signed off in development run h1.
 
 Open:
-- The release target `make -k -j 2 signoff` of commit 34af9cd, the commit of release 1.2, does
-  not build 1.0.1's views that read the sign-off extraction (SPEF copies, Liberty models, mode
-  SDCs, abstract check) when that extraction is missing at its start, as on an empty build
-  folder: in a parallel make the extraction was looked at before the sign-off run wrote it (r12,
-  part 2). r12's part 3 built them with `make -k views`. The Makefile now names the extraction as
-  the sign-off run's output under the `signoff` goal; a try on a copy of r12's 1.0.1 build
-  without its sign-off folder then built every view of 1.0.1 after the sign-off run (status 0,
-  r12 record). No release run has used the fix yet.
-- The integration notes' generated tables are those of 1.1's build (r11, repeated by r12), since
-  the generator (`scripts/integration_tables.py`) does not read a 1.2 build folder, which has no
-  synthesis stage; the notes give 1.2's differing figures from the r12 record.
+- Release 1.3's release run r13 (`make -k -j 2 signoff` from a clean checkout of 6007e8c, then
+  `signoff run ... --release` for all four configurations) began at 02:02:00 and is not finished.
+  It is also the first release run of the views-order fix (e4c3119), of the content-based final
+  pictures and timing reports, and of the integration tables' generator for any release; the
+  integration notes' tables stay 1.1's until it ends.
+- The fallback of the change plan for a touched net without a tap below M6 (keep its wiring and
+  draw the new branch onto it) is not in the stage; none of 1.3's 17 touched nets needed it (h1).
+- The router does not hold corner spacing against special wiring, so the metal-only route needs a
+  rule check in a session of its own and reroutes around its markers (two in h1); the route and
+  check take 713 s against the plan's "minutes".
+- `flow/eco3.tcl` repeats `source_procs` of `flow/eco2.tcl` and the layout-picture loop of
+  `flow/finish.tcl`, which are inputs of earlier releases and keep their code.
+- The spare check counts a group for the 25 um rule while it keeps an unused cell; groups 17 and 9
+  have lost their only OR2 (and 17 its AOI21), so a later fix near them finds those kinds one group
+  farther.
+- A clock buffer of 1.0.1's tree drives no sink since `repair_clock_slew` moved its loads
+  (`clknet_3_7_0_clock_trunk_2_net`); it is one of the 75 nets without parasitics in sign-off's
+  extraction, with 64 unread SRAM outputs and 10 unread input ports, none of them a wired net with
+  loads (traced on r12; 1.2's 1,155 unannotated drivers are those 75 and the spares' 1,080 open
+  outputs). Removing it would change 1.0.1's database.
 - The spares come to 54 groups, 1,134 cells and 140.1 um2 against the estimate of 30 to 40
   groups, 630 to 840 cells and 65 to 90 um2 (runs g1 and r12). The band is 88 um high and the ten macro
   channels and the south-west corner need groups of their own. Four groups stand in the
@@ -169,9 +219,7 @@ Open:
 - The routed repair's hold view after its own hold repair reads SRAM input pins it did not touch
   as mended (run m1). The swap stage, on the extraction, closes what is left (r10: -0.22 ps to
   +8.00 ps).
-- Sign-off's SS, TT and FF extractions are one file (one set of RC rules serves every corner),
-  and the own IR stand-in finds 75 nets without parasitics in sign-off's TT extraction of 1.1,
-  and 1,155 in 1.2's (the 1,080 more are the spares' open outputs, which have no net).
+- Sign-off's SS, TT and FF extractions are one file (one set of RC rules serves every corner).
 - The repeat of the detailed route and later stages is shown by four full builds (r9, r10, r11
   and r12), the 1.1 ECO's by r11 and r12 against development run f1d, and the spare stage's by
   r12 against development run g1, at 8 threads only.
@@ -189,16 +237,19 @@ It runs the cell-audit self-test, the four-state reset check in Icarus
 the flow through placement and scan with the floorplan checks (`make ci-flow`),
 `signoff run --early` on the placed database, the self-tests of the own target checks
 (`make test-checks`), the bad-input cases of the integration tables (`make test-integration-tables`),
-for release 1.1 `signoff run signoff/lse_eco1.toml --only lock,design,bench,coverage` on the
-patched copies (`make test-function-eco1`), and for release 1.2 `signoff run
-signoff/lse_eco2.toml --only lock,design` (`make test-function-eco2`) and the spare check's
-self-test, whose database with one group removed must fail (`make test-check-spares`). Release
-1.1's mutants and every check of 1.2 on its database run in the release run only, to keep CI near
-20 minutes. So CI runs for `lse` the lock, design, bench, coverage and mutant checks and the early
-checks on the placed database, for `lse_eco1` the lock, design, bench and coverage checks, and for
-`lse_eco2` the lock and design checks. The release run rebuilds everything from a clean checkout
-and runs the full sign-off, every own check and the views of all three releases, each release's
-sign-off beside the build of the next:
+for releases 1.1 and 1.2 `signoff run signoff/lse_eco1.toml --only lock,design` and the same for
+`lse_eco2` (`make test-function-eco1`, `make test-function-eco2`), for release 1.3 `signoff run
+signoff/lse_eco3.toml --only lock,design,bench,coverage` on its patched copies (`make
+test-function-eco3`), the spare check's self-test with used spares (`make test-check-spares`), the
+1.3 stage's wire copy and holding on hand-drawn wires (`make test-eco3-wires`) and the layer
+report's cases, among them a GDS with one cell moved that must report base layers
+(`make test-layer-report`). Since 1.3's RTL holds 1.1's change, 1.1's bench and coverage moved to
+the release run, which also runs every mutant and every check on the databases, to keep CI near 20
+minutes. So CI runs for `lse` the lock, design, bench, coverage and mutant checks and the early
+checks on the placed database, for `lse_eco1` and `lse_eco2` the lock and design checks, and for
+`lse_eco3` the lock, design, bench and coverage checks. The release run rebuilds everything from a
+clean checkout and runs the full sign-off, every own check and the views of all four releases, each
+release's sign-off beside the build of the next:
 
     make -k -j 2 signoff
 
@@ -224,7 +275,11 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 | `make eco1-signoff` | `signoff run signoff/lse_eco1.toml`, every own check on the ECO's database and its views |
 | `make eco2`, `make eco2-final` | the spare cells on the 1.1 swap checkpoint (`build/lse_eco2/eco`, with `spares.png`), then fill, netlist and GDS |
 | `make eco2-signoff` | `signoff run signoff/lse_eco2.toml`, every own check with the spare check on the 1.2 database, its views and their comparison with 1.1's |
-| `make check-spares`, `make test-check-spares` | the spare groups' count, mix, ties and open outputs and the 25 um rule, after a case that must fail |
+| `make check-spares`, `make test-check-spares` | the spare groups' count, mix, ties and open outputs, the used spares apart and the 25 um rule, with cases that must fail |
+| `make eco3-source`, `make eco3-synth` | release 1.3's patched copies under `build/lse_eco3/source` and their netlist, the equivalence reference |
+| `make eco3`, `make eco3-final` | the metal-only fix on the 1.2 final database (`build/lse_eco3/final`: mapping, taps, touched nets' layers, rule markers, `fix.png`), then the GDS, audit and timing reports |
+| `make eco3-signoff` | `signoff run signoff/lse_eco3.toml`, every own check with the spare check on the 1.3 database, its views and their comparison with 1.2's, the layer report, the changed paths at SS, TT and FF (`make eco3-paths`), release 1.2's bench on the 1.3 RTL (`make eco3-bench-release11`) and the hand mutants (`make eco3-hand-mutants`) |
+| `make eco3-layer-report`, `make test-layer-report` | which GDS layers differ between 1.2 and 1.3, failing on a base layer; and its cases |
 | `make views` | under `build/lse/views`: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty model per corner, pin table `lse_pins.csv` and the abstract check `abstract_check.rst` |
 
 A stage reruns only when the content of its inputs changes, and `THREADS` (default 8) pins the
