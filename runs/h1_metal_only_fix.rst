@@ -255,7 +255,7 @@ The layer report was seen to fail on 1.2's GDS against a copy with one inverter 
 Not run or open
 ---------------
 
-- The release run r13 began at 02:02:00 and continues in the next session.
+- The release run r13 (commit cf6b3cd, whose stage equals 6007e8c's) is not finished.
 - The fallback of MR1 (a branch drawn onto kept M4 or M5 wiring) is not in the stage, since no
   touched net needed it.
 - ``flow/eco3.tcl`` repeats ``source_procs`` of ``flow/eco2.tcl`` and the layout-picture loop of

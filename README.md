@@ -62,9 +62,9 @@ checksums r12 repeated.
 
 Release 1.3 (`lse_eco3`) is **SIGNOFF PASS in development run h1**, on the main build folder,
 whose 1.0.1, 1.1 and 1.2 databases carry r12's checksums at every stage. Its release run r13
-(`make -k -j 2 signoff` from a clean checkout of commit 6007e8c) began in this session and is not
-finished; until it is, the figures below are h1's (runs/h1_metal_only_fix.rst), and 1.2 stays the
-signed-off release.
+(`make -k -j 2 signoff` from a clean checkout of commit cf6b3cd) began at 03:08:39 on 2026-12-27
+and is not finished (runs/r13_release_run.rst); until it is, the figures below are h1's
+(runs/h1_metal_only_fix.rst), and 1.2 stays the signed-off release.
 
 | Target | Limit | Measured (h1) |
 |---|---|---|
@@ -84,7 +84,7 @@ signed-off release.
 
 | Figure | 1.0.1 (`lse`) | 1.1 (`lse_eco1`) | 1.2 (`lse_eco2`) | 1.3 (`lse_eco3`) |
 |---|---|---|---|---|
-| Commit, release run | 449433d, r10 (rebuilt by r11 and r12) | 5bedaf9, r11 (rebuilt by r12) | 34af9cd, r12 | 6007e8c, r13 under way (figures of development run h1) |
+| Commit, release run | 449433d, r10 (rebuilt by r11 and r12) | 5bedaf9, r11 (rebuilt by r12) | 34af9cd, r12 | cf6b3cd, r13 under way (figures of development run h1) |
 | Sign-off | SIGNOFF PASS, 28 checks (29 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (h1; `--release` not yet run) |
 | Setup, `core_clk`, func, SS | +13.9 ps | +12.2 ps | +12.9 ps | +12.9 ps |
 | Hold, func and shift, FF | +8.0 ps | +8.0 ps | +7.99 ps | +7.99 ps |
@@ -158,8 +158,8 @@ seen to fail on a bad input) and the chip-integration views (`make views`). Rele
 are closed. Release 1.3 is signed off in development run h1.
 
 Open:
-- Release 1.3's release run r13 (`make -k -j 2 signoff` from a clean checkout of 6007e8c, then
-  `signoff run ... --release` for all four configurations) began at 02:02:00 and is not finished.
+- Release 1.3's release run r13 (`make -k -j 2 signoff` from a clean checkout of cf6b3cd, then
+  `signoff run ... --release` for all four configurations) began at 03:08:39 and is not finished.
   It is also the first release run of the views-order fix (e4c3119), of the content-based final
   pictures and timing reports, and of the integration tables' generator for any release; the
   integration notes' tables stay 1.1's until it ends.
