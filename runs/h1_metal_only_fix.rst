@@ -48,8 +48,9 @@ The stage as committed gives:
     checksum    netlist 435c62749c1e6378  def ef39d6a901dd8381
     run time    1018 s, peak memory 6.9 GB
 
-A second run of the stage as it stood before the rule check (same inputs, 8 threads) gave the
-same DEF checksum as the first, so the route repeats.
+Two runs of an earlier version of the stage on the same inputs at 8 threads gave the same DEF
+checksum (7a287f966505972a); the committed version's repeat is left to r13, whose stage must give
+def ef39d6a901dd8381.
 
 Mapping, taps and touched nets
 ------------------------------

@@ -24,7 +24,8 @@ Parts
      - synthesis of 1.0.1, 1.1 and 1.3 with r12's netlist checksums for 1.0.1 and 1.1
        (853bd7a1aef061b2, 37d882c4e5a839e9)
 
-Two earlier starts of the same command were stopped by hand, since the commit changed after them:
-at 6007e8c (02:02:00 to 03:06, in the detailed route of 1.0.1) for a fault of ``make eco3-paths``
-on 1.2's database that run h1 then found, and at 4 commits before it (01:02:36 to 01:12) for the
-stage fault of run h1's second database. Neither left anything in this build folder.
+Two earlier starts of the same command, in clean clones of their own, were stopped by hand since
+the commit changed after them: at 7d36c73 (01:02:36 to 01:12) for the stage fault that run h1's
+second database showed, and at 6007e8c (02:02:00 to 03:06, in the detailed route of 1.0.1) for the
+fault of ``make eco3-paths`` on 1.2's database that h1 then found. Both build folders were deleted
+before this part began.
