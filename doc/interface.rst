@@ -266,8 +266,8 @@ precinct order, whatever the enables and DROP_EMPTY. The rate word transferred f
 reset governs precinct 0 of slice 0, the next one precinct 1, and so on.
 
 ``rate_ready`` is high only when a precinct has been fully written and the encoder can meet the
-following bound. When every enabled layer's previous packet has left the port and its
-``m_layerN_tready`` is high, the header beat of each packet sent for the precinct, the base packet
+following bound. When every enabled layer's previous packet has left the port before the edge at which the
+rate word transfers, and its ``m_layerN_tready`` is high, the header beat of each packet sent for the precinct, the base packet
 included, is on its port (valid) at the latest at the seventh rising edge after the rate word's
 transfer. No beat of a precinct is sent before its rate word has transferred. If the rate
 word transfers at edge t, the header transfers at an edge no later than t + 7.
@@ -389,7 +389,7 @@ and answer OKAY. A read in the cycle after a write to the same register returns 
      - Bit 0 DROP_EMPTY: an enabled refinement layer in which no coding plane fits sends no packet.
        Bits 31:1 read 0
 
-A write to BASE_SIZE forms a 32-bit value from the addressed byte lanes, with the other lanes zero,
+A write to BASE_SIZE forms a 32-bit unsigned value from the addressed byte lanes, with the other lanes zero,
 and stores it clamped to 17 to 48. Writing 5 stores 17, writing 200 stores 48, and a halfword write
 of 0x0100 at address 0x004 (the value 256) stores 48. The clamped value reads back. A write to
 LAYER_EN or CTRL that does not address byte lane 0 changes nothing, and from release 1.3 neither
@@ -444,7 +444,9 @@ BASE_SIZE, LAYER_EN and CTRL make up the configuration, and the three travel to 
 The fabric sends it after each fabric reset, after each write to any of the three registers, and
 whenever the core asks for it after a core reset. STATUS.CONFIG_PENDING is high from a write until
 the core holds the written values. It reads high in the data phase of a read that follows the write
-directly, and low again within 32 fabric cycles of the write's data phase.
+directly, and low again within 32 fabric cycles of the write's data phase, or of edge 2 of the
+release of a core reset that ends later. A core reset also sets it until the core holds the
+configuration again.
 
 The core uses one configuration for a whole slice: the one it held when it accepted beat 0 of the
 slice. A write whose data phase ends at least 32 fabric cycles before beat 0 of a slice is accepted
@@ -475,11 +477,12 @@ Core reset
 * The counters return to zero. Slice numbering restarts at 0.
 * After the release the core asks the fabric for the configuration. ``s_coef_tready`` stays low
   until it has arrived, and rises at most 64 ``core_clk`` cycles plus 16 ``fabric_clk`` cycles after
-  edge 2 of the release. The first beat accepted is beat 0 of slice 0, and the first rate word accepted
-  governs its precinct 0.
-* The fabric side and AHB are unaffected. Counter reads may return the values from before the reset
-  until a snapshot taken after it has arrived, within 64 fabric cycles of the release, and return
-  zero from then until new events.
+  edge 2 of the release, or after edge 2 of the release of a fabric reset that overlaps this wait.
+  The first beat accepted is beat 0 of slice 0, and the first rate word accepted governs its
+  precinct 0.
+* The fabric side and AHB are unaffected apart from STATUS.CONFIG_PENDING. Counter reads may go on
+  returning what they returned before the reset until a snapshot taken after it has arrived, within
+  64 fabric cycles of the release, and return zero from then until new events.
 
 Fabric reset
 ~~~~~~~~~~~~
