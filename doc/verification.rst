@@ -820,4 +820,5 @@ Not covered
   are checked instead.
 * A layer whose ready falls after the rate word is not held to the completion bound, and the
   base layer is not held to the rate-word bound.
-* STATUS.CONFIG_PENDING has no stated time to fall. The bench allows 64 fabric cycles.
+* STATUS.CONFIG_PENDING must fall within 32 fabric cycles of the write's data phase (Interface,
+  Configuration), but the bench allows 64 (``STATUS_LIMIT``), so a fall between the two passes.
