@@ -130,9 +130,10 @@ test-function-eco3: eco3-source
 test-early: $(PLACE_DIR)/lse.odb
 	signoff run signoff/lse.toml --early $(PLACE_DIR)/lse.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
 
-test: test-audit test-reset-xcheck test-function test-function-eco1 test-function-eco2 test-function-eco3 ci-flow \
-	test-early test-checks test-check-spares test-eco3-wires test-layer-report test-integration-tables
-	@echo "test: 13 passed, 0 failed"
+test: test-audit test-reset-xcheck eco3-reset-xcheck test-function test-function-eco1 test-function-eco2 \
+	test-function-eco3 ci-flow test-early test-checks test-check-spares test-eco3-wires test-layer-report \
+	test-integration-tables
+	@echo "test: 14 passed, 0 failed"
 
 # RELEASE RUN
 # Rebuilds the block to GDS, runs the full sign-off and every own check,

@@ -320,7 +320,8 @@ Release 1.3 makes two register fixes in metal only on the spares of 1.2. The req
 change plan, the 1.2 spare stage as made (its stage, sign-off configuration and records), the RTL
 of the coefficient input and the AHB registers, the scan section of the specification and the
 sign-off command's notes on metal-only ECOs were read for faults across the change, and nothing
-was run for the review.
+was run for the review. MR5 and MR6 came later, MR5 from a sweep of the fabric reset's length in
+simulation, and both crossings were then read again for the same kind of fault.
 
 .. list-table::
    :header-rows: 1
@@ -373,3 +374,24 @@ was run for the review.
        and non-zero bytes to lanes 1 to 3.
      - the BASE_SIZE directed cases of the 1.3 bench, and release 1.2's bench on the 1.3 RTL with
        its differing checks named (run h1)
+   * - MR5
+     - Counter reads after a fabric reset return the snapshot from before it. The core keeps its
+       request and snapshot through a fabric reset, and the fabric loads them at edge 3 of the
+       release, so after a reset of about 70 fabric cycles or more the first reads are older than
+       the 64 cycles of Interface, Registers. The Resets table covered only the acknowledge that
+       falls, and missed the request that no acknowledge had answered. The configuration crossing
+       has no such case: a word that the core captures around a fabric reset is never confirmed
+       and is sent again, and after a core reset the fabric sends the registers afresh.
+     - high
+     - ``stale_request`` in ``lse_stat_cdc``, set by the fabric reset and cleared by a capture,
+       keeps the first capture after the release out of the copy, so reads return zero until a
+       snapshot taken after the release arrives. Part of the 1.3 metal-only fix.
+     - ``reset_counters`` of the 1.3 bench, which fails on the RTL without the flag, and the hand
+       mutants of the flag
+   * - MR6
+     - The own checks of 1.3 ran no four-state reset check on its RTL, although the patch adds
+       reset flops and changes clock-gate enables. CI's reset check reads release 1.0's RTL.
+     - medium
+     - ``make eco3-reset-xcheck`` runs ``scripts/reset_xcheck.sh`` on the patched copies of 1.3, as
+       part of the 1.3 own checks and of CI.
+     - the reset check's own bad-input run (a reset that no clock edge samples must fail)

@@ -495,8 +495,10 @@ Fabric reset
   0xF and DROP_EMPTY 0, and the core and AHB agree again.
 * The first transfer served is the one taken at edge 3 of the release. A transfer taken at edge 2
   or earlier gets the ERROR response.
-* Core traffic goes on without a pause. Counter reads return zero until the first snapshot after
-  the release has arrived, within 64 fabric cycles.
+* Core traffic goes on without a pause. Counter reads return zero until the first snapshot taken
+  after the release has arrived, within 64 fabric cycles. Before release 1.3, the reads in the first
+  few fabric cycles after a reset can return a snapshot that the core took before or early in the
+  reset.
 
 Both resets
 ~~~~~~~~~~~

@@ -17,9 +17,10 @@ This is release 1.3. Release 1.0.1 changed only the flow, and release 1.1 adds o
 bit, CTRL.DROP_EMPTY, which leaves out refinement packets that would carry no coding plane. The bit
 follows LAYER_EN through every configuration copy, and the cutter gains one gate on
 ``descriptor_send[3:1]``. With the bit at 0 the block is release 1.0 beat for beat, apart from the
-new register itself. Release 1.2 adds spare cells and keeps 1.1's function. Release 1.3 changes two
+new register itself. Release 1.2 adds spare cells and keeps 1.1's function. Release 1.3 changes three
 register behaviours in metal only, on 1.2's spares: a TLAST one beat late counts as one framing
-error, and a BASE_SIZE write without byte lane 0 leaves the register as it is (Spare cells, Release
+error, a BASE_SIZE write without byte lane 0 leaves the register as it is, and counter reads after a
+fabric reset return zero until a snapshot taken after the release arrives (Spare cells, Release
 1.3).
 
 Data format
@@ -662,6 +663,13 @@ Interface, Registers allows for the age of a read. The fabric loads the snapshot
 ``counter_copy``, which resets to zero with the fabric domain. An increment in the cycle of the copy
 is in the next snapshot.
 
+A fabric reset does not reach the core, which keeps its request and snapshot through it. From
+release 1.3 the flop ``stale_request``, set by the fabric reset and cleared by a capture, takes the
+first capture after the release out of the copy's clock-gate enable, ``(capture & ~stale_request) |
+fabric_rst``. That capture is acknowledged but not loaded, and the copy holds zero until the next
+round trip brings a snapshot taken after the release, about 7 fabric cycles later. Before 1.3 the
+copy loaded the held snapshot at edge 3 of the release, as old as the reset was long.
+
 .. list-table::
    :header-rows: 1
 
@@ -775,10 +783,12 @@ any word that moved in between must be stable again.
      - 12 ``core_clk`` cycles
      - 16 ``core_clk`` cycles
    * - ``fabric_rst_n``
-     - The core sees the snapshot acknowledge fall within 4 core cycles and loads a new snapshot
-       one cycle later. The fabric may capture from edge 3 of the release, so the word must be
-       stable by then.
-     - 2 ``fabric_clk`` cycles
+     - The copy loads only from the second capture after the release, which follows a whole round
+       trip, so a snapshot that moves during the reset is never loaded. One cycle in reset sets
+       ``stale_request`` and drops the acknowledge. Before release 1.3 the first capture loaded,
+       and the core's new snapshot, taken within 5 core cycles of the acknowledge falling, had to
+       be stable by edge 3 of the release (2 fabric cycles).
+     - 1 ``fabric_clk`` cycle
      - 4 ``fabric_clk`` cycles
 
 We keep ``fabric_rst_n`` at four fabric cycles, the same 16 ns as the core reset, so that both pins

@@ -473,12 +473,13 @@ Not covered
 * The counts of empty layers leave out slices whose setting is still open. Joined runs stop at
   the first error, so a failure in the release 1.0 test hides the release 1.1 test after it.
 
-Release 1.3: late TLAST and BASE_SIZE lanes
--------------------------------------------
+Release 1.3: late TLAST, BASE_SIZE lanes and counters after a fabric reset
+---------------------------------------------------------------------------
 
-Release 1.3 changes two behaviours of release 1.2, whose function is that of release 1.1 (Ruddy-LSE
-interface, Input framing and Registers). A TLAST one beat late now counts once in FRAME_ERRORS,
-and a BASE_SIZE write that does not address byte lane 0 stores nothing. The model and bench of
+Release 1.3 changes three behaviours of release 1.2, whose function is that of release 1.1
+(Ruddy-LSE interface, Input framing, Registers and Fabric reset). A TLAST one beat late now counts
+once in FRAME_ERRORS, a BASE_SIZE write that does not address byte lane 0 stores nothing, and
+counter reads after a fabric reset return zero until a snapshot taken after the release arrives. The model and bench of
 release 1.3 are patches on top of the release 1.1 copies, applied after them by ``make
 eco3-source``, and ``design_eco3.json`` names the patched copies.
 
@@ -495,6 +496,11 @@ Model and scoreboard
 * Every write to BASE_SIZE, LAYER_EN or CTRL sends the configuration to the core, whatever lanes
   it addresses. The register model therefore expects STATUS.CONFIG_PENDING after each of them,
   including one held back by a core reset.
+* Every counter read is judged against the bench's history of counter values. A read may return
+  a value that the counter held in the 64 fabric cycles before its address phase, less a counting
+  lag of 8 core cycles (and a whole zero fill for SLICES_IN). After a fabric reset the window
+  starts no earlier than edge 2 of the release, less the same lag, so a snapshot from before the
+  release fails. Zero passes while edge 2 of the release lies inside the window.
 * The model self-test adds the hand-worked framing cases (beat 1,023 with and without TLAST, beat 0
   and beat 1 with TLAST, with and without the flag) and six BASE_SIZE writes, among them the
   halfword 0x0100 at 0x004 and writes of zero and non-zero data without lane 0.
@@ -507,9 +513,10 @@ size and byte offset, so some of them leave out lane 0.
 Runs
 ~~~~
 
-Both new tests are joined to existing runs, so the bench keeps its twelve runs:
-``+test=base_size+drop_all_empty+base_lanes`` and ``+test=framing+late_tlast+drop_config_edges``.
-``framing`` checks its counts from power-up, so ``late_tlast`` follows it.
+The three new tests are joined to existing runs, so the bench keeps its twelve runs:
+``+test=base_size+drop_all_empty+base_lanes``, ``+test=framing+late_tlast+drop_config_edges`` and
+``+test=fabric_reset+reset_counters``. ``framing`` checks its counts from power-up, so
+``late_tlast`` follows it.
 
 .. list-table::
    :header-rows: 1
@@ -538,6 +545,16 @@ Both new tests are joined to existing runs, so the bench keeps its twelve runs:
        after each write without lane 0 and 17, 42, 17, 48, 22 and 37 after the others. A dense
        slice then has to be scored under that one value. LAYER_EN and CTRL keep their values and
        show CONFIG_PENDING.
+   * - ``reset_counters``
+     - Dense slices at full rate with every ready high and a rate word whenever ``rate_ready`` is
+       high. Fabric resets of 100, 60, 64, 72, 80, 90 and 128 fabric cycles, each followed by 72
+       back-to-back word reads from edge 3 of the release (PACKETS_L0, every fourth one
+       SLICES_IN). Then 20 resets each of 4, 6, 8 and 12 fabric cycles, asserted one fabric edge
+       later after each release so that they meet the counter handshake in every phase, each
+       followed by 20 reads of RATE_WORDS and PACKETS_L0 to L3 in turn.
+     - Every read is OKAY, the first at edge 3 of the release, and returns zero or a count held no
+       earlier than edge 2 of the release, within the snapshot age. After each long reset
+       PACKETS_L0 shows a count within the 72 reads, and never zero after a count.
    * - ``random``
      - Ten frames in random order, among them at least one each with an early TLAST, a missing
        TLAST, a TLAST one beat late and a TLAST 2 to 40 beats late. BASE_SIZE writes at every size
@@ -623,12 +640,12 @@ The six survivors are those of release 1.1 under the same numbers: RATE_WORDS bi
 the BASE_SIZE enable. ``frame_error`` inverted (27), whose next state holds the new term, is
 caught in ``ahb+ctrl_lanes+ctrl_error``.
 
-Ten more mutants were made by hand in the new logic. ``tests/cases/eco3_hand_mutants.sh
+Fourteen more mutants were made by hand in the new logic. ``tests/cases/eco3_hand_mutants.sh
 SCRATCH_DIR`` writes each into a copy of the release 1.3 RTL, builds the release 1.3 bench on it
-and runs ``late_tlast``, ``base_lanes`` and ``random``. The script exits non-zero when the
-unchanged RTL fails a test, when a text to change is not found exactly once, or when a mutant
-passes all three. With ``late_tlast`` made empty in a copy of the bench, the flag without its reset
-survives and the script fails. All ten fail at least one test:
+and runs ``late_tlast``, ``base_lanes``, ``reset_counters`` and ``random``. The script exits
+non-zero when the unchanged RTL fails a test, when a text to change is not found exactly once, or
+when a mutant passes all four. With ``late_tlast`` made empty in a copy of the bench, the flag
+without its reset survives and the script fails. All fourteen fail at least one test:
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +672,14 @@ survives and the script fails. All ten fail at least one test:
      - ``base_lanes``
    * - the configuration not sent after a write without lane 0
      - ``base_lanes`` (CONFIG_PENDING)
+   * - ``stale_request`` never set
+     - ``reset_counters``
+   * - ``stale_request`` never cleared
+     - ``late_tlast``, ``base_lanes``, ``reset_counters``, ``random``
+   * - the copy's enable without ``stale_request``
+     - ``reset_counters``
+   * - the copy's enable without the fabric reset
+     - ``reset_counters``
 
 In the RTL, ``& s_coef_tlast`` in the new term of ``frame_error`` changes nothing. The flag is
 set only at the beat 1,023 that the counter leaves, and the zero fill cannot start there, so the
@@ -666,6 +691,15 @@ Not covered
 * The input stall at beat 0 with every layer held depends on where the writer stops. The test
   fails, and does not skip, when the input stops elsewhere.
 * A late TLAST across a fabric reset is not tried. The flag is in the core domain.
+* Clearing ``stale_request`` at edge 3 of the release, instead of at the first capture after it,
+  passes every test, and is not among the hand mutants because it cannot differ at the
+  interface's clocks. The fabric reset drops the acknowledge at edge 3 of its assertion, and the
+  core raises a request within 3 core cycles of seeing that, so with the pin low for at least 4
+  fabric cycles the request is synchronized before edge 3 of the release, and the first capture
+  falls there. With a slower ``core_clk`` the two could differ.
+* The counting lag of 8 core cycles hides a stale snapshot taken less than about 2 fabric cycles
+  before edge 2 of the release, so resets of 4 fabric cycles catch the RTL without
+  ``stale_request`` in only a few of the 20 phases.
 * A core reset in the same cycle as the beat 0 that follows a missing TLAST is not tried.
 
 Reset X-check

@@ -101,14 +101,17 @@ ECO3_MAKE = $(MAKE) --no-print-directory $(foreach file,lse.odb lse.v lse.def ls
 	BUILD=$(ECO3_BUILD) FINAL_DIR=$(ECO3_FINAL_DIR) SIGNOFF_RUN=$(ECO3_SIGNOFF_RUN) \
 	SCAN_SHIFT_CHAINS=$(ECO3_FINAL_DIR)/scan_chains.txt THREADS=$(THREADS)
 
-.PHONY: eco3-signoff eco3-signoff-run eco3-own-checks eco3-views eco3-views-compare
+.PHONY: eco3-signoff eco3-signoff-run eco3-own-checks eco3-reset-xcheck eco3-views eco3-views-compare
 
 eco3-signoff: eco3-signoff-run eco3-own-checks eco3-views eco3-layer-report eco3-paths eco3-bench-release11 eco3-hand-mutants
 
 eco3-signoff-run: eco3-final
 	signoff run signoff/lse_eco3.toml -D build=$(ECO3_BUILD) --record --out $(ECO3_SIGNOFF_RUN) -j $(THREADS)
 
-eco3-own-checks: $(ECO3_FINAL_DIR)/audit.txt $(ECO3_FINAL_DIR)/scan_chains.txt
+eco3-reset-xcheck: eco3-source
+	RESET_XCHECK_RTL=$(ECO3_SOURCE)/rtl RESET_XCHECK_OUT=$(ECO3_BUILD)/reset_xcheck scripts/reset_xcheck.sh
+
+eco3-own-checks: $(ECO3_FINAL_DIR)/audit.txt $(ECO3_FINAL_DIR)/scan_chains.txt eco3-reset-xcheck
 	$(ECO3_MAKE) CLOCK_SPEF=$(ECO3_SIGNOFF_RUN)/parasitics/SS.spef \
 		IR_SPEF=$(ECO3_SIGNOFF_RUN)/parasitics/TT.spef IR_ACTIVITY=$(ECO3_SIGNOFF_RUN)/activity/activity.tcl \
 		SPARE_ODB=$(ECO3_FINAL_DIR)/lse.odb SPARE_GROUPS=$(SPARE_GROUPS) \

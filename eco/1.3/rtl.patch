@@ -42,3 +42,31 @@ diff -ruN a/rtl/lse_coef_in.sv b/rtl/lse_coef_in.sv
      end
    end
  
+diff -ruN a/rtl/lse_stat_cdc.sv b/rtl/lse_stat_cdc.sv
+--- a/rtl/lse_stat_cdc.sv
++++ b/rtl/lse_stat_cdc.sv
+@@ -123,11 +123,23 @@
+     end
+   end
+ 
++  // A request that waited through a fabric reset carries a snapshot from before
++  // the release, so the first capture after it is acknowledged but not loaded.
++  logic stale_request;
++
++  always_ff @(posedge fabric_clk) begin
++    if (fabric_rst) begin
++      stale_request <= 1'b1;
++    end else if (capture) begin
++      stale_request <= 1'b0;
++    end
++  end
++
+   logic copy_clk;
+ 
+   lse_clock_gate u_copy_gate (
+     .clk         (fabric_clk),
+-    .enable      (capture | fabric_rst),
++    .enable      ((capture & ~stale_request) | fabric_rst),
+     .test_enable (scan_en),
+     .gated_clk   (copy_clk)
+   );

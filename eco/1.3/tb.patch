@@ -1,7 +1,7 @@
 diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
 --- a/tb/lse_tb.sv
 +++ b/tb/lse_tb.sv
-@@ -6,7 +6,6 @@
+@@ -6,12 +6,14 @@
    import lse_tb_pkg::*;
  
    localparam bit [31:0] ID_VALUE = 32'h4C53_4531;
@@ -9,15 +9,25 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
    localparam int THROUGHPUT_LIMIT = 1024;
    localparam int CORE_RESET_MIN = 16;
    localparam int FABRIC_RESET_MIN = 4;
-@@ -21,6 +20,7 @@
+   localparam int CONFIG_WINDOW = 32;        // fabric cycles before beat 0
+   localparam int SNAPSHOT_AGE = 64;         // fabric cycles
++  localparam int RESET_READS = 72;          // fabric cycles of reads after a fabric reset
++  localparam int SHORT_RESET_READS = 20;    // the same after a short fabric reset
++  localparam int SHORT_RESET_SWEEP = 20;    // assertion edges stepped through per reset length
+   localparam int STATUS_LIMIT = 64;         // fabric cycles for CONFIG_PENDING to fall
+   localparam int PACKET_LIMIT = 64;         // cycles from a rate word to its packet's end, plus owed beats
+   localparam int HELD_CAPACITY = 21;        // beats a refinement layer can hold: FIFO 16 plus 5 in flight
+@@ -21,6 +23,9 @@
    localparam bit [11:0] ADDR_LAYER_EN = 12'h008;
    localparam bit [11:0] ADDR_STATUS = 12'h00C;
    localparam bit [11:0] ADDR_SLICES_IN = 12'h010;
 +  localparam bit [11:0] ADDR_FRAME_ERRORS = 12'h014;
++  localparam bit [11:0] ADDR_RATE_WORDS = 12'h018;
++  localparam bit [11:0] ADDR_PACKETS_L0 = 12'h01C;
    localparam bit [11:0] ADDR_CTRL = 12'h02C;
    localparam bit [11:0] ADDR_FIRST_FREE = 12'h030;
  
-@@ -148,6 +148,7 @@
+@@ -148,6 +153,7 @@
    // input side model
    int in_beat;
    int in_slice;
@@ -25,7 +35,15 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
    precinct_record precincts[$];
    slice_record slices[$];
    bit [47:0] rate_log[$];
-@@ -310,6 +311,7 @@
+@@ -278,6 +284,7 @@
+   bit [31:0]    ahb_result_data[int];
+   bit           ahb_result_error[int];
+   int           ahb_taken_cycle[int];
++  real          ahb_taken_time[int];
+   int           ahb_next_id;
+   int           ahb_other_wait;
+   bit           ahb_noise;
+@@ -310,6 +317,7 @@
      input_stall_run = 0;
      in_beat = 0;
      in_slice = 0;
@@ -33,7 +51,40 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
      foreach (core_counts[i]) core_counts[i] = 0;
      for (int layer = 0; layer < 4; layer++) begin
        collected[layer] = new();
-@@ -509,14 +511,14 @@
+@@ -463,6 +471,11 @@
+     end
+   endfunction
+ 
++  // The snapshot may lag its events by a few core cycles, and SLICES_IN by a whole zero fill.
++  function automatic real counter_lag(int which);
++    return (which == 0) ? (8 + SLICE_BEATS) * core_period : 8 * core_period;
++  endfunction
++
+   // A snapshot read may return any value the counter held in the window.
+   function automatic bit counter_value_possible(int which, int value, real from, real till);
+     int held;
+@@ -475,6 +488,20 @@
+     return held == value;
+   endfunction
+ 
++  // Latest time up to till at which the counter held the value, or -1 if it never did.
++  function automatic real counter_last_held(int which, int value, real till);
++    real last;
++    bit  holding;
++    last = -1.0;
++    holding = (value == 0);
++    foreach (counter_history[i]) begin
++      if (counter_history[i].which != which || counter_history[i].when > till) continue;
++      if (holding && counter_history[i].value != value) last = counter_history[i].when;
++      holding = (counter_history[i].value == value);
++    end
++    return holding ? till : last;
++  endfunction
++
+   // INPUT MODEL
+ 
+   function automatic void start_slice();
+@@ -509,14 +536,14 @@
      offset = 8 * (in_beat % 64);
      for (int k = 0; k < 8; k++) record.coefs[offset+k] = data[16*k +: 16];
      if (in_beat % 64 == 63) record.finish();
@@ -50,7 +101,7 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
        end_slice();
      end else begin
        in_beat++;
-@@ -927,6 +929,7 @@
+@@ -927,6 +954,7 @@
      rate_log.delete();
      in_beat = 0;
      in_slice = 0;
@@ -58,7 +109,7 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
      clear_counts();
      for (int layer = 0; layer < 4; layer++) begin
        collected[layer].beats.delete();
-@@ -1153,22 +1156,20 @@
+@@ -1153,22 +1181,20 @@
      for (int lane = 0; lane < 4; lane++) begin
        if (lanes[lane]) value[8*lane +: 8] = request.wdata[8*lane +: 8];
      end
@@ -88,7 +139,43 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
        end
        default: ;
      endcase
-@@ -1752,7 +1753,7 @@
+@@ -1190,6 +1216,7 @@
+     bit [31:0] expected;
+     bit [31:0] before_reset;
+     int which;
++    real lag;
+     real from;
+ 
+     case (request.addr[11:2])
+@@ -1218,13 +1245,15 @@
+       default: begin
+         which = request.addr[11:2] - 4;
+         if (!counter_window_check || in_reset) return;
+-        // The snapshot may lag its events by a few core cycles, and SLICES_IN by a whole zero fill.
+-        from = ahb_address_time - SNAPSHOT_AGE * fabric_period - 8 * core_period;
+-        if (which == 0) from -= SLICE_BEATS * core_period;
++        lag = counter_lag(which);
++        from = ahb_address_time - SNAPSHOT_AGE * fabric_period - lag;
+         if (core_reset_time >= from - 64 * fabric_period) return;
+         if (fabric_release_time >= from && data == 0) return;
++
++        // A count from before edge 2 of a fabric release is never returned after it.
++        if (fabric_release_time - lag > from) from = fabric_release_time - lag;
+         if (!counter_value_possible(which, int'(data), from, $realtime))
+-          fail($sformatf("counter at 0x%h reads %0d, not held in the last %0d fabric cycles (now %0d)",
++          fail($sformatf("counter at 0x%h reads %0d, not held in the last %0d fabric cycles or since edge 2 of the fabric release (now %0d)",
+                          request.addr, data, SNAPSHOT_AGE, core_counts[which]));
+         return;
+       end
+@@ -1362,6 +1391,7 @@
+           ahb_error_second = 0;
+           ahb_address_time = $realtime - fabric_period;
+           ahb_taken_cycle[ahb_address.id] = fabric_cycle;
++          ahb_taken_time[ahb_address.id] = $realtime;
+           ahb_presenting = 0;
+         end else begin
+           ahb_other_wait = ahb_noise ? $urandom_range(2) : 0;
+@@ -1752,7 +1782,7 @@
      ahb_write(ADDR_BASE_SIZE, 5);
      check_register(ADDR_BASE_SIZE, 17);
      ahb_write(ADDR_BASE_SIZE + 1, 1, 3'd0);
@@ -97,7 +184,7 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
      ahb_write(ADDR_BASE_SIZE, 5, 3'd0);
      check_register(ADDR_BASE_SIZE, 17);
      settle_config();
-@@ -1761,7 +1762,7 @@
+@@ -1761,7 +1791,7 @@
      wait_source_empty();
  
      ahb_write(ADDR_BASE_SIZE + 2, 1, 3'd1);
@@ -106,7 +193,7 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
      settle_config();
      queue_frame({KIND_DENSE, KIND_SINGLE}, SLICE_BEATS, 1);
    endtask
-@@ -1942,17 +1943,19 @@
+@@ -1942,17 +1972,19 @@
      end
      check_register(ADDR_ID, ID_VALUE);
  
@@ -130,7 +217,178 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
      ahb_write(ADDR_BASE_SIZE, 32'hFFFF_FFFF);
      check_register(ADDR_BASE_SIZE, 48);
      ahb_write(ADDR_BASE_SIZE, 32'h0000_0121);
-@@ -2276,10 +2279,12 @@
+@@ -2164,6 +2196,170 @@
+     check_throughput("fabric_reset", 2, 7, 0);
+   endtask
+ 
++  // COUNTER READS AFTER A FABRIC RESET
++
++  // Reads back to back from edge 3 of the release while the core keeps counting. A read returns
++  // zero until a fresh snapshot arrives, and after that only a count held no earlier than edge 2
++  // of the release, within the snapshot age. Long resets read PACKETS_L0 and SLICES_IN, short
++  // ones the five counters that move with every precinct.
++  task automatic reset_counter_reads(int length, int reads, bit fast_counters, output int edge_one,
++                                     output int counts_read, output int stale_reads,
++                                     output int first_count_edge);
++    int ids[$];
++    bit [11:0] addrs[$];
++    int packets_at_assertion;
++    int packets_at_release;
++    int late_reads;
++    bit seen_count[7];
++    bit [11:0] addr;
++    bit [31:0] data;
++    bit error;
++    int which;
++    int edge_number;
++    real address_time;
++    real lag;
++    real age_from;
++    real from;
++    real last_held;
++
++    while (source_q.size() < 2 * SLICE_BEATS) queue_slice(KIND_DENSE);
++    foreach (seen_count[k]) seen_count[k] = 0;
++    counts_read = 0;
++    stale_reads = 0;
++    first_count_edge = 0;
++    late_reads = 0;
++
++    @(fabric_tick);
++    #(fabric_period * 0.5);
++    fabric_rst_n = 0;
++    packets_at_assertion = core_counts[3];
++    #(fabric_period * length);
++    fabric_rst_n = 1;
++    packets_at_release = core_counts[3];
++    if (!fast_counters && packets_at_release == packets_at_assertion)
++      fail($sformatf("reset_counters: no base packet sent during a fabric reset of %0d cycles", length));
++
++    edge_one = fabric_cycle + 1;
++    for (int i = 0; i < reads; i++) begin
++      if (fast_counters) addr = ADDR_RATE_WORDS + 12'(4 * (i % 5));
++      else addr = (i % 4 == 3) ? ADDR_SLICES_IN : ADDR_PACKETS_L0;
++      addrs.push_back(addr);
++      ids.push_back(ahb_submit(0, addr, 3'd2, 0, edge_one + 1));
++    end
++
++    foreach (ids[i]) begin
++      addr = addrs[i];
++      which = addr[11:2] - 4;
++      ahb_wait(ids[i], data, error);
++      edge_number = ahb_taken_cycle[ids[i]] - edge_one + 1;
++      if (edge_number != 3 + i) late_reads++;
++      if (error) begin
++        fail($sformatf("reset_counters: read of 0x%h at edge %0d of the release answered ERROR", addr,
++                       edge_number));
++        continue;
++      end
++
++      // window of counts the read may return
++      address_time = ahb_taken_time[ids[i]] - fabric_period;
++      lag = counter_lag(which);
++      age_from = address_time - SNAPSHOT_AGE * fabric_period - lag;
++      from = age_from;
++      if (fabric_release_time - lag > from) from = fabric_release_time - lag;
++
++      if (data == 0) begin
++        if (seen_count[which]) begin
++          fail($sformatf("reset_counters: 0x%h reads zero at edge %0d of the release after a count",
++                         addr, edge_number));
++          continue;
++        end
++        if (fabric_release_time >= age_from) continue;
++      end else begin
++        if (first_count_edge == 0) first_count_edge = edge_number;
++        seen_count[which] = 1;
++        counts_read++;
++      end
++      if (counter_value_possible(which, int'(data), from, ahb_taken_time[ids[i]] + fabric_period))
++        continue;
++
++      stale_reads++;
++      last_held = counter_last_held(which, int'(data), ahb_taken_time[ids[i]] + fabric_period);
++      if (last_held < 0)
++        fail($sformatf("reset_counters: read of 0x%h at edge %0d of a %0d-cycle reset returns %0d, never held (now %0d)",
++                       addr, edge_number, length, data, core_counts[which]));
++      else if (last_held <= fabric_release_time - lag)
++        fail($sformatf("reset_counters: read of 0x%h at edge %0d of a %0d-cycle reset returns %0d, last held %0.2f fabric cycles before edge 2 of the release (now %0d)",
++                       addr, edge_number, length, data,
++                       (fabric_release_time - last_held) / fabric_period, core_counts[which]));
++      else
++        fail($sformatf("reset_counters: read of 0x%h at edge %0d of a %0d-cycle reset returns %0d, last held %0.1f fabric cycles before the address phase, limit %0.1f (now %0d)",
++                       addr, edge_number, length, data, (address_time - last_held) / fabric_period,
++                       (address_time - from) / fabric_period, core_counts[which]));
++    end
++
++    if (!fast_counters)
++      $display("reset_counters: fabric reset of %0d cycles, PACKETS_L0 %0d at the assertion and %0d at the release, first count read at edge %0d, %0d stale reads",
++               length, packets_at_assertion, packets_at_release, first_count_edge, stale_reads);
++    if (late_reads != 0)
++      fail($sformatf("reset_counters: %0d reads not taken back to back from edge 3 of the release",
++                     late_reads));
++    if (!fast_counters && !seen_count[3])
++      fail($sformatf("reset_counters: PACKETS_L0 read zero for %0d fabric cycles after the release",
++                     reads));
++  endtask
++
++  task automatic test_reset_counters();
++    int lengths[$] = '{100, 60, 64, 72, 80, 90, 128};
++    int short_lengths[$] = '{4, 6, 8, 12};
++    int packets;
++    int edge_one;
++    int counts_read;
++    int stale_reads;
++    int first_count_edge;
++    int rounds;
++    int reads_total;
++    int counts_total;
++    int stale_total;
++    int first_earliest;
++    int first_latest;
++
++    start_test();
++    rate_when_due = 0;
++    packets = core_counts[3];
++    repeat (2) queue_slice(KIND_DENSE);
++    while (core_counts[3] < packets + 2) @(core_tick);
++
++    foreach (lengths[i]) begin
++      reset_counter_reads(lengths[i], RESET_READS, 0, edge_one, counts_read, stale_reads,
++                          first_count_edge);
++      wait_fabric(10);
++    end
++
++    // Each release restarts the snapshot transfer at edge 3, so stepping the next assertion one
++    // edge later per round moves it through every phase of the transfer.
++    rounds = 0;
++    reads_total = 0;
++    counts_total = 0;
++    stale_total = 0;
++    first_earliest = SHORT_RESET_READS + 3;
++    first_latest = 0;
++    foreach (short_lengths[l]) begin
++      for (int offset = 0; offset < SHORT_RESET_SWEEP; offset++) begin
++        while (fabric_cycle < edge_one + 40 + offset) @(fabric_tick);
++        reset_counter_reads(short_lengths[l], SHORT_RESET_READS, 1, edge_one, counts_read,
++                            stale_reads, first_count_edge);
++        rounds++;
++        reads_total += SHORT_RESET_READS;
++        counts_total += counts_read;
++        stale_total += stale_reads;
++        if (first_count_edge != 0 && first_count_edge < first_earliest) first_earliest = first_count_edge;
++        if (first_count_edge > first_latest) first_latest = first_count_edge;
++      end
++    end
++    if (counts_total == 0) first_earliest = 0;
++    $display("reset_counters: %0d short fabric resets of 4 to 12 cycles, %0d reads, %0d non-zero, first count read at edges %0d to %0d, %0d stale reads",
++             rounds, reads_total, counts_total, first_earliest, first_latest, stale_total);
++  endtask
++
+   task automatic test_resets();
+     bit [31:0] data;
+ 
+@@ -2276,10 +2472,12 @@
  
    task automatic random_register_traffic(int rounds);
      bit [31:0] data;
@@ -144,7 +402,7 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
          1: ahb_write(ADDR_LAYER_EN, $urandom);
          2: ahb_read(12'(4 * $urandom_range(11)), data);
          3: ahb_expect(0, 12'(4 * $urandom_range(20, 12)), 3'd2, 1);
-@@ -2289,7 +2294,13 @@
+@@ -2289,7 +2487,13 @@
      end
    endtask
  
@@ -158,7 +416,7 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
      bit drop;
  
      budget_style = BUDGET_RANDOM;
-@@ -2301,6 +2312,9 @@
+@@ -2301,6 +2505,9 @@
        ready_percent[layer] = $urandom_range(100, 30);
      end
      ahb_noise = 1;
@@ -168,7 +426,7 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
      drop = 1'($urandom_range(1));
      write_drop_empty(drop);
      fork
-@@ -2319,12 +2333,14 @@
+@@ -2319,12 +2526,14 @@
          ready_hold[layer] = 0;
        end
        begin
@@ -187,7 +445,7 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
              default: queue_frame(kinds, SLICE_BEATS, 1);
            endcase
            wait_source_below(256);
-@@ -2338,6 +2354,16 @@
+@@ -2338,6 +2547,16 @@
          if ($urandom_range(1)) fabric_reset_pulse(FABRIC_RESET_MIN + $urandom_range(4));
        end
      join
@@ -204,7 +462,7 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
    endtask
  
    // DROP_EMPTY
-@@ -2952,6 +2978,181 @@
+@@ -2952,6 +3171,181 @@
        fail("ctrl_error: the slice did not use DROP_EMPTY 1");
    endtask
  
@@ -386,7 +644,15 @@ diff -ruN a/tb/lse_tb.sv b/tb/lse_tb.sv
    // RUN SELECTION
  
    task automatic run_test(string name);
-@@ -2976,6 +3177,8 @@
+@@ -2966,6 +3360,7 @@
+       "ahb": test_ahb();
+       "core_reset": test_core_reset();
+       "fabric_reset": test_fabric_reset();
++      "reset_counters": test_reset_counters();
+       "resets": test_resets();
+       "random": test_random();
+       "drop_budgets": test_drop_budgets();
+@@ -2976,6 +3371,8 @@
        "drop_resets": test_drop_resets();
        "ctrl_lanes": test_ctrl_lanes();
        "ctrl_error": test_ctrl_error();

@@ -10,9 +10,10 @@ fi
 SOURCE=${ECO3_SOURCE:-$ROOT/build/lse_eco3/source}
 PYTHON=${PYTHON_EXE:-python3}
 JOBS=${THREADS:-4}
-TESTS=("+test=late_tlast" "+test=base_lanes" "+test=random +seed=1")
+TESTS=("+test=late_tlast" "+test=base_lanes" "+test=reset_counters" "+test=random +seed=1")
 
-for file in "$SOURCE"/rtl/lse_coef_in.sv "$SOURCE"/rtl/lse_ahb_regs.sv "$SOURCE"/model/lse_model_pkg.sv \
+for file in "$SOURCE"/rtl/lse_coef_in.sv "$SOURCE"/rtl/lse_ahb_regs.sv "$SOURCE"/rtl/lse_stat_cdc.sv \
+  "$SOURCE"/model/lse_model_pkg.sv \
   "$SOURCE"/tb/lse_tb_pkg.sv "$SOURCE"/tb/lse_tb.sv; do
   [ -s "$file" ] || { echo "hand mutants: FAIL $file missing, run make eco3-source"; exit 1; }
 done
@@ -31,6 +32,12 @@ RESET_BRANCH = """    if (rst) begin
 FLAG_NEXT = "tlast_missing <= last_beat & ~s_coef_tlast;"
 FRAME_TERM = " & ~(tlast_missing & s_coef_tlast);"
 BASE_ENABLE = ".enable      ((base_write & phase_lanes[0]) | rst),"
+STALE_SET = "stale_request <= 1'b1;"
+STALE_CLEAR = """    end else if (capture) begin
+      stale_request <= 1'b0;
+    end
+"""
+COPY_ENABLE = ".enable      ((capture & ~stale_request) | fabric_rst),"
 mutants = {
     "flag_never_set": ("lse_coef_in.sv", FLAG_NEXT, "tlast_missing <= 1'b0;"),
     "flag_not_reset": ("lse_coef_in.sv", RESET_BRANCH, "    if (accept) begin"),
@@ -46,6 +53,10 @@ mutants = {
                               ".enable      ((base_write & phase_lanes[1]) | rst),"),
     "resend_needs_lane0": ("lse_ahb_regs.sv", "assign config_write = base_write |",
                            "assign config_write = (base_write & phase_lanes[0]) |"),
+    "stale_never_set": ("lse_stat_cdc.sv", STALE_SET, "stale_request <= 1'b0;"),
+    "stale_never_cleared": ("lse_stat_cdc.sv", STALE_CLEAR, "    end\n"),
+    "copy_enable_without_stale": ("lse_stat_cdc.sv", COPY_ENABLE, ".enable      (capture | fabric_rst),"),
+    "copy_enable_without_reset": ("lse_stat_cdc.sv", COPY_ENABLE, ".enable      (capture & ~stale_request),"),
 }
 selected = only.split(",") if only else list(mutants)
 unknown = [name for name in selected if name not in mutants]

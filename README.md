@@ -233,7 +233,8 @@ The test command, which CI runs:
     make test
 
 It runs the cell-audit self-test, the four-state reset check in Icarus
-(`scripts/reset_xcheck.sh`), `signoff run signoff/lse.toml --only lock,design,bench,coverage,mutants`,
+(`scripts/reset_xcheck.sh`) on the RTL of release 1.0 and on the patched copies of release 1.3
+(`make eco3-reset-xcheck`), `signoff run signoff/lse.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement and scan with the floorplan checks (`make ci-flow`),
 `signoff run --early` on the placed database, the self-tests of the own target checks
 (`make test-checks`), the bad-input cases of the integration tables (`make test-integration-tables`),
@@ -278,7 +279,7 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 | `make check-spares`, `make test-check-spares` | the spare groups' count, mix, ties and open outputs, the used spares apart and the 25 um rule, with cases that must fail |
 | `make eco3-source`, `make eco3-synth` | release 1.3's patched copies under `build/lse_eco3/source` and their netlist, the equivalence reference |
 | `make eco3`, `make eco3-final` | the metal-only fix on the 1.2 final database (`build/lse_eco3/final`: mapping, taps, touched nets' layers, rule markers, `fix.png`), then the GDS, audit and timing reports |
-| `make eco3-signoff` | `signoff run signoff/lse_eco3.toml`, every own check with the spare check on the 1.3 database, its views and their comparison with 1.2's, the layer report, the changed paths at SS, TT and FF (`make eco3-paths`), release 1.2's bench on the 1.3 RTL (`make eco3-bench-release11`) and the hand mutants (`make eco3-hand-mutants`) |
+| `make eco3-signoff` | `signoff run signoff/lse_eco3.toml`, every own check with the spare check on the 1.3 database and the reset check on its patched copies (`make eco3-reset-xcheck`), its views and their comparison with 1.2's, the layer report, the changed paths at SS, TT and FF (`make eco3-paths`), release 1.2's bench on the 1.3 RTL (`make eco3-bench-release11`) and the hand mutants (`make eco3-hand-mutants`) |
 | `make eco3-layer-report`, `make test-layer-report` | which GDS layers differ between 1.2 and 1.3, failing on a base layer; and its cases |
 | `make views` | under `build/lse/views`: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC per mode, Liberty model per corner, pin table `lse_pins.csv` and the abstract check `abstract_check.rst` |
 
