@@ -562,10 +562,10 @@ The three new tests are joined to existing runs, so the bench keeps its twelve r
      - FRAME_ERRORS, read once the ports are idle, equals the model's count since the last core
        reset, besides the counter checks of every run.
 
-The twelve runs take 4.0 s of simulation together on the release 1.3 RTL on an idle machine
-(sign-off's figure, 6.8 s under a load of 9), and the longest (``resets+drop_resets``) takes about 1.4 s. ``random`` passes at seeds 1 to 40,
-``late_tlast`` and ``base_lanes`` alone at seeds 1 to 20, and the runs that join them or hold the
-changed ``ahb`` at seeds 1 to 10.
+The twelve runs take 4.65 s of simulation together on the release 1.3 RTL under a load of about
+12 (sign-off's figure in run h2), and the longest (``resets+drop_resets``) takes about 1.4 s.
+In h2 ``random`` passed at seeds 1 to 40, ``late_tlast``, ``base_lanes`` and ``reset_counters``
+alone at seeds 1 to 20, and the runs that join them or hold the changed ``ahb`` at seeds 1 to 10.
 
 Release 1.1 bench on the release 1.3 RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,24 +621,26 @@ Coverage and mutants
      - Result
      - Bar
    * - Lines
-     - 820 of 820 (100%)
+     - 825 of 825 (100%)
      - 90%
    * - Branches
-     - 390 of 390 (100%)
+     - 393 of 393 (100%)
      - 90%
    * - Mutants over all modules
-     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
      - 85%
    * - Mutants in control logic
      - 16 of 20 (80%)
      - 70%
 
-The six survivors are those of release 1.1 under the same numbers: RATE_WORDS bit 31 (13),
+These are the figures of run h2. The five survivors carry release 1.1's numbers and changes:
 ``ce_in`` of plane memory 12 (19), the hold path of ``send`` in the cutter (91), bit 2 of
 ``count_index`` in the base packer (103), the core reset of ``stage1_valid`` in the layer 2 packer
-(106) and the hold path of ``config_needed`` (108). The draw has no mutant in the framing flag or
-the BASE_SIZE enable. ``frame_error`` inverted (27), whose next state holds the new term, is
-caught in ``ahb+ctrl_lanes+ctrl_error``.
+(106) and the hold path of ``config_needed`` (108). The new flop moves the draw, so mutant 13,
+RATE_WORDS bit 31 in release 1.1's draw, is now a CONFIG_PENDING condition and is caught, and
+``stale_request`` stuck at 1 (6) is caught in ``workload``. The draw has no mutant in the framing
+flag or the BASE_SIZE enable. ``frame_error`` inverted (27), whose next state holds the new term,
+is caught in ``workload``.
 
 Fourteen more mutants were made by hand in the new logic. ``tests/cases/eco3_hand_mutants.sh
 SCRATCH_DIR`` writes each into a copy of the release 1.3 RTL, builds the release 1.3 bench on it
