@@ -567,19 +567,23 @@ proc group_centre {group} {
 # The nearest group to a point that still holds every kind asked for, each
 # as often as asked, unused.
 set taken_spares {}
+proc spare_free {inst} {
+    if {$inst in $::taken_spares} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc unused_spare {group kind} {
     foreach name [lsort -dictionary [lmap inst [dict get $::group_cells $group] {$inst getName}]] {
         set inst [$::block findInst $name]
-        if {[regexp "^spare_g${group}_${kind}_\\d+$" $name] && $inst ni $::taken_spares} {
-            set busy 0
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                    set busy 1
-                }
-            }
-            if {!$busy} {
-                return $inst
-            }
+        if {[regexp "^spare_g${group}_${kind}_\\d+$" $name] && [spare_free $inst]} {
+            return $inst
         }
     }
     return ""
@@ -596,7 +600,7 @@ proc nearest_group {x y kinds} {
         dict for {kind count} $counts {
             set found 0
             foreach inst [dict get $::group_cells $group] {
-                if {[regexp "^spare_g${group}_${kind}_\\d+$" [$inst getName]]} {
+                if {[regexp "^spare_g${group}_${kind}_\\d+$" [$inst getName]] && [spare_free $inst]} {
                     incr found
                 }
             }
@@ -644,6 +648,39 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# A spare flop goes between two flip-flops on its clock leaf that follow each
+# other inside a segment of that clock, away from chain ends and from the
+# lockup flop, nearest its group.
+proc scan_hop {clock leaf x y} {
+    set hop ""
+    dict for {chain members} $::chains {
+        set count [llength $members]
+        for {set index 1} {$index < $count - 2} {incr index} {
+            set window [lrange $members [expr {$index - 1}] [expr {$index + 2}]]
+            if {[llength [lsearch -all -index 1 $window $clock]] != 4} {
+                continue
+            }
+            set from [find_inst [lindex $members $index 0]]
+            set to [find_inst [lindex $members [expr {$index + 1}] 0]]
+            if {[pin_net $from CLK] ne $leaf || [pin_net $to CLK] ne $leaf} {
+                continue
+            }
+            if {[pin_net $to SI] ne [pin_net $from QN]} {
+                error "eco3: chain $chain does not run from [$from getName] to [$to getName] in the database"
+            }
+            lassign [$from getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$hop eq "" || $distance < [lindex $hop 4]} {
+                set hop [list $chain $index $from $to $distance]
+            }
+        }
+    }
+    if {$hop eq ""} {
+        error "eco3: no scan hop between two $clock flip-flops on [$leaf getName]"
+    }
+    return $hop
+}
+
 # FRAMING FIX IN THE COEFFICIENT INPUT
 # The RTL's tlast_missing flop takes a spare flip-flop. Beat accept, the
 # last-beat decode and the missing-TLAST term already exist as nets at the
@@ -681,33 +718,7 @@ if {[top_level $frame_clock] >= $lowest_held_level} {
     error "eco3: the clock leaf [$frame_clock getName] has wiring on the held layers (M6 or V5 and above)"
 }
 
-set hop ""
-dict for {chain members} $chains {
-    set count [llength $members]
-    for {set index 1} {$index < $count - 2} {incr index} {
-        set window [lrange $members [expr {$index - 1}] [expr {$index + 2}]]
-        if {[llength [lsearch -all -index 1 $window core_clk]] != 4} {
-            continue
-        }
-        set from [find_inst [lindex $members $index 0]]
-        set to [find_inst [lindex $members [expr {$index + 1}] 0]]
-        if {[pin_net $from CLK] ne $frame_clock || [pin_net $to CLK] ne $frame_clock} {
-            continue
-        }
-        if {[pin_net $to SI] ne [pin_net $from QN]} {
-            error "eco3: chain $chain does not run from [$from getName] to [$to getName] in the database"
-        }
-        lassign [$from getLocation] x y
-        set distance [expr {abs($x - $coef_x) + abs($y - $coef_y)}]
-        if {$hop eq "" || $distance < [lindex $hop 4]} {
-            set hop [list $chain $index $from $to $distance]
-        }
-    }
-}
-if {$hop eq ""} {
-    error "eco3: no scan hop between two core_clk flip-flops on [$frame_clock getName]"
-}
-lassign $hop hop_chain hop_index hop_from hop_to
+lassign [scan_hop core_clk $frame_clock $coef_x $coef_y] hop_chain hop_index hop_from hop_to
 
 # BASE_SIZE ENABLE IN THE AHB REGISTERS
 # The clock gate's enable is the inverse of an OA21 whose A1 carries the
@@ -726,6 +737,43 @@ lassign [group_centre $ahb_group] ahb_x ahb_y
 set lane_gate [take_spare $ahb_group or2]
 set write_tap [choose_tap "inverted write phase" $write_phase_n $ahb_x $ahb_y]
 set lane_tap [choose_tap "inverted lane 0" [buffer_tree [pin_net [find_inst {u_ahb_regs.phase_lanes\[0\]}] QN]] $ahb_x $ahb_y]
+
+# COUNTER COPY FIX IN THE STATISTICS CROSSING
+# The copy's clock-gate enable is an OAI21 of the inverted synchronized
+# request, the acknowledge and the inverted fabric reset. The RTL's
+# stale_request flop takes a spare flip-flop whose QN is the inverted flag,
+# so its D is the flag's next state, an OAI21 of that QN, capture (a NOR2 of
+# the inverted request and the acknowledge) and the inverted fabric reset. A
+# NAND2 of the inverted acknowledge and that QN gives acknowledge or
+# stale_request, which replaces the acknowledge on the enable's A2.
+set copy_gate [find_inst u_stat_cdc.u_copy_gate.u_icg]
+set copy_logic [expect_master [driver_of [pin_net $copy_gate ENA]] OAI21x*]
+set request_n [pin_net $copy_logic A1]
+set acknowledge [pin_net $copy_logic A2]
+set copy_reset_n [pin_net $copy_logic B]
+if {$request_n ni [buffer_tree [pin_net [find_inst u_stat_cdc.request_sync] QN]]} {
+    error "eco3: [$copy_logic getName]/A1 does not carry the inverted synchronized request"
+}
+set acknowledge_n [buffer_tree [pin_net [find_inst u_stat_cdc.acknowledge] QN]]
+if {[pin_net [expect_master [driver_of $acknowledge] INVx*] A] ni $acknowledge_n} {
+    error "eco3: [$copy_logic getName]/A2 does not carry the acknowledge"
+}
+set fabric_clock [pin_net [find_inst u_stat_cdc.acknowledge] CLK]
+lassign [$copy_logic getLocation] copy_x copy_y
+
+set stat_group [nearest_group $copy_x $copy_y {sdff nor2 oai21 nand2}]
+lassign [group_centre $stat_group] stat_x stat_y
+set stale_flop [take_spare $stat_group sdff]
+set capture_gate [take_spare $stat_group nor2]
+set stale_next_gate [take_spare $stat_group oai21]
+set blocked_gate [take_spare $stat_group nand2]
+set fabric_reset_n [choose_tap "fabric reset, inverted" [buffer_tree $copy_reset_n] $stat_x $stat_y]
+set stat_scan_enable [choose_tap "scan_en at the statistics crossing" [buffer_tree [$block findNet scan_en]] $stat_x $stat_y]
+set acknowledge_n_tap [choose_tap "inverted acknowledge" $acknowledge_n $stat_x $stat_y]
+if {[top_level $fabric_clock] >= $lowest_held_level} {
+    error "eco3: the clock leaf [$fabric_clock getName] has wiring on the held layers (M6 or V5 and above)"
+}
+lassign [scan_hop fabric_clk $fabric_clock $stat_x $stat_y] stat_hop_chain stat_hop_index stat_hop_from stat_hop_to
 
 # MAPPING
 # Spare instance, pin, net and what it implements. A net named eco3_ is new.
@@ -762,6 +810,21 @@ set mapping [list \
     $lane_gate A $write_tap "write phase, inverted" \
     $lane_gate B $lane_tap "phase_lanes\[0\], inverted" \
     $lane_gate Y [new_net eco3_base_write_n] "BASE_SIZE write with lane 0, inverted" \
+    $stale_flop CLK $fabric_clock "ungated fabric_clk leaf of the acknowledge flop" \
+    $stale_flop D [new_net eco3_stale_request_next] "next state of stale_request" \
+    $stale_flop SE $stat_scan_enable "scan_en branch" \
+    $stale_flop SI [pin_net $stat_hop_from QN] "scan input from [$stat_hop_from getName]" \
+    $stale_flop QN [new_net eco3_stale_request_n] "stale_request, inverted" \
+    $capture_gate A $request_n "synchronized request, inverted" \
+    $capture_gate B $acknowledge "acknowledge" \
+    $capture_gate Y [new_net eco3_capture] "capture" \
+    $stale_next_gate A1 [new_net eco3_stale_request_n] "" \
+    $stale_next_gate A2 [new_net eco3_capture] "" \
+    $stale_next_gate B $fabric_reset_n "fabric reset branch, inverted" \
+    $stale_next_gate Y [new_net eco3_stale_request_next] "" \
+    $blocked_gate A $acknowledge_n_tap "acknowledge, inverted" \
+    $blocked_gate B [new_net eco3_stale_request_n] "" \
+    $blocked_gate Y [new_net eco3_copy_blocked] "acknowledge or stale_request" \
 ]
 
 # Existing pins that move to a new net.
@@ -769,6 +832,8 @@ set moves [list \
     $frame_logic A2 [new_net eco3_tlast_counted_n] \
     $hop_to SI [new_net eco3_tlast_missing_n] \
     $base_logic A1 [new_net eco3_base_write_n] \
+    $copy_logic A2 [new_net eco3_copy_blocked] \
+    $stat_hop_to SI [new_net eco3_stale_request_n] \
 ]
 
 # RECONNECTION
@@ -922,12 +987,18 @@ foreach name $touched {
 }
 
 # SCAN CHAINS
-# The spare flop follows the hop's first flop in its chain.
+# Each spare flop follows its hop's first flop in its chain. The later
+# position goes in first, so that both indices hold in one chain.
+set insertions [list [list $hop_chain $hop_index [$missing_flop getName] core_clk] \
+    [list $stat_hop_chain $stat_hop_index [$stale_flop getName] fabric_clk]]
 set channel [open $out_dir/scan_chains.txt w]
 puts $channel "# chain position instance clock"
 dict for {chain members} $chains {
-    if {$chain == $hop_chain} {
-        set members [linsert $members [expr {$hop_index + 1}] [list [$missing_flop getName] core_clk]]
+    foreach insertion [lsort -integer -decreasing -index 1 $insertions] {
+        lassign $insertion insert_chain index name clock
+        if {$chain == $insert_chain} {
+            set members [linsert $members [expr {$index + 1}] [list $name $clock]]
+        }
     }
     set position 0
     foreach member $members {
@@ -961,6 +1032,7 @@ foreach record $tap_records {
     puts $channel "$label: $chosen, of $count nets, nearest: [join $candidates {, }]"
 }
 puts $channel "scan hop: chain $hop_chain, [$hop_from getName] to [$hop_to getName], both on [$frame_clock getName]"
+puts $channel "scan hop: chain $stat_hop_chain, [$stat_hop_from getName] to [$stat_hop_to getName], both on [$fabric_clock getName]"
 close $channel
 
 set channel [open $out_dir/touched_layers.txt w]

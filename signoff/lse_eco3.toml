@@ -84,7 +84,7 @@ start = "$start/final/lse.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
 except = ["spare_*"]
-reason = "release 1.3 wires spare cells of the 1.2 database in metal only; the used spare flip-flop, named spare_, is the one new sink of the clock tree"
+reason = "release 1.3 wires spare cells of the 1.2 database in metal only; the two used spare flip-flops, named spare_, are the new sinks of the core and fabric clock trees"
 
 # ECO GOALS
 # Derived in the flow notes (Release 1.3: metal-only fixes).
