@@ -17,6 +17,13 @@ set paths {
     func "BASE_SIZE gate enable" {-to u_ahb_regs.u_base_gate.u_icg/ENA}
     shift "scan hop into the spare flop" {-from frame_error/CLK -to spare_g17_sdff_1/SI}
     shift "scan hop out of the spare flop" {-from spare_g17_sdff_1/CLK -to u_coef_in.ready/SI}
+    func "request to the stale flop" {-from u_stat_cdc.request_sync/CLK -to spare_g09_sdff_1/D}
+    func "acknowledge to the stale flop" {-from u_stat_cdc.acknowledge/CLK -to spare_g09_sdff_1/D}
+    func "fabric reset to the stale flop" {-from u_fabric_reset_sync.stage2/CLK -to spare_g09_sdff_1/D}
+    func "stale flop to itself" {-from spare_g09_sdff_1/CLK -to spare_g09_sdff_1/D}
+    func "counter copy gate enable" {-to u_stat_cdc.u_copy_gate.u_icg/ENA}
+    shift "hop into the stale flop" {-from u_stat_cdc.acknowledge/CLK -to spare_g09_sdff_1/SI}
+    shift "hop out of the stale flop" {-from spare_g09_sdff_1/CLK -to u_cfg_cdc.resend/SI}
 }
 
 proc pins_exist {arguments} {

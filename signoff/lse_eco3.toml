@@ -106,4 +106,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 17
+max = 28
