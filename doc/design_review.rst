@@ -341,11 +341,11 @@ simulation, and both crossings were then read again for the same kind of fault.
      - Every tap is chosen among the nets of its signal with no wiring on M6 or V5 and above, and
        the route allows signals M2 to M5 and clocks M4 to M5. The stage stops if a touched net
        reaches the held layers before or after the route, and if any other net's wire changes by
-       one word. None of the 17 touched nets needed the fallback of a branch drawn onto kept M4 or
+       one word. None of the 28 touched nets needed the fallback of a branch drawn onto kept M4 or
        M5 wiring, which the stage therefore does not have.
      - ``signoff`` frozen check of ``lse_eco3`` with layers M6 to M9 and V5 to V9; the touched
        nets' layers before and after in the stage's ``touched_layers.txt``; ``make
-       test-eco3-wires`` (run h1)
+       test-eco3-wires`` (runs h1 and h2)
    * - MR2
      - A ``--release`` run beside a route session runs out of memory. In r12 the ``--release``
        run of 1.0.1 started while no route ran, and the 1.2 route session began beside it
@@ -360,11 +360,12 @@ simulation, and both crossings were then read again for the same kind of fault.
        alone could make a core-to-fabric hop without the lockup flop or drive ``scan_out`` from
        ``core_clk``.
      - medium
-     - The spare joins only a link between two flip-flops on its own clock leaf whose neighbours
-       on both sides are ``core_clk`` flip-flops (chain 7, ``frame_error`` to
-       ``u_coef_in.ready``).
+     - A spare joins only a link between two flip-flops on its own clock leaf whose neighbours
+       on both sides are flip-flops of its clock (chain 7, ``frame_error`` to
+       ``u_coef_in.ready`` on ``core_clk``; chain 15, ``u_stat_cdc.acknowledge`` to
+       ``u_cfg_cdc.resend`` on ``fabric_clk``, after the lockup flop).
      - chain order, shift simulation and the shift-skew check at +-4.5 ns on the 1.3 database
-       (run h1)
+       (runs h1 and h2)
    * - MR4
      - The request misstated what 1.2 stores. A BASE_SIZE write without lane 0 stores 17 when
        the addressed bytes are zero and 48 otherwise, not always 48, so driver notes and the

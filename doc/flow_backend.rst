@@ -380,8 +380,8 @@ mode SDCs with 1.1's.
 Release 1.3: metal-only fixes
 -----------------------------
 
-Release 1.3 makes two register fixes (Ruddy-LSE interface, Input framing and Registers) in metal
-only, on 1.2's final database after fill. Every cell, fill and taps included, keeps its master,
+Release 1.3 makes three register fixes (Ruddy-LSE interface, Input framing, Registers and Fabric
+reset) in metal only, on 1.2's final database after fill. Every cell, fill and taps included, keeps its master,
 place and orientation, so 1.2's base-layer masks serve again, and M6 to M9 with V5 to V9 keep every
 shape. ``flow/eco3.tcl`` is one stage from ``build/lse_eco2/final/lse.odb`` to
 ``build/lse_eco3/final``. It adds, removes, moves, resizes and swaps no cell, and no fill, swap or
@@ -394,24 +394,29 @@ repair stage follows, since each would change a base layer. The stage takes thes
   are the last-beat decode, the inverted TLAST-and-accept and the inverted "beat 1,023 accepted
   without TLAST". The OR2 that drives the second gives the inverted beat accept. BASE_SIZE's
   clock gate ``u_ahb_regs.u_base_gate.u_icg`` is enabled by the inverse of an OA21 whose A1 must
-  carry the inverted write phase.
+  carry the inverted write phase. The counter copy's clock gate ``u_stat_cdc.u_copy_gate.u_icg``
+  is enabled by an OAI21 whose A1 must carry the inverted ``u_stat_cdc.request_sync``, A2 the
+  acknowledge (an inverter of ``u_stat_cdc.acknowledge``'s QN) and B the inverted fabric reset.
 - Each fix takes the nearest spare group, by the distance from its anchor to the group's centre,
   that still holds the kinds it needs unused: group 17 for the framing fix (a flip-flop, an
-  inverter, a NAND2, an AOI21 and an OR2) and group 9 for the BASE_SIZE fix (an OR2).
+  inverter, a NAND2, an AOI21 and an OR2), group 9 for the BASE_SIZE fix (an OR2) and group
+  9 again for the counter copy (a flip-flop, a NOR2, an OAI21 and a NAND2).
 - A tap is a net of the signal's buffer tree, found through buffers from the tree's root. Of the
   tree's nets with no wiring on M6 or V5 and above, the one with a pin nearest the group is taken.
-  The core reset, scan enable, inverted write phase and inverted ``phase_lanes[0]`` are taps. The
-  spare flip-flop's clock is the framing flop's own ungated ``core_clk`` leaf, and the stage stops
-  if that net reaches the held layers.
-- The scan hop is found in the chain file: a link between two flip-flops on that clock leaf whose
-  neighbours on both sides are ``core_clk`` flip-flops too, so that it is inside a core segment,
-  away from the chain ends and the lockup flop. The nearest such link is taken, and its second
-  flop's scan input is checked to be the first one's QN in the database. The spare takes the first
-  flop's QN and drives the second flop's scan input.
+  The core reset, scan enable (once for each flip-flop), inverted write phase, inverted
+  ``phase_lanes[0]``, inverted fabric reset and inverted acknowledge are taps. A spare flip-flop's
+  clock is the ungated leaf of its anchor flop, ``frame_error`` on ``core_clk`` and
+  ``u_stat_cdc.acknowledge`` on ``fabric_clk``, and the stage stops if that net reaches the held
+  layers.
+- Each spare flip-flop's scan hop is found in the chain file: a link between two flip-flops on its
+  clock leaf whose neighbours on both sides are flip-flops of the same clock, so that it is inside
+  a segment of that clock, away from the chain ends and the lockup flop. The nearest such link is
+  taken, and its second flop's scan input is checked to be the first one's QN in the database. The
+  spare takes the first flop's QN and drives the second flop's scan input.
 - The used spares and their tie nets lose dont_touch for the edit and get it back after it. The
-  used spares leave their tie nets, and the mapping connects their pins. Three existing pins move
-  to new nets: A2 of the framing OAI21, the scan input of the hop's second flop and A1 of the
-  BASE_SIZE OA21.
+  used spares leave their tie nets, and the mapping connects their pins. Five existing pins move
+  to new nets: A2 of the framing OAI21, the scan inputs of the two hops' second flops, A1 of the
+  BASE_SIZE OA21 and A2 of the copy-enable OAI21.
 - The touched nets are the new nets and every net whose pins changed. The stage stops if one has
   wiring on the held layers, then deletes their wires and guides.
 - The route runs in a session of its own on the DEF of the edited database, because the router
@@ -421,9 +426,10 @@ repair stage follows, since each would change a base layer. The stage takes thes
   ``ECO3_CLOCK_LAYERS``). The session writes only the touched nets' wires, as lists of codes that
   name layers, vias and pins, and the stage writes them into its own database.
 - The stage stops if any other net's wire differs from the start by one word, or a touched net
-  reached the held layers. It writes the chain file with the spare flip-flop after the hop's first
-  flop, the database, DEF, netlist, the mapping table, the taps with their nearest candidates, the
-  touched nets with their layers before and after, the two pictures and the extraction.
+  reached the held layers. It writes the chain file with each spare flip-flop after its hop's
+  first flop, the database, DEF, netlist, the mapping table, the taps with their nearest
+  candidates, the touched nets with their layers before and after, the two pictures and the
+  extraction.
 
 The held-net method follows the sign-off notes on metal-only ECOs, with two changes that this
 database needs: the scratch session reads the DEF, and the wires come back as codes rather than
@@ -466,10 +472,31 @@ The mapping (``build/lse_eco3/final/mapping.txt``):
      - A, B, Y
      - ``net5876``, ``net5091``, ``eco3_base_write_n``
      - inverted write phase, inverted ``phase_lanes[0]``, BASE_SIZE write with lane 0 (inverted)
-   * - ``_74125_`` (OAI21), ``u_coef_in.ready``, ``_74284_`` (OA21)
-     - A2, SI, A1
-     - ``eco3_tlast_counted_n``, ``eco3_tlast_missing_n``, ``eco3_base_write_n``
-     - moved from ``_41720_``, ``_13098_`` and ``net5876``
+   * - ``spare_g09_sdff_1``
+     - CLK, D, SE, SI, QN
+     - ``clknet_1_1__leaf_fabric_clk``, ``eco3_stale_request_next``, ``net5949``, ``_00075_``,
+       ``eco3_stale_request_n``
+     - ungated ``fabric_clk`` leaf of ``u_stat_cdc.acknowledge``, next state, scan-enable branch,
+       scan input from ``u_stat_cdc.acknowledge``, ``stale_request`` inverted
+   * - ``spare_g09_nor2_1``
+     - A, B, Y
+     - ``_13019_``, ``u_stat_cdc.acknowledge$_SDFFE_PN0P_.Q``, ``eco3_capture``
+     - inverted synchronized request, acknowledge, capture
+   * - ``spare_g09_oai21_1``
+     - A1, A2, B, Y
+     - ``eco3_stale_request_n``, ``eco3_capture``, ``net4904``, ``eco3_stale_request_next``
+     - flag inverted, capture, inverted fabric-reset branch, next state
+   * - ``spare_g09_nand2_1``
+     - A, B, Y
+     - ``net11222``, ``eco3_stale_request_n``, ``eco3_copy_blocked``
+     - inverted acknowledge, flag inverted, acknowledge or ``stale_request``
+   * - ``_74125_`` (OAI21), ``u_coef_in.ready``, ``_74284_`` (OA21), ``_74163_`` (OAI21),
+       ``u_cfg_cdc.resend``
+     - A2, SI, A1, A2, SI
+     - ``eco3_tlast_counted_n``, ``eco3_tlast_missing_n``, ``eco3_base_write_n``,
+       ``eco3_copy_blocked``, ``eco3_stale_request_n``
+     - moved from ``_41720_``, ``_13098_``, ``net5876``, ``u_stat_cdc.acknowledge$_SDFFE_PN0P_.Q``
+       and ``_00075_``
 
 The AOI21 gives ``~rst & ((last & ~tlast & accept) | (~accept & tlast_missing))``, the flag's next
 state, and the OR2 on the framing OAI21 turns its output into
@@ -478,12 +505,24 @@ gates from one or two west groups and one or two gates from the south-west group
 five gates and the flip-flop from group 17 near the coefficient logic, and one gate from group 9,
 the group nearest the BASE_SIZE enable, which lies 36 um east of the AHB flops in the south-west.
 
-The touched nets are 17: the six new ``eco3_`` nets, the three nets that lose a pin to a new net
-(``_13098_``, ``_41720_``, ``net5876``), the six taps and terms that gain one (``_41719_``,
-``_41721_``, ``net5856``, ``net6228``, ``net6571``, ``net5091``) and the two tie nets
-``spare_g09_tie`` and ``spare_g17_tie``. So the goal ``nets_rerouted`` of
-``signoff/lse_eco3.toml`` is at most 17, and ``cells_added``, ``cells_removed``, ``cells_moved``
-and ``cells_resized`` are at most 0. The estimate was 15 to 30 touched nets.
+The OAI21 of the counter fix gives ``fabric_rst | (stale_request & ~capture)`` on D, so the QN is
+the inverted flag, and the copy's enable becomes ``(request_sync & ~(acknowledge | stale_request))
+| fabric_rst``, that is ``(capture & ~stale_request) | fabric_rst``. Group 9 is also the nearest
+group to the copy-enable OAI21 (38.0, 48.1 um) with the four kinds unused. The spare flop joins
+chain 15 between ``u_stat_cdc.acknowledge`` and ``u_cfg_cdc.resend``, both on its leaf, inside the
+fabric segment after the lockup flop.
+
+The touched nets are 28: the ten new ``eco3_`` nets, the five nets that lose a pin to a new net
+(``_13098_``, ``_41720_``, ``net5876``, ``_00075_``, ``u_stat_cdc.acknowledge$_SDFFE_PN0P_.Q``),
+the eleven taps and terms that gain one (``_41719_``, ``_41721_``, ``net5856``, ``net6228``,
+``net6571``, ``net5091``, ``_13019_``, ``clknet_1_1__leaf_fabric_clk``, ``net4904``, ``net5949``,
+``net11222``) and the two tie nets ``spare_g09_tie`` and ``spare_g17_tie``. So the goal
+``nets_rerouted`` of ``signoff/lse_eco3.toml`` is at most 28, and ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` are at most 0. The estimate was 15 to 30
+touched nets for the first two fixes. Each touched net is routed whole, so the three taps of
+group 9 that also reach the AHB flops at the south edge (``net5091``, ``net5876`` and ``net4904``,
+down to y = 4 um) are the longest wires in the fix picture. The fabric clock leaf runs from its
+buffer at (29.4, 36.5 um) to its 14 sinks, the spare among them, within 17 by 18 um.
 
 ``make eco3-final`` builds the stage, the GDS, the audit, the layout picture, the fix picture
 ``build/lse_eco3/final/fix.png`` (used spares drawn larger, touched nets' wires drawn wider) and

@@ -73,22 +73,29 @@ abstract check of 1.2 passed within 5 ps at SS and FF, and the IR stand-in gave 
 (1.58% and 1.46%). The tables' generator does not read a 1.2 build folder yet: that folder has no
 synthesis stage, since its netlist is 1.1's.
 
-Release 1.3 makes two register fixes in metal only on 1.2's spares (Ruddy-LSE specification,
+Release 1.3 makes three register fixes in metal only on 1.2's spares (Ruddy-LSE specification,
 Release 1.3) and reuses every base-layer mask of 1.2: every cell, fill and tap keeps its master,
 place and orientation. Only wiring masks are remade, those that the layer report
 (``build/lse_eco3/final/layers.txt``, a per-layer comparison of the two GDS files) lists as
-changed. In run h1 these were M1, V1, M2, V2, M3, V3, M4, V4 and M5, and every base layer
+changed. In run h2 these were M1, V1, M2, V2, M3, V3, M4, V4 and M5, and every base layer
 (wells, fins, gates, active, implants, local interconnect, V0, threshold-voltage layers and cell
 boundaries) equalled 1.2's. M6 to M9 and V5 to V9 keep every shape. ``make eco3-views`` builds
 the views of 1.3 under ``build/lse_eco3/views`` and compares its LEF abstract, pin table and mode
 SDCs with 1.2's byte for byte. A chip built on 1.2's views takes 1.3's netlist, GDS, extraction and
-timing models, and its scan patterns take the new chain 7: 819 flops (818 in 1.2) with the
-opposite polarity, while the other fifteen chains are unchanged. For the driver:
+timing models, and its scan patterns take the new chains 7 and 15: 819 and 818 flops (818 and 817
+in 1.2), each with the opposite polarity, while the other fourteen chains are unchanged. For the
+driver:
 
 * A TLAST one beat late adds one to FRAME_ERRORS, not two (Ruddy-LSE interface, Input framing).
 * A BASE_SIZE write that does not address byte lane 0 leaves the register as it is; 1.2 stored 17
   for zero bytes and 48 for non-zero ones. It still resends the configuration (Ruddy-LSE
   interface, Registers).
+* Counter reads after a fabric reset return zero until a snapshot taken after the release has
+  arrived, about 7 fabric cycles after edge 3 of the release, then fresh counts (Ruddy-LSE
+  interface, Fabric reset). After a reset of about 70 fabric cycles or more, 1.2 returned the
+  counts from the reset's assertion for the first few reads, older than the 64 fabric cycles
+  that Registers allows. A driver that reads counters directly after a fabric reset sees zero in
+  those first reads.
 * The block ID is unchanged (0x4C534531), so a driver tells 1.3 from 1.2 by the chip's revision
   register.
 

@@ -1961,10 +1961,11 @@ dont_touch.
 Release 1.3
 ^^^^^^^^^^^
 
-Release 1.3 uses six spares of two groups, wired in metal only (back-end flow notes, Release 1.3:
+Release 1.3 uses ten spares of two groups, wired in metal only (back-end flow notes, Release 1.3:
 metal-only fixes). Every used spare keeps its name. Terms that 1.2 already has as nets are taken
 from them: the inverted beat accept, the inverted TLAST-and-accept, the inverted term for beat
-1,023 accepted without TLAST, the inverted write phase and the inverted ``phase_lanes[0]``.
+1,023 accepted without TLAST, the inverted write phase, the inverted ``phase_lanes[0]``, the
+inverted ``request_sync``, the acknowledge and its inverse, and the inverted fabric reset.
 
 .. list-table::
    :header-rows: 1
@@ -1986,10 +1987,21 @@ from them: the inverted beat accept, the inverted TLAST-and-accept, the inverted
    * - ``spare_g09_or2_1``
      - ``phase_lanes[0]`` in the write term of BASE_SIZE's clock-gate enable, on the A1 input of its
        OA21
+   * - ``spare_g09_sdff_1``
+     - ``u_stat_cdc.stale_request``, its QN the inverted flag; clocked from the acknowledge flop's
+       ungated ``fabric_clk`` leaf, and stitched into chain 15 between ``u_stat_cdc.acknowledge``
+       and ``u_cfg_cdc.resend``
+   * - ``spare_g09_nor2_1``
+     - ``capture``, from the inverted ``request_sync`` and the acknowledge
+   * - ``spare_g09_oai21_1``
+     - the flag's next state: set by the fabric reset, cleared by ``capture``, else held
+   * - ``spare_g09_nand2_1``
+     - acknowledge or ``stale_request``, on the A2 input of the OAI21 that enables the counter
+       copy's clock gate, where the acknowledge was
 
-Chain 7 grows from 818 to 819 flops, and its polarity from ``scan_in[7]`` to ``scan_out[7]``
-flips, since every SDFHx1 in a chain inverts. The other 105 spare flip-flops stay outside the
-chains.
+Chain 7 grows from 818 to 819 flops and chain 15 from 817 to 818, and the polarity of each from
+``scan_in`` to ``scan_out`` flips, since every SDFHx1 in a chain inverts. The other 106 spare
+flip-flops stay outside the chains.
 
 Clock tree and power
 --------------------

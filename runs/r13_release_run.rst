@@ -36,3 +36,8 @@ the commit changed after them: at 7d36c73 (01:02:36 to 01:12) for the stage faul
 second database showed, and at 6007e8c (02:02:00 to 03:06, in the detailed route of 1.0.1) for the
 fault of ``make eco3-paths`` on 1.2's database that h1 then found. Both build folders were deleted
 before this part began.
+
+Part 2 was not run. The machine was replaced before the next session, and with it the clone and
+the build folder of part 1. Release 1.3 then changed: the counter copy after a fabric reset (design
+review, MR5) joined the metal-only fix, so cf6b3cd is not released, and r13 ends here. The release
+run of 1.3 is r14.

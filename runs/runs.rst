@@ -319,3 +319,33 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 0 router, 0 DRC
      - 9,170 (1.3, final)
      - ``h1_metal_only_fix.rst``
+   * - r13
+     - cf6b3cd
+     - release run of the first two 1.3 fixes, part 1 only (1.0.1 up to global route with r12's checksums); ended when its build was lost with the machine and 1.3 gained the counter fix
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r13_release_run.rst``
+   * - r14
+     - 7f8647d (part 1)
+     - release run of 1.3 with its three fixes, part 1: the stages of 1.0.1, 1.1 and 1.2 up to 1.2's final database from empty in a clean clone, each with r12's checksums; the sign-offs and the 1.3 stage follow in the next part
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_release_run.rst``
+   * - h2
+     - c42a467
+     - development of release 1.3 with the counter-copy fix on the main build (r14's 1.2 database): ten spares of groups 17 and 9, 28 touched nets, two reroutes around rule markers; SIGNOFF PASS for ``lse_eco3`` (29 checks) and ``lse_eco2`` (29), frozen check with 0 changes in base layers, placement, clock tree and M6 to M9 with V5 to V9, no cell added, removed, moved or resized; every own check passes
+     - +12.9 (1.3, sign-off)
+     - 0
+     - +7.99 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,170 (1.3, final)
+     - ``h2_counter_copy_fix.rst``

@@ -62,8 +62,8 @@ lse_eco3,exceptions,12
 lse_eco3,hold_slack_ns,0.007985
 lse_eco3,max_delays_ns,15
 lse_eco3,period_ns,1
-lse_eco3,power_mw,103.862
+lse_eco3,power_mw,103.863
 lse_eco3,setup_slack_ns,0.012925
-lse_eco3,synth_cells,46028
-lse_eco3,timed_endpoints,56126
-lse_eco3,wire_length_um,530305
+lse_eco3,synth_cells,46009
+lse_eco3,timed_endpoints,56130
+lse_eco3,wire_length_um,530370

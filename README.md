@@ -10,9 +10,10 @@ sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block
 CTRL, whose bit DROP_EMPTY leaves out refinement packets that would carry no coding plane, as an
 ECO on the signed-off 1.0.1 database. Release 1.2 adds groups of spare cells to the 1.1 database,
 so that a later fix can be made in metal only; it is the signed-off database for tape-out.
-Release 1.3 makes two register fixes in metal only on 1.2's spares (a TLAST one beat late counts
-once in FRAME_ERRORS, and a BASE_SIZE write without byte lane 0 changes nothing), reusing every
-base-layer mask of 1.2; it is signed off in development run h1, and its release run r13 has
+Release 1.3 makes three register fixes in metal only on 1.2's spares (a TLAST one beat late counts
+once in FRAME_ERRORS, a BASE_SIZE write without byte lane 0 changes nothing, and counter reads after
+a fabric reset return zero until a snapshot taken after the release arrives), reusing every
+base-layer mask of 1.2; it is signed off in development run h2, and its release run r14 has
 begun (Release 1.3 below).
 
 ![Routed block of release 1.2, run r12](runs/eco2_routed_layout.png)
@@ -58,37 +59,40 @@ checksums r12 repeated.
 | Release 1.0's bench on the patched RTL | only the check that 0x02C answers ERROR may fail | `ahb` and `random` fail, each at the read of 0x02C; the other 10 runs pass | `make eco1-bench-release10`, r12 |
 | Views for chip integration | abstract check within 5 ps | pass; LEF, pin table and both mode SDCs equal 1.1's byte for byte | `make eco2-views`, r12 |
 
-### Release 1.3 (development run h1)
+### Release 1.3 (development run h2)
 
-Release 1.3 (`lse_eco3`) is **SIGNOFF PASS in development run h1**, on the main build folder,
-whose 1.0.1, 1.1 and 1.2 databases carry r12's checksums at every stage. Its release run r13
-(`make -k -j 2 signoff` from a clean checkout of commit cf6b3cd) began at 03:08:39 on 2026-12-27
-and is not finished (runs/r13_release_run.rst); until it is, the figures below are h1's
-(runs/h1_metal_only_fix.rst), and 1.2 stays the signed-off release.
+Release 1.3 (`lse_eco3`) is **SIGNOFF PASS in development run h2**, on the main build folder,
+whose 1.0.1, 1.1 and 1.2 databases come from part 1 of the release run r14 and carry r12's
+checksums at every stage. r14 (`make -k -j 2 signoff` on one build folder from empty in a clean
+clone, then `--release` for the four configurations) has built the 1.2 final database and is not
+finished (runs/r14_release_run.rst); until it is, the figures below are h2's
+(runs/h2_counter_copy_fix.rst), and 1.2 stays the signed-off release.
 
-| Target | Limit | Measured (h1) |
+| Target | Limit | Measured (h2) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`make -k eco3-signoff`) |
-| Metal only | no cell added, removed, moved or resized; base layers, placement, clock tree (but for the new sink), M6 to M9 and V5 to V9 kept | frozen check: 0 changes in ports, pins, pin order, outline, placement, base layers, clock tree and each of M6 to M9 and V5 to V9; cells added, removed, moved, resized 0 |
-| Touched nets | the 17 that the flow notes list | 17 nets rerouted (at most 17), every other net's wire word for word as in 1.2 |
-| Spares used | one flip-flop and 4 to 8 gates near the coefficient logic, 1 or 2 gates near the AHB registers | `spare_g17_sdff_1` and 4 gates of group 17, one OR2 of group 9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`make eco3-signoff-run`) |
+| Metal only | no cell added, removed, moved or resized; base layers, placement, clock tree (but for the new sinks), M6 to M9 and V5 to V9 kept | frozen check: 0 changes in ports, pins, pin order, outline, placement, base layers, clock tree and each of M6 to M9 and V5 to V9; cells added, removed, moved, resized 0 |
+| Touched nets | the 28 that the flow notes list | 28 nets rerouted (at most 28), every other net's wire word for word as in 1.2 |
+| Spares used | for the first two fixes one flip-flop and 4 to 8 gates near the coefficient logic, 1 or 2 gates near the AHB registers | `spare_g17_sdff_1` and 4 gates of group 17; of group 9 one OR2, and a flip-flop, a NOR2, an OAI21 and a NAND2 for the counter copy |
 | Masks to remake | wiring masks only | M1, V1, M2, V2, M3, V3, M4, V4 and M5 differ from 1.2; every base layer, V5 to V9 and M6 to M9 equal (`make eco3-layer-report`, 43 layers) |
-| Setup and hold | +10 ps and +5 ps aim at every corner in both modes | setup func SS +12.93 ps, TT +139.06 ps, FF +201.13 ps; hold FF +7.99 ps in both modes; every slack within 1 ps of 1.2's but two FF port budgets (+2.04 ps and -2.00 ps, reference register moved) |
-| Scan | chains within 2%, shifting in order | 814 to 819 flops (0.61%), chain 7 grown by the spare and inverted; shift simulation, chain order and shift skew at +-4.5 ns pass |
-| Clock | 350 ps insertion, 80 ps skew | 331.6 ps and 66.5 ps with the new sink |
-| Spare check | used spares apart, 25 um rule on the rest | 6 used in 2 groups, 1,074 unused tied with open outputs, worst 24.948 um |
+| Setup and hold | +10 ps and +5 ps aim at every corner in both modes | setup func SS +12.93 ps, TT +139.06 ps, FF +201.13 ps; hold FF +7.99 ps in both modes; every slack within 1 ps of 1.2's (h2's sign-off of 1.2 on the same folder) but three port budgets whose reference register moved with the new sinks: setup FF +2.04 ps, output setup FF -2.00 ps and SS -1.68 ps |
+| Scan | chains within 2%, shifting in order | 814 to 819 flops (0.61%), chains 7 and 15 each one flop longer with the polarity flipped; shift simulation, chain order and shift skew at +-4.5 ns pass |
+| Clock | 350 ps insertion, 80 ps skew | 331.6 ps and 66.5 ps with the new sinks |
+| Spare check | used spares apart, 25 um rule on the rest | 10 used in 2 groups, 1,070 unused tied with open outputs, worst 24.948 um |
+| Reset X-check on the 1.3 RTL | no control output unknown after reset | PASS (`make eco3-reset-xcheck`) |
 | Power at TT | (reported) | 103.86 mW (1.2: 103.86 mW) |
-| Bench | 1.3 bench passes; 1.2's bench fails only at the changed behaviours | 12 of 12 runs, 100% lines and branches, 28 of 30 mutants, 10 of 10 hand mutants; 1.2's bench fails only `base_size` and `ahb`, each at a BASE_SIZE read after a write without lane 0 |
+| Views | LEF, pin table and mode SDCs equal 1.2's; abstract check within 5 ps | equal byte for byte; abstract check PASS at SS and FF (`make eco3-views`) |
+| Bench | 1.3 bench passes; 1.2's bench fails only at the changed behaviours | 12 of 12 runs, 100% lines and branches, 29 of 30 mutants, 14 of 14 hand mutants; 1.2's bench fails only `base_size` and `ahb`, each at a BASE_SIZE read after a write without lane 0 |
 
 ## Releases
 
 | Figure | 1.0.1 (`lse`) | 1.1 (`lse_eco1`) | 1.2 (`lse_eco2`) | 1.3 (`lse_eco3`) |
 |---|---|---|---|---|
-| Commit, release run | 449433d, r10 (rebuilt by r11 and r12) | 5bedaf9, r11 (rebuilt by r12) | 34af9cd, r12 | cf6b3cd, r13 under way (figures of development run h1) |
-| Sign-off | SIGNOFF PASS, 28 checks (29 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (h1; `--release` not yet run) |
+| Commit, release run | 449433d, r10 (rebuilt by r11 and r12) | 5bedaf9, r11 (rebuilt by r12) | 34af9cd, r12 | 887edb1, r14 under way (figures of development run h2) |
+| Sign-off | SIGNOFF PASS, 28 checks (29 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (h2; `--release` not yet run) |
 | Setup, `core_clk`, func, SS | +13.9 ps | +12.2 ps | +12.9 ps | +12.9 ps |
 | Hold, func and shift, FF | +8.0 ps | +8.0 ps | +7.99 ps | +7.99 ps |
-| Cells, synthesized and placed | 45,769 and 53,111 | 45,985 and 53,151 | 45,985 and 54,285 | 46,028 (reference only) and 54,285, 6 spares in use |
+| Cells, synthesized and placed | 45,769 and 53,111 | 45,985 and 53,151 | 45,985 and 54,285 | 46,009 (reference only) and 54,285, 10 spares in use |
 | Die, utilization | 260.82 x 174.96 um, 51.29% | 260.82 x 174.96 um, 51.30% | 260.82 x 174.96 um, 51.62% | 260.82 x 174.96 um, 51.62% |
 | SLVT share | 3.9% | 3.9% | 3.8% | 3.8% |
 | Power at TT | 103.9 mW | 103.9 mW | 103.9 mW | 103.9 mW |
@@ -98,20 +102,21 @@ of 1.1); r12 rebuilt both with r11's checksums at every stage and got r11's sign
 Release 1.0 (commit bb22967, run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps at FF.
 Since 1.0.1 the flow's aim of +10 ps setup and +5 ps hold is met at every corner in both modes.
 
-Release 1.3 changes two register behaviours in metal only (interface, Input framing and
-Registers). Its RTL, model and bench are patches in `eco/1.3` on top of 1.1's copies. The stage
-`flow/eco3.tcl` maps the patch onto six spares of 1.2's final database by query (groups 17 and 9),
-picks every tap among nets with no wiring on M6 or V5 and above, routes the 17 touched nets on M2
+Release 1.3 changes three register behaviours in metal only (interface, Input framing, Registers
+and Fabric reset). Its RTL, model and bench are patches in `eco/1.3` on top of 1.1's copies. The
+stage `flow/eco3.tcl` maps the patch onto ten spares of 1.2's final database by query (groups 17
+and 9), picks every tap among nets with no wiring on M6 or V5 and above, routes the 28 touched nets on M2
 to M5 in a session of its own with every other net held as fixed wiring, copies their wires back
 word for word, checks them with the router's rule check in a fresh session and routes again around
 any marker; no cell is added, moved or swapped, and no fill, swap or repair stage follows (back-end
-flow, Release 1.3: metal-only fixes). The spare flip-flop joins chain 7 between two `core_clk`
-flip-flops on its own clock leaf. `signoff/lse_eco3.toml` keeps base layers, placement, clock tree
+flow, Release 1.3: metal-only fixes). The two spare flip-flops join chain 7 between two `core_clk`
+flip-flops and chain 15 between two `fabric_clk` flip-flops, each on its own clock leaf. `signoff/lse_eco3.toml` keeps base layers, placement, clock tree
 and M6 to M9 with V5 to V9 against 1.2, and `scripts/gds_layers.py` reports which GDS layers differ.
-The views' LEF, pin table and SDCs are expected to equal 1.2's; chain 7 is one flop longer and
-inverted. The picture shows the used spares (pink) and the touched nets' wires (red):
+The views' LEF, pin table and SDCs are expected to equal 1.2's; chains 7 and 15 are one flop
+longer and inverted. The picture shows the used spares (pink) and the touched nets' wires (red),
+group 17 in the band and group 9 by the AHB registers in the south-west:
 
-![Release 1.3 fix on the 1.2 placement, run h1](runs/eco3_fix.png)
+![Release 1.3 fix on the 1.2 placement, run h2](runs/eco3_fix.png)
 
 Release 1.2 changes, against 1.1, only the physical database and what checks it. The stage
 `flow/eco2.tcl` adds 54 groups of 20 LVT spare cells (two inverters, two buffers, two each of
@@ -155,24 +160,26 @@ reason from a report, a review or a failing test.
 Closed: the specification, interface, RTL, model and testbench, the cell list, constraints, the
 flow from synthesis to GDS, every target in the table above and port buffers, the own checks (each
 seen to fail on a bad input) and the chip-integration views (`make views`). Releases 1.1 and 1.2
-are closed. Release 1.3 is signed off in development run h1.
+are closed. Release 1.3 is signed off in development run h2.
 
 Open:
-- Release 1.3's release run r13 (`make -k -j 2 signoff` from a clean checkout of cf6b3cd, then
-  `signoff run ... --release` for all four configurations) began at 03:08:39 and is not finished.
-  It is also the first release run of the views-order fix (e4c3119), of the content-based final
-  pictures and timing reports, and of the integration tables' generator for any release; the
-  integration notes' tables stay 1.1's until it ends.
+- Release 1.3's release run r14 is not finished. Part 1 built the stages up to 1.2's final
+  database from empty in a clean clone, with r12's checksums; the next part runs `make -k -j 2
+  signoff` at the release commit on the same folder, then `signoff run ... --release` for all four
+  configurations. r13, the release run of the first two fixes, ended after its part 1, and its
+  commit cf6b3cd is not released. r14 is also the first release run of the views-order fix
+  (e4c3119), of the content-based final pictures and timing reports, and of the integration tables'
+  generator for any release; the integration notes' tables stay 1.1's until it ends.
 - The fallback of the change plan for a touched net without a tap below M6 (keep its wiring and
-  draw the new branch onto it) is not in the stage; none of 1.3's 17 touched nets needed it (h1).
+  draw the new branch onto it) is not in the stage; none of 1.3's 28 touched nets needed it (h2).
 - The router does not hold corner spacing against special wiring, so the metal-only route needs a
-  rule check in a session of its own and reroutes around its markers (two in h1); the route and
-  check take 713 s against the plan's "minutes".
+  rule check in a session of its own and reroutes around its markers (two in h1 and in h2); the
+  route and check take 812 s (h2) against the plan's "minutes".
 - `flow/eco3.tcl` repeats `source_procs` of `flow/eco2.tcl` and the layout-picture loop of
   `flow/finish.tcl`, which are inputs of earlier releases and keep their code.
 - The spare check counts a group for the 25 um rule while it keeps an unused cell; groups 17 and 9
-  have lost their only OR2 (and 17 its AOI21), so a later fix near them finds those kinds one group
-  farther.
+  have lost their only OR2, 17 its AOI21 and 9 its OAI21, so a later fix near them finds those
+  kinds one group farther.
 - A clock buffer of 1.0.1's tree drives no sink since `repair_clock_slew` moved its loads
   (`clknet_3_7_0_clock_trunk_2_net`); it is one of the 75 nets without parasitics in sign-off's
   extraction, with 64 unread SRAM outputs and 10 unread input ports, none of them a wired net with
