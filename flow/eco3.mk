@@ -64,7 +64,7 @@ $(ECO3_FINAL_DIR)/lse.odb $(ECO3_FINAL_DIR)/lse.def $(ECO3_FINAL_DIR)/lse.v $(EC
 $(ECO3_FINAL_DIR)/lse.gds: $(ECO3_FINAL_DIR)/lse.def
 	$(call stream_gds,$(ECO3_FINAL_DIR))
 
-$(ECO3_FINAL_DIR)/audit.txt: $(ECO3_FINAL_DIR)/lse.v $(ECO3_FINAL_DIR)/lse.gds $(BANNED_FILE)
+$(ECO3_FINAL_DIR)/audit.txt: $(ECO3_NETLIST) $(ECO3_FINAL_DIR)/lse.v $(ECO3_FINAL_DIR)/lse.gds $(BANNED_FILE)
 	$(AUDIT) $(ECO3_NETLIST) $(ECO3_FINAL_DIR)/lse.odb $(ECO3_FINAL_DIR)/lse.v $(ECO3_FINAL_DIR)/lse.gds | tee $@
 
 # Pictures and timing reports follow the content of what they read.
@@ -105,7 +105,8 @@ ECO3_MAKE = $(MAKE) --no-print-directory $(foreach file,lse.odb lse.v lse.def ls
 
 eco3-signoff: eco3-signoff-run eco3-own-checks eco3-views eco3-layer-report eco3-paths eco3-bench-release11 eco3-hand-mutants
 
-eco3-signoff-run: eco3-final
+# The sign-off's equivalence reference is the 1.3 netlist, which no stage reads.
+eco3-signoff-run: eco3-final $(ECO3_NETLIST)
 	signoff run signoff/lse_eco3.toml -D build=$(ECO3_BUILD) --record --out $(ECO3_SIGNOFF_RUN) -j $(THREADS)
 
 eco3-reset-xcheck: eco3-source
