@@ -54,8 +54,7 @@ Release 1.1 is the ECO of 1.0.1 (README, Release). Its views are the same files,
 eco1-views`` under ``build/lse_eco1/views`` from the ECO's final database and the extraction of
 the ECO's sign-off run (``build/signoff/lse_eco1``). Its ports, pins, outline, grid and clock tree
 are those of 1.0.1, so a chip built on 1.0.1's LEF abstract needs only the new netlist, GDS,
-extraction and timing models. The tables on this page come from the build of 1.1 in run r11 (``make integration-tables
-BUILD=build/lse_eco1 RUN_NAME=r11``); run r12 rebuilt 1.1 with the same views byte for byte.
+extraction and timing models. Run r12 rebuilt 1.1 with r11's views byte for byte.
 
 Release 1.2 adds 54 groups of spare cells to the 1.1 database (Ruddy-LSE specification, Spare
 cells) and is the view set for tape-out. ``make eco2-views`` builds its views under
@@ -66,18 +65,16 @@ views then takes 1.2's netlist, GDS, extraction and timing models. A metal-only 
 spares of the nearest group, whose cells are named ``spare_gNN_KIND_I``, and cuts them from their
 group's tie net.
 
-The tables' figures of 1.2 are in the record of run r12, where they differ from 1.1's: clock
-insertion 331.6 ps and skew 66.5 ps at SS (1.1: 331.3 and 66.3 ps), 54,285 placed cells, and the
-cell audit of the spare stage's two databases, the final netlist and the GDS (0 banned). The
-abstract check of 1.2 passed within 5 ps at SS and FF, and the IR stand-in gave 1.1's drops
-(1.58% and 1.46%). The tables' generator does not read a 1.2 build folder yet: that folder has no
-synthesis stage, since its netlist is 1.1's.
+The figures of 1.2 are in the record of run r12: clock insertion 331.6 ps and skew 66.5 ps at SS
+(1.1: 331.3 and 66.3 ps), 54,285 placed cells, 0 banned cells in the spare stage's two databases,
+the final netlist and the GDS, the abstract check within 5 ps at SS and FF and the IR stand-in at
+1.1's drops (1.58% and 1.46%).
 
 Release 1.3 makes three register fixes in metal only on 1.2's spares (Ruddy-LSE specification,
 Release 1.3) and reuses every base-layer mask of 1.2: every cell, fill and tap keeps its master,
 place and orientation. Only wiring masks are remade, those that the layer report
 (``build/lse_eco3/final/layers.txt``, a per-layer comparison of the two GDS files) lists as
-changed. In run h2 these were M1, V1, M2, V2, M3, V3, M4, V4 and M5, and every base layer
+changed. In runs h2 and r14 these were M1, V1, M2, V2, M3, V3, M4, V4 and M5, and every base layer
 (wells, fins, gates, active, implants, local interconnect, V0, threshold-voltage layers and cell
 boundaries) equalled 1.2's. M6 to M9 and V5 to V9 keep every shape. ``make eco3-views`` builds
 the views of 1.3 under ``build/lse_eco3/views`` and compares its LEF abstract, pin table and mode
@@ -99,10 +96,15 @@ driver:
 * The block ID is unchanged (0x4C534531), so a driver tells 1.3 from 1.2 by the chip's revision
   register.
 
-The three SPEF files are the same byte for byte (runs r8, r10, r11 and r12): sign-off's extraction
-gives the same wire parasitics at every corner (its wire capacitance figure is 87.24 pF at SS, TT
-and FF in r8, 87.30 pF in r10, 87.58 pF for 1.1 in r11, 87.69 pF for 1.2 in r12), and the corners
-differ in the cells' Liberty views only.
+The tables on this page come from the build of 1.3 in its release run r14 (``make
+integration-tables BUILD=build/lse_eco3 RUN_NAME=r14``), and development run h2 gave the same
+tables. Its synthesis rows are those of the equivalence reference, which is not laid out: the
+layout's cells are 1.2's, ten spares of which 1.3 wires.
+
+The three SPEF files are the same byte for byte (runs r8, r10, r11, r12 and r14): sign-off's
+extraction gives the same wire parasitics at every corner (its wire capacitance figure is 87.24 pF
+at SS, TT and FF in r8, 87.30 pF in r10, 87.58 pF for 1.1 in r11, 87.69 pF for 1.2 in r12 and
+87.74 pF for 1.3 in r14), and the corners differ in the cells' Liberty views only.
 
 Pins
 ----
