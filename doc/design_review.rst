@@ -345,7 +345,7 @@ simulation, and both crossings were then read again for the same kind of fault.
        M5 wiring, which the stage therefore does not have.
      - ``signoff`` frozen check of ``lse_eco3`` with layers M6 to M9 and V5 to V9; the touched
        nets' layers before and after in the stage's ``touched_layers.txt``; ``make
-       test-eco3-wires`` (runs h1 and h2)
+       test-eco3-wires`` (runs h1, h2 and r14)
    * - MR2
      - A ``--release`` run beside a route session runs out of memory. In r12 the ``--release``
        run of 1.0.1 started while no route ran, and the 1.2 route session began beside it
@@ -353,7 +353,9 @@ simulation, and both crossings were then read again for the same kind of fault.
      - medium
      - No ``--release`` run overlaps any route session: the 1.3 stage follows the 1.2 sign-off
        run in the release target, and the ``--release`` runs start after the 1.3 route ends.
-     - the release run's record, with each part's and each run's start and end
+     - the release run's record, with each part's and each run's start and end (r14: the
+       ``--release`` run of ``lse`` ended at 17:15, before the 1.3 stage began at 17:54, and the
+       other three started after its route ended at 18:15; peak 31.3 GB)
    * - MR3
      - The nearest chain neighbour can be a fabric flip-flop or a chain end. Chains start and end
        at the south-west scan pins beside the fabric flip-flops, so a spare stitched by distance
@@ -365,7 +367,7 @@ simulation, and both crossings were then read again for the same kind of fault.
        ``u_coef_in.ready`` on ``core_clk``; chain 15, ``u_stat_cdc.acknowledge`` to
        ``u_cfg_cdc.resend`` on ``fabric_clk``, after the lockup flop).
      - chain order, shift simulation and the shift-skew check at +-4.5 ns on the 1.3 database
-       (runs h1 and h2)
+       (runs h1, h2 and r14)
    * - MR4
      - The request misstated what 1.2 stores. A BASE_SIZE write without lane 0 stores 17 when
        the addressed bytes are zero and 48 otherwise, not always 48, so driver notes and the

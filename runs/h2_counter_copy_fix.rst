@@ -271,9 +271,9 @@ Each check's bad-input case failed first, as in the release flow.
 Not run or open
 ---------------
 
-- The release run r14 has finished only its part 1: every sign-off of the release command, the
-  ``--release`` runs and r14's own 1.3 stage are to come. r14's stage must repeat this one's
-  checksums (netlist 32a6c74f15cdff93, def 8a2b8abf9a0a4713); this version of the stage ran once.
+- When this run ended, the release run r14 had finished only its part 1: every sign-off of the
+  release command, the ``--release`` runs and r14's own 1.3 stage were to come. r14's stage later
+  repeated this one's checksums (netlist 32a6c74f15cdff93, def 8a2b8abf9a0a4713; record of r14).
 - The sign-off of 1.0.1 and 1.1 and their views were not run here (r12 signed off the same
   databases). ``make eco2-views`` built 1.2's views, and its comparison with 1.1's views failed
   only because those were not built.

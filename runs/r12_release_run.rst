@@ -395,3 +395,105 @@ but a ``--release`` run should not overlap an ECO's route session.
 
 In all, part 1 took 2 h 58 min, part 2 3 h 15 min and part 3 5 min of make; the three sign-off
 runs with ``--record`` took 22 to 23 minutes each, the detailed route of 1.0.1 1 h 54 min.
+
+Targets of 1.2
+--------------
+
+The targets of release 1.2, from this run. Run r14 rebuilt 1.2 with the same checksums and
+sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Throughput
+     - 1,024 cycles per slice
+     - 1,024
+     - signoff bench, r12
+   * - Cells
+     - about 50,000
+     - 45,985 synthesized from the patched RTL at OUT_FIFO_DEPTH 16; 54,285 placed, with the clock tree, hold buffers and 1,134 spare cells
+     - r12
+   * - Spare cells
+     - every logic cell within 25 um of a group of 20 spares and a tie cell
+     - 54 groups, 1,134 cells, 140.1 um2; worst distance 24.948 um; mix, ties and open outputs as specified
+     - ``check_spares.tcl``, r12
+   * - ECO size
+     - the goals: exactly 1,134 cells added, none removed, moved or resized, at most 1,698 nets rerouted
+     - 1,134 added, 0 removed, 0 moved, 0 resized, 505 nets rerouted; ports, pins, pin order, outline, placement, clock tree and netlist kept but for the ``spare_`` cells and nets
+     - signoff frozen, r12
+   * - Banned cell instances
+     - 0
+     - 0 in the stage's two checkpoints, the final netlist and the GDS
+     - ``audit_cells.py``, r12
+   * - SLVT share
+     - at most 32%
+     - 3.8%
+     - ``check_slvt.py``, r12
+   * - Setup, ``core_clk``, func, SS
+     - met
+     - +12.9 ps
+     - signoff, r12
+   * - Setup, func, TT and FF
+     - met
+     - +139.1 ps and +199.1 ps
+     - signoff, r12
+   * - Hold, func and shift, FF
+     - met
+     - +7.99 ps in both modes; SS +24.1 ps (shift +23.9 ps), TT +13.0 ps
+     - signoff, r12
+   * - Clock insertion delay
+     - at most 350 ps
+     - 331.6 ps at SS, extracted
+     - ``check_clock.tcl``, r12
+   * - Clock skew, ``core_clk`` at SS
+     - at most 80 ps
+     - 66.5 ps over every sink, extracted
+     - ``check_clock.tcl``, r12
+   * - Clock port skew, clock-pin slew
+     - 50 ps, 60 ps
+     - ``core_clk`` 25.9 ps at SS (``fabric_clk`` 65.1 ps against its own 200 ps), 48.1 ps
+     - signoff, r12
+   * - Slew and capacitance of data pins
+     - 320 ps, Liberty
+     - worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over
+     - signoff, r12
+   * - Outline, utilization
+     - 3:2, long side east-west, 52%
+     - die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.62%
+     - ``check_floorplan.tcl``, r12
+   * - Scan
+     - 16 chains within 2%, shifting
+     - 814 to 818 flops (0.49%), the 108 spare flip-flops outside; every chain shifts in simulation, in the order of the chain file
+     - ``check_floorplan.tcl``, ``test-scan-shift``, ``test-chain-order``, r12
+   * - Routing and DRC
+     - no marker
+     - 0 router markers, 0 DRC markers in the sampled windows
+     - signoff, r12
+   * - Power at TT
+     - (reported)
+     - 103.9 mW on the sustained workload (macros 83.8 mW, leakage 2.49 mW)
+     - signoff, r12
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.69% (11.8 mV); own stand-in 1.58% (VDD), 1.46% (VSS)
+     - signoff, ``ir_drop.tcl``, r12
+   * - Equivalence with the patched RTL, RTL match, gate simulation, LVS, crossings, parasitics
+     - pass
+     - pass
+     - signoff, r12
+   * - Bench, coverage, mutants on the patched RTL
+     - signoff's bars
+     - pass (100% lines and branches, 28 of 30 mutants)
+     - signoff, r12
+   * - Release 1.0's bench on the patched RTL
+     - only the check that 0x02C answers ERROR may fail
+     - ``ahb`` and ``random`` fail, each at the read of 0x02C; the other 10 runs pass
+     - ``make eco1-bench-release10``, r12
+   * - Views for chip integration
+     - abstract check within 5 ps
+     - pass; LEF, pin table and both mode SDCs equal 1.1's byte for byte
+     - ``make eco2-views``, r12

@@ -330,14 +330,14 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty. WNS and T
      - 
      - ``r13_release_run.rst``
    * - r14
-     - 7f8647d (part 1)
-     - release run of 1.3 with its three fixes, part 1: the stages of 1.0.1, 1.1 and 1.2 up to 1.2's final database from empty in a clean clone, each with r12's checksums; the sign-offs and the 1.3 stage follow in the next part
-     - not reached
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 7f8647d, a2349d1 and a7cc0d4 (parts 1, 2 and 3)
+     - release run of 1.3 with its three fixes in three parts of ``make -k -j 2 signoff`` on one build folder from empty: every stage of 1.0.1, 1.1 and 1.2 with r12's checksums and the 1.3 stage with h2's; SIGNOFF PASS for ``lse`` (28 checks), ``lse_eco1``, ``lse_eco2`` and ``lse_eco3`` (29 each), and with ``--release`` for all four; every own check and view passes; part 2 stopped at the 1.3 audit's missing netlist, fixed in a7cc0d4
+     - +12.9 (1.3, sign-off)
+     - 0
+     - +7.99 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,170 (1.3, final)
      - ``r14_release_run.rst``
    * - h2
      - c42a467

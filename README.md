@@ -9,87 +9,68 @@ sends on a rate link. Each layer leaves on its own 64-bit AXI4-Stream. The block
 `lse`, on ASAP7 at 1.0 GHz, built with the fab's approved cell list. Release 1.1 adds the register
 CTRL, whose bit DROP_EMPTY leaves out refinement packets that would carry no coding plane, as an
 ECO on the signed-off 1.0.1 database. Release 1.2 adds groups of spare cells to the 1.1 database,
-so that a later fix can be made in metal only; it is the signed-off database for tape-out.
-Release 1.3 makes three register fixes in metal only on 1.2's spares (a TLAST one beat late counts
-once in FRAME_ERRORS, a BASE_SIZE write without byte lane 0 changes nothing, and counter reads after
-a fabric reset return zero until a snapshot taken after the release arrives), reusing every
-base-layer mask of 1.2; it is signed off in development run h2, and its release run r14 has
-begun (Release 1.3 below).
+so that a later fix can be made in metal only. Release 1.3 makes three register fixes in metal only
+on 1.2's spares (a TLAST one beat late counts once in FRAME_ERRORS, a BASE_SIZE write without byte
+lane 0 changes nothing, and counter reads after a fabric reset return zero until a snapshot taken
+after the release arrives), reusing every base-layer mask of 1.2. It is the current release and
+the database for tape-out, signed off in its release run r14.
 
 ![Routed block of release 1.2, run r12](runs/eco2_routed_layout.png)
 
 The picture shows the routed block of release 1.2 (run r12): plane macros 15 to 8 along the north
 edge and 7 to 0 along the south edge in facing pairs, the size table and the count memory at the
-east ends, and the logic in the central band, densest by the east-edge pins. The spare groups are
-too small to see at this scale; the picture under Releases marks them.
+east ends, and the logic in the central band, densest by the east-edge pins. The spare groups and
+1.3's new wires are too small to see at this scale, and the final stage of 1.3 drew the same file
+in r14; the pictures under Releases mark them.
 
 ## Targets and results
 
-Release 1.2 (`lse_eco2`) is the current release. It is **signed off: SIGNOFF PASS** in run r12,
-its release run: `make -k -j 2 signoff` in two parts from an empty build folder in a clean
-checkout of commit 34af9cd with `signoff/pending` empty, a third part (`make -k views`) for the
-views of 1.0.1 that the second left out, all on that one folder, and then `signoff run --release`
-on the same build, which passed for all three configurations (29, 30 and 30 checks). Every figure
-below is from r12, whose record also gives every sign-off slack of 1.2 against 1.1 and says where
-each part began and ended. The spare stage's grid and groups are recorded in run g1, whose
-checksums r12 repeated.
+Release 1.3 (`lse_eco3`) is the current release. It is **signed off: SIGNOFF PASS** in run r14,
+its release run: `make -k -j 2 signoff` from an empty build folder in a clean clone with
+`signoff/pending` empty, in three parts on that one folder (the third at a7cc0d4, after a missing
+prerequisite of the 1.3 audit stopped the second), and then `signoff run --release` on the same
+build, which passed for all four configurations (29, 30, 30 and 30 checks). Every figure below is
+from r14 (runs/r14_release_run.rst). Its 1.3 stage repeated the checksums of development run h2,
+whose record derives the fix and compares every slack with 1.2's (runs/h2_counter_copy_fix.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r12 |
-| Cells | about 50,000 | 45,985 synthesized from the patched RTL at OUT_FIFO_DEPTH 16; 54,285 placed, with the clock tree, hold buffers and 1,134 spare cells | r12 |
-| Spare cells | every logic cell within 25 um of a group of 20 spares and a tie cell | 54 groups, 1,134 cells, 140.1 um2; worst distance 24.948 um; mix, ties and open outputs as specified | `check_spares.tcl`, r12 |
-| ECO size | the goals: exactly 1,134 cells added, none removed, moved or resized, at most 1,698 nets rerouted | 1,134 added, 0 removed, 0 moved, 0 resized, 505 nets rerouted; ports, pins, pin order, outline, placement, clock tree and netlist kept but for the `spare_` cells and nets | signoff frozen, r12 |
-| Banned cell instances | 0 | 0 in the stage's two checkpoints, the final netlist and the GDS | `audit_cells.py`, r12 |
-| SLVT share | at most 32% | 3.8% | `check_slvt.py`, r12 |
-| Setup, `core_clk`, func, SS | met | +12.9 ps | signoff, r12 |
-| Setup, func, TT and FF | met | +139.1 ps and +199.1 ps | signoff, r12 |
-| Hold, func and shift, FF | met | +7.99 ps in both modes; SS +24.1 ps (shift +23.9 ps), TT +13.0 ps | signoff, r12 |
-| Clock insertion delay | at most 350 ps | 331.6 ps at SS, extracted | `check_clock.tcl`, r12 |
-| Clock skew, `core_clk` at SS | at most 80 ps | 66.5 ps over every sink, extracted | `check_clock.tcl`, r12 |
-| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 25.9 ps at SS (`fabric_clk` 65.1 ps against its own 200 ps), 48.1 ps | signoff, r12 |
-| Slew and capacitance of data pins | 320 ps, Liberty | worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over | signoff, r12 |
-| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.62% | `check_floorplan.tcl`, r12 |
-| Scan | 16 chains within 2%, shifting | 814 to 818 flops (0.49%), the 108 spare flip-flops outside; every chain shifts in simulation, in the order of the chain file | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, r12 |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r12 |
-| Power at TT | (reported) | 103.9 mW on the sustained workload (macros 83.8 mW, leakage 2.49 mW) | signoff, r12 |
-| Static IR drop | at most 3% per rail | 1.69% (11.8 mV); own stand-in 1.58% (VDD), 1.46% (VSS) | signoff, `ir_drop.tcl`, r12 |
-| Equivalence with the patched RTL, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass | signoff, r12 |
-| Bench, coverage, mutants on the patched RTL | signoff's bars | pass (100% lines and branches, 28 of 30 mutants) | signoff, r12 |
-| Release 1.0's bench on the patched RTL | only the check that 0x02C answers ERROR may fail | `ahb` and `random` fail, each at the read of 0x02C; the other 10 runs pass | `make eco1-bench-release10`, r12 |
-| Views for chip integration | abstract check within 5 ps | pass; LEF, pin table and both mode SDCs equal 1.1's byte for byte | `make eco2-views`, r12 |
+| Throughput | 1,024 cycles per slice | 1,024 | signoff bench, r14 |
+| Cells | about 50,000 | 46,009 synthesized from the 1.3 RTL at OUT_FIFO_DEPTH 16 (the equivalence reference, not laid out); 54,285 placed, 1.2's cells with 10 spares in use | r14 |
+| Metal only | no cell added, removed, moved or resized; base layers, placement, clock tree (but for the new sinks), M6 to M9 and V5 to V9 kept | frozen check 17 of 17: 0 changes in ports, pins, pin order, outline, placement, base layers, clock tree and each of M6 to M9 and V5 to V9; cells added, removed, moved and resized 0 | signoff frozen and goals, r14 |
+| Touched nets | the 28 that the flow notes list | 28 nets rerouted (at most 28), every other net's wire word for word as in 1.2 | signoff goals, stage summary, r14 |
+| Masks to remake | wiring masks only | M1, V1, M2, V2, M3, V3, M4, V4 and M5 differ from 1.2; every base layer, V5 to V9 and M6 to M9 equal (43 layers) | `make eco3-layer-report`, r14 |
+| Spare cells | used spares apart, every logic cell within 25 um of a group | 10 used in groups 17 and 9, 1,070 unused tied with open outputs, 54 of 54 groups counted, worst 24.948 um | `check_spares.tcl`, r14 |
+| Banned cell instances | 0 | 0 in the 1.3 netlist, the stage's database, the final netlist and the GDS | `audit_cells.py`, r14 |
+| SLVT share | at most 32% | 3.8% | `check_slvt.py`, r14 |
+| Setup, `core_clk`, func, SS | met | +12.9 ps | signoff, r14 |
+| Setup, func, TT and FF | met | +139.1 ps and +201.1 ps | signoff, r14 |
+| Hold, func and shift, FF | met | +7.99 ps in both modes; SS +24.1 ps (shift +23.9 ps), TT +13.0 ps | signoff, r14 |
+| Changed paths | met | every path of the three fixes positive at SS, TT and FF; least the scan hop into the stale-request flop, hold +12.84 ps at FF | `make eco3-paths`, r14 |
+| Clock insertion delay | at most 350 ps | 331.6 ps at SS, extracted | `check_clock.tcl`, r14 |
+| Clock skew, `core_clk` at SS | at most 80 ps | 66.5 ps over every sink, extracted | `check_clock.tcl`, r14 |
+| Clock port skew, clock-pin slew | 50 ps, 60 ps | `core_clk` 25.9 ps at SS (`fabric_clk` 64.7 ps against its own 200 ps), 48.1 ps | signoff, r14 |
+| Slew and capacitance of data pins | 320 ps, Liberty | worst 300.2 ps at FF (a clock gate's scan-enable pin), no pin over | signoff, r14 |
+| Outline, utilization | 3:2, long side east-west, 52% | die 260.82 x 174.96 um, core 257.58 x 171.72 um, 51.62% | `check_floorplan.tcl`, r14 |
+| Scan | 16 chains within 2%, shifting | 814 to 819 flops (0.61%), 106 spare flip-flops outside; chains 7 and 15 one flop longer with the opposite polarity; every chain shifts in simulation, in the order of the chain file, and the shift skew check passes at +-4.5 ns | `check_floorplan.tcl`, `test-scan-shift`, `test-chain-order`, `test-scan-skew`, r14 |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers in the sampled windows | signoff, r14 |
+| Power at TT | (reported) | 103.9 mW on the sustained workload (macros 83.8 mW, leakage 2.49 mW) | signoff, r14 |
+| Static IR drop | at most 3% per rail | 1.69% (11.8 mV); own stand-in 1.58% (VDD), 1.46% (VSS) | signoff, `ir_drop.tcl`, r14 |
+| Reset X-check on the 1.3 RTL | no control output unknown after reset | pass | `make eco3-reset-xcheck`, r14 |
+| Equivalence with the 1.3 RTL, RTL match, gate simulation, LVS, crossings, parasitics | pass | pass (13,062 registers) | signoff, r14 |
+| Bench, coverage, mutants on the 1.3 RTL | signoff's bars | pass (100% lines and branches, 29 of 30 mutants); 14 of 14 hand mutants | signoff, `make eco3-hand-mutants`, r14 |
+| Release 1.2's bench on the 1.3 RTL | only the changed behaviours may fail | `base_size` and `ahb` fail, each at a BASE_SIZE read after a write without lane 0; the other runs pass | `make eco3-bench-release11`, r14 |
+| Views for chip integration | abstract check within 5 ps; LEF, pin table and mode SDCs equal 1.2's | pass at SS and FF; equal byte for byte | `make eco3-views`, r14 |
 
-### Release 1.3 (development run h2)
-
-Release 1.3 (`lse_eco3`) is **SIGNOFF PASS in development run h2**, on the main build folder,
-whose 1.0.1, 1.1 and 1.2 databases come from part 1 of the release run r14 and carry r12's
-checksums at every stage. r14 (`make -k -j 2 signoff` on one build folder from empty in a clean
-clone, then `--release` for the four configurations) has built the 1.2 final database and is not
-finished (runs/r14_release_run.rst); until it is, the figures below are h2's
-(runs/h2_counter_copy_fix.rst), and 1.2 stays the signed-off release.
-
-| Target | Limit | Measured (h2) |
-|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`make eco3-signoff-run`) |
-| Metal only | no cell added, removed, moved or resized; base layers, placement, clock tree (but for the new sinks), M6 to M9 and V5 to V9 kept | frozen check: 0 changes in ports, pins, pin order, outline, placement, base layers, clock tree and each of M6 to M9 and V5 to V9; cells added, removed, moved, resized 0 |
-| Touched nets | the 28 that the flow notes list | 28 nets rerouted (at most 28), every other net's wire word for word as in 1.2 |
-| Spares used | for the first two fixes one flip-flop and 4 to 8 gates near the coefficient logic, 1 or 2 gates near the AHB registers | `spare_g17_sdff_1` and 4 gates of group 17; of group 9 one OR2, and a flip-flop, a NOR2, an OAI21 and a NAND2 for the counter copy |
-| Masks to remake | wiring masks only | M1, V1, M2, V2, M3, V3, M4, V4 and M5 differ from 1.2; every base layer, V5 to V9 and M6 to M9 equal (`make eco3-layer-report`, 43 layers) |
-| Setup and hold | +10 ps and +5 ps aim at every corner in both modes | setup func SS +12.93 ps, TT +139.06 ps, FF +201.13 ps; hold FF +7.99 ps in both modes; every slack within 1 ps of 1.2's (h2's sign-off of 1.2 on the same folder) but three port budgets whose reference register moved with the new sinks: setup FF +2.04 ps, output setup FF -2.00 ps and SS -1.68 ps |
-| Scan | chains within 2%, shifting in order | 814 to 819 flops (0.61%), chains 7 and 15 each one flop longer with the polarity flipped; shift simulation, chain order and shift skew at +-4.5 ns pass |
-| Clock | 350 ps insertion, 80 ps skew | 331.6 ps and 66.5 ps with the new sinks |
-| Spare check | used spares apart, 25 um rule on the rest | 10 used in 2 groups, 1,070 unused tied with open outputs, worst 24.948 um |
-| Reset X-check on the 1.3 RTL | no control output unknown after reset | PASS (`make eco3-reset-xcheck`) |
-| Power at TT | (reported) | 103.86 mW (1.2: 103.86 mW) |
-| Views | LEF, pin table and mode SDCs equal 1.2's; abstract check within 5 ps | equal byte for byte; abstract check PASS at SS and FF (`make eco3-views`) |
-| Bench | 1.3 bench passes; 1.2's bench fails only at the changed behaviours | 12 of 12 runs, 100% lines and branches, 29 of 30 mutants, 14 of 14 hand mutants; 1.2's bench fails only `base_size` and `ahb`, each at a BASE_SIZE read after a write without lane 0 |
+The full targets table of 1.2 is in the record of run r12 (Targets of 1.2), and r14 repeated its
+figures.
 
 ## Releases
 
 | Figure | 1.0.1 (`lse`) | 1.1 (`lse_eco1`) | 1.2 (`lse_eco2`) | 1.3 (`lse_eco3`) |
 |---|---|---|---|---|
-| Commit, release run | 449433d, r10 (rebuilt by r11 and r12) | 5bedaf9, r11 (rebuilt by r12) | 34af9cd, r12 | 887edb1, r14 under way (figures of development run h2) |
-| Sign-off | SIGNOFF PASS, 28 checks (29 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (h2; `--release` not yet run) |
+| Commit, release run | 449433d, r10 (rebuilt by r11, r12 and r14) | 5bedaf9, r11 (rebuilt by r12 and r14) | 34af9cd, r12 (rebuilt by r14) | a7cc0d4 (the stage inputs of 887edb1), r14 |
+| Sign-off | SIGNOFF PASS, 28 checks (29 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) | SIGNOFF PASS, 29 checks (30 with `--release`) |
 | Setup, `core_clk`, func, SS | +13.9 ps | +12.2 ps | +12.9 ps | +12.9 ps |
 | Hold, func and shift, FF | +8.0 ps | +8.0 ps | +7.99 ps | +7.99 ps |
 | Cells, synthesized and placed | 45,769 and 53,111 | 45,985 and 53,151 | 45,985 and 54,285 | 46,009 (reference only) and 54,285, 10 spares in use |
@@ -98,7 +79,8 @@ finished (runs/r14_release_run.rst); until it is, the figures below are h2's
 | Power at TT | 103.9 mW | 103.9 mW | 103.9 mW | 103.9 mW |
 
 The full targets tables of 1.0.1 and 1.1 are in the record of run r11 (Targets of 1.0.1, Targets
-of 1.1); r12 rebuilt both with r11's checksums at every stage and got r11's sign-off figures.
+of 1.1); r12 and r14 rebuilt both with r11's checksums at every stage and got r11's sign-off
+figures, and r14 rebuilt 1.2 with r12's.
 Release 1.0 (commit bb22967, run r8) signed off with setup +3.0 ps at SS and hold +2.1 ps at FF.
 Since 1.0.1 the flow's aim of +10 ps setup and +5 ps hold is met at every corner in both modes.
 
@@ -116,7 +98,7 @@ The views' LEF, pin table and SDCs are expected to equal 1.2's; chains 7 and 15 
 longer and inverted. The picture shows the used spares (pink) and the touched nets' wires (red),
 group 17 in the band and group 9 by the AHB registers in the south-west:
 
-![Release 1.3 fix on the 1.2 placement, run h2](runs/eco3_fix.png)
+![Release 1.3 fix on the 1.2 placement, runs h2 and r14](runs/eco3_fix.png)
 
 Release 1.2 changes, against 1.1, only the physical database and what checks it. The stage
 `flow/eco2.tcl` adds 54 groups of 20 LVT spare cells (two inverters, two buffers, two each of
@@ -159,22 +141,20 @@ reason from a report, a review or a failing test.
 
 Closed: the specification, interface, RTL, model and testbench, the cell list, constraints, the
 flow from synthesis to GDS, every target in the table above and port buffers, the own checks (each
-seen to fail on a bad input) and the chip-integration views (`make views`). Releases 1.1 and 1.2
-are closed. Release 1.3 is signed off in development run h2.
+seen to fail on a bad input) and the chip-integration views (`make views`). Releases 1.1, 1.2 and
+1.3 are closed; 1.3 is signed off in its release run r14.
 
 Open:
-- Release 1.3's release run r14 is not finished. Part 1 built the stages up to 1.2's final
-  database from empty in a clean clone, with r12's checksums; the next part runs `make -k -j 2
-  signoff` at the release commit on the same folder, then `signoff run ... --release` for all four
-  configurations. r13, the release run of the first two fixes, ended after its part 1, and its
-  commit cf6b3cd is not released. r14 is also the first release run of the views-order fix
-  (e4c3119), of the content-based final pictures and timing reports, and of the integration tables'
-  generator for any release; the integration notes' tables stay 1.1's until it ends.
+- r14 ran its third part as two makes of the 1.3 targets at a7cc0d4, after the fix of the 1.3
+  audit's prerequisite, so the release command at a7cc0d4 has not run from empty in one go. No CI
+  check builds the release targets from an empty folder, and the release make's order is tried
+  only by a release run. r13, the release run of the first two fixes, ended after its part 1, and
+  its commit cf6b3cd is not released.
 - The fallback of the change plan for a touched net without a tap below M6 (keep its wiring and
-  draw the new branch onto it) is not in the stage; none of 1.3's 28 touched nets needed it (h2).
+  draw the new branch onto it) is not in the stage; none of 1.3's 28 touched nets needed it (h2, r14).
 - The router does not hold corner spacing against special wiring, so the metal-only route needs a
-  rule check in a session of its own and reroutes around its markers (two in h1 and in h2); the
-  route and check take 812 s (h2) against the plan's "minutes".
+  rule check in a session of its own and reroutes around its markers (two in h1, h2 and r14); the
+  route and check take 812 s (h2) and 908 s (r14) against the plan's "minutes".
 - `flow/eco3.tcl` repeats `source_procs` of `flow/eco2.tcl` and the layout-picture loop of
   `flow/finish.tcl`, which are inputs of earlier releases and keep their code.
 - The spare check counts a group for the 25 um rule while it keeps an unused cell; groups 17 and 9
@@ -215,8 +195,8 @@ Open:
   made. The global-route stage still ends with setup -3.12 ps and hold -0.11 ps on its estimates,
   and the routed repair starts from setup -11.43 ps and hold -6.54 ps (func) and -7.67 ps (shift)
   on the route's extraction (r10).
-- The detailed-route stage takes 1 h 31 min to 2 h 10 min (r10 5,474 s, r11 6,867 s, r12 7,073 s,
-  r9 7,820 s on a shared machine), with the same result each time. The routed repair routes only the nets it
+- The detailed-route stage takes 1 h 31 min to 2 h 10 min (r10 5,474 s, r14 6,613 s, r11 6,867 s,
+  r12 7,073 s, r9 7,820 s on a shared machine), with the same result each time. The routed repair routes only the nets it
   changed and the nets whose wires cross its new cells (2,754 nets in r10, 18 min 42 s of route,
   1,667 s for the stage), but a pin that loses its access point (DRT-1231) still costs it a second
   route session, as it did once on r8's route (run e3).
@@ -227,9 +207,10 @@ Open:
   as mended (run m1). The swap stage, on the extraction, closes what is left (r10: -0.22 ps to
   +8.00 ps).
 - Sign-off's SS, TT and FF extractions are one file (one set of RC rules serves every corner).
-- The repeat of the detailed route and later stages is shown by four full builds (r9, r10, r11
-  and r12), the 1.1 ECO's by r11 and r12 against development run f1d, and the spare stage's by
-  r12 against development run g1, at 8 threads only.
+- The repeat of the detailed route and later stages is shown by five full builds (r9, r10, r11,
+  r12 and r14), the 1.1 ECO's by r11, r12 and r14 against development run f1d, the spare stage's
+  by r12 and r14 against development run g1, and the 1.3 stage's by r14 against development run
+  h2, at 8 threads only.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
@@ -292,7 +273,7 @@ SIGNOFF_OUT=build/signoff5`), so that two runs can share a checkout.
 
 A stage reruns only when the content of its inputs changes, and `THREADS` (default 8) pins the
 thread count. Each stage writes checksums of its netlist and DEF into its summary and
-`checksums.txt`, which repeat at every stage in full builds (r9, r10, r11 and r12).
+`checksums.txt`, which repeat at every stage in full builds (r9, r10, r11, r12 and r14).
 
 ## Tools
 
