@@ -563,7 +563,7 @@ The three new tests are joined to existing runs, so the bench keeps its twelve r
        reset, besides the counter checks of every run.
 
 The twelve runs take 4.65 s of simulation together on the release 1.3 RTL under a load of about
-12 (sign-off's figure in run h2), and the longest (``resets+drop_resets``) takes about 1.4 s.
+12 (sign-off's figure in run h2; 4.00 s in r14 beside one other sign-off run), and the longest (``resets+drop_resets``) takes about 1.4 s.
 In h2 ``random`` passed at seeds 1 to 40, ``late_tlast``, ``base_lanes`` and ``reset_counters``
 alone at seeds 1 to 20, and the runs that join them or hold the changed ``ahb`` at seeds 1 to 10.
 
@@ -633,7 +633,7 @@ Coverage and mutants
      - 16 of 20 (80%)
      - 70%
 
-These are the figures of run h2. The five survivors carry release 1.1's numbers and changes:
+These are the figures of run h2, and the release run r14 gave the same. The five survivors carry release 1.1's numbers and changes:
 ``ce_in`` of plane memory 12 (19), the hold path of ``send`` in the cutter (91), bit 2 of
 ``count_index`` in the base packer (103), the core reset of ``stage1_valid`` in the layer 2 packer
 (106) and the hold path of ``config_needed`` (108). The new flop moves the draw, so mutant 13,
