@@ -13,10 +13,11 @@ sizes are in the specification.
 This page describes release 1.3. Release 1.1 added the register CTRL, whose bit DROP_EMPTY leaves
 out the refinement packets that would carry no coding plane. With DROP_EMPTY at 0, its reset value,
 the block behaves exactly as releases 1.0 and 1.0.1, beat for beat, except that 0x02C answers OKAY.
-Release 1.2 has 1.1's behaviour. Release 1.3 changes two things, both noted where they apply: a
-TLAST one beat late counts once in FRAME_ERRORS (Input framing), and a write to BASE_SIZE that does
-not address byte lane 0 changes nothing (Registers). The block ID is the same in every release, so
-a driver tells 1.3 from 1.2 by the chip's revision register.
+Release 1.2 has 1.1's behaviour. Release 1.3 changes three things, each noted where it applies: a
+TLAST one beat late counts once in FRAME_ERRORS (Input framing), a write to BASE_SIZE that does not
+address byte lane 0 changes nothing (Registers), and counter reads after a fabric reset return zero
+until a snapshot taken after the release has arrived (Fabric reset). The block ID is the same in
+every release, so a driver tells 1.3 from 1.2 by the chip's revision register.
 
 Ports
 -----
